@@ -1,0 +1,550 @@
+Auklet-TBTX interface
+=====================
+
+This is what is seen at the ports and registers of ``auklet_tbtx``. The
+arithmetic behind the tone and sample values is in the specification
+(doc/spec.rst). A cycle is a ``clk`` cycle unless it is called a ``pclk``
+cycle. "Cycle c" means the cycle that ends with rising edge c of its clock;
+inputs are sampled and outputs change at those edges.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - main clock, 1.12 GHz
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - west
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - ``clk`` domain reset, active low
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - west
+     - ``pclk`` domain reset, active low
+   * - ``enc_valid``
+     - in
+     - 2
+     - clk
+     - west
+     - bit group of stream s offered
+   * - ``enc_ready``
+     - out
+     - 2
+     - clk
+     - west
+     - bit group of stream s taken
+   * - ``enc_data``
+     - in
+     - 24
+     - clk
+     - west
+     - bit group of stream s in [12s+11:12s], first bit lowest
+   * - ``ppdu_start``
+     - in
+     - 1
+     - clk
+     - west
+     - one-cycle pulse: start a PPDU with the armed set
+   * - ``ppdu_busy``
+     - out
+     - 1
+     - clk
+     - west
+     - a start would be refused
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - west
+     - APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - west
+     - byte address; bits [1:0] are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - west
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - west
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - west
+     - access ends
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - west
+     - access refused, valid with ``apb_pready``
+   * - ``ifft_tone_valid``
+     - out
+     - 2
+     - clk
+     - north
+     - tone of stream s offered
+   * - ``ifft_tone_ready``
+     - in
+     - 2
+     - clk
+     - north
+     - tone of stream s taken
+   * - ``ifft_tone_last``
+     - out
+     - 2
+     - clk
+     - north
+     - the tone is the last of its block
+   * - ``ifft_tone_data``
+     - out
+     - 64
+     - clk
+     - north
+     - tone of stream s in [32s+31:32s], I upper
+   * - ``ifft_smp_valid``
+     - in
+     - 2
+     - clk
+     - north
+     - sample of stream s offered
+   * - ``ifft_smp_ready``
+     - out
+     - 2
+     - clk
+     - north
+     - sample of stream s taken
+   * - ``ifft_smp_data``
+     - in
+     - 64
+     - clk
+     - north
+     - sample of stream s in [32s+31:32s], I upper
+   * - ``ifft_flush``
+     - out
+     - 1
+     - clk
+     - north
+     - request to the IFFT engine to drop this block's pending tones and
+       samples
+   * - ``ifft_flush_ack``
+     - in
+     - 1
+     - clk
+     - north
+     - the IFFT engine has dropped them
+   * - ``fe_valid``
+     - out
+     - 2
+     - clk
+     - south
+     - front-end sample of stream s
+   * - ``fe_first``
+     - out
+     - 2
+     - clk
+     - south
+     - first sample of the PPDU on stream s
+   * - ``fe_data``
+     - out
+     - 64
+     - clk
+     - south
+     - sample of stream s in [32s+31:32s], I upper
+   * - ``rx_in_valid``, ``rx_in_data``
+     - in
+     - 1, 128
+     - clk
+     - south, east end
+     - receive bus in
+   * - ``rx_out_valid``, ``rx_out_data``
+     - out
+     - 1, 128
+     - clk
+     - north, east end
+     - receive bus out, two cycles later
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - static
+     - east
+     - scan shift enable and test mode, low in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - east
+     - chain inputs, seven on ``clk`` and the last on ``pclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - east
+     - chain outputs, low in the RTL
+
+Every input is registered with no logic between pin and flop, and every
+output comes from a flop, with the exceptions of ``enc_ready``,
+``ifft_smp_ready``, ``apb_pready`` and ``ppdu_busy`` given in the
+specification (Clocks, resets and modes). Valid/ready links follow the usual
+rule: a transfer happens in a cycle where both are high, and an offered
+transfer holds its data until it is taken. While a valid output is low, the
+data and ``last`` outputs that go with it keep the values of the previous
+cycle.
+
+APB
+---
+
+The slave follows the APB protocol with registered inputs. Every access,
+read or write, ends with ``apb_pready`` high in the third cycle of its access
+phase, so it has two wait states. ``apb_pready`` is high for that one cycle,
+and ``apb_prdata`` and ``apb_pslverr`` are valid with it; in other cycles
+``apb_pslverr`` is low and ``apb_prdata`` keeps its last value. A write that
+ends with ``apb_pslverr`` changes nothing. A read of a write-only address or
+a write to a read-only one ends with ``apb_pslverr``, as does any access to
+an address that is not listed.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - CTRL
+     - R/W
+     - [0] ARM, [1] DISARM
+   * - 0x004
+     - STATUS
+     - R
+     - see below
+   * - 0x010
+     - RU
+     - R/W, shadow
+     - [2:0] RU size code, [15:8] RU index q
+   * - 0x014
+     - STREAMS
+     - R/W, shadow
+     - [0] two streams, [6:4] starting stream index i0
+   * - 0x018
+     - LTF
+     - R/W, shadow
+     - [0] 4x LTF (1) or 2x LTF (0), [7:4] N_LTF
+   * - 0x01C
+     - GI
+     - R/W, shadow
+     - [1:0] guard interval: 0 is 0.8 us, 1 is 1.6 us, 2 and 3 are 3.2 us
+   * - 0x020
+     - DATA
+     - R/W, shadow
+     - [2:0] constellation code, [19:8] N_SYM
+   * - 0x024
+     - CFO
+     - R/W, shadow
+     - [31:0] CFO step, added to the phase accumulator each sample
+   * - 0x028
+     - TOFFSET
+     - R/W, shadow
+     - [15:0] timing offset in 1/16 sample, two's complement
+   * - 0x02C
+     - POWER0
+     - R/W, shadow
+     - [15:0] power scale W of stream 0
+   * - 0x030
+     - POWER1
+     - R/W, shadow
+     - [15:0] power scale W of stream 1
+   * - 0x040
+     - TBL_ADDR
+     - R/W
+     - [7:0] row, [9:8] table: 0 training, 1 sine table of lane 0, 2 sine
+       table of lane 1
+   * - 0x044
+     - TBL_DATA0
+     - R/W
+     - [31:0] bits [31:0] of the row
+   * - 0x048
+     - TBL_DATA1
+     - R/W
+     - [31:0] bits [63:32] of the row (ignored for the training table)
+   * - 0x04C
+     - TBL_GO
+     - W
+     - any write loads the staged row into the table
+
+Fields that are not listed read as 0 and are ignored on write. N_LTF values
+other than 1, 2, 4, 6 and 8 are taken as the next larger listed value, and
+N_SYM = 0 as 1. The shadow and staging registers have no reset. A read
+returns what was last written.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - [0]
+     - LOCKED
+     - the set is armed, or the ``clk`` side has not yet released it
+   * - [1]
+     - COMMITTED
+     - a start has taken the last armed set; cleared by ARM
+   * - [2]
+     - TABLES_OPEN
+     - the ``clk`` side is out of reset and no PPDU is active, as last seen
+       through the synchronizer
+   * - [3]
+     - LOAD_PENDING
+     - a table load has not been acknowledged
+   * - [4]
+     - ALL_WRITTEN
+     - every shadow register has been written since ``presetn``
+   * - [5]
+     - ARMED
+     - the arm request is high
+   * - [7:6]
+     - LANES
+     - the lane count, 1 or 2
+   * - [31:16]
+     - REFUSED
+     - count of refused starts, saturating at 0xFFFF, cleared by
+       ``presetn``
+
+Shadow set and arming
+~~~~~~~~~~~~~~~~~~~~~
+
+The MAC writes every shadow register and then writes CTRL with ARM = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - condition
+     - outcome
+   * - shadow write
+     - LOCKED = 0
+     - the register is written and marked written
+   * - shadow write
+     - LOCKED = 1
+     - ``apb_pslverr``, nothing changes
+   * - CTRL write, ARM = 1
+     - LOCKED = 0 and ALL_WRITTEN = 1
+     - ARMED and LOCKED rise, COMMITTED clears
+   * - CTRL write, ARM = 1
+     - otherwise
+     - ``apb_pslverr``
+   * - CTRL write, DISARM = 1
+     - ARMED = 1
+     - ARMED falls; LOCKED falls once the ``clk`` side has released the set
+   * - CTRL write, DISARM = 1
+     - ARMED = 0
+     - ``apb_pslverr``
+   * - CTRL write, ARM = 1 and DISARM = 1
+     - any
+     - ``apb_pslverr``
+   * - CTRL write, neither bit
+     - any
+     - no effect, no error
+
+ARMED crosses to ``clk`` through a synchronizer. A start taken with the set
+armed copies it into the active set and raises an acknowledge, which
+crosses back. When the ``pclk`` side sees the acknowledge, ARMED falls and
+COMMITTED rises. LOCKED stays high until the ``clk`` side has seen ARMED low
+and dropped its acknowledge, so a set is never unlocked while a start may
+still copy it.
+
+DISARM and a start can meet. If the start is taken before the ``clk`` side
+sees ARMED fall, the set is committed, the PPDU runs, and COMMITTED rises
+before LOCKED falls. Otherwise the set is released and COMMITTED stays low.
+Either way the MAC reads STATUS after LOCKED falls to learn the outcome.
+
+Start and busy
+~~~~~~~~~~~~~~
+
+A ``ppdu_start`` pulse in cycle c is taken when ``ppdu_busy`` was low in cycle
+c, the set is seen armed on the ``clk`` side, and no start was taken in cycle
+c - 1. ``ppdu_busy`` is then high from cycle c + 2. Any other start is
+refused, counted in REFUSED and has no other effect. A high ``ppdu_start``
+lasting several cycles counts as a pulse in each cycle.
+
+``ppdu_busy`` is high while ``rst_n`` is low, after a ``clk`` reset until the
+IFFT flush is done, and from a taken start until the cycle after the PPDU's
+last front-end sample. The ``clk`` side takes the next start only in a cycle
+whose busy output was low.
+
+Tables
+~~~~~~
+
+A table row is loaded by writing TBL_ADDR, TBL_DATA0 and TBL_DATA1 and then
+TBL_GO. The staged row crosses to ``clk`` through a request and acknowledge
+handshake, and LOAD_PENDING is high until the acknowledge returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - condition
+     - outcome
+   * - TBL_GO write
+     - TABLES_OPEN = 1, LOAD_PENDING = 0, table exists
+     - the load starts and LOAD_PENDING rises
+   * - TBL_GO write
+     - otherwise
+     - ``apb_pslverr``, nothing starts
+   * - TBL_ADDR, TBL_DATA0, TBL_DATA1 write
+     - LOAD_PENDING = 1
+     - ``apb_pslverr``, nothing changes
+   * - TBL_ADDR, TBL_DATA0, TBL_DATA1 write
+     - LOAD_PENDING = 0
+     - staged
+   * - TBL_GO read
+     - any
+     - ``apb_pslverr``
+
+Table 2 exists only with two lanes. Tables are write-only from APB, and no
+access to them waits on the ``clk`` domain.
+
+Because TABLES_OPEN reaches ``pclk`` through a synchronizer, a load can be
+started up to about 25 ns after a start was taken. The ``clk`` side holds a
+request that arrives while a PPDU is active, and writes and acknowledges it
+in the first cycle in which no PPDU is active, so a load accepted by APB is
+never lost and never meets a PPDU's table reads. A load request arriving
+while the ``clk`` side is in reset is held in the same way and written after
+the reset and the IFFT flush.
+
+Reading the start count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Refused starts are counted on the ``clk`` side and passed to ``pclk`` in
+batches through a request and acknowledge handshake, so REFUSED includes
+every refusal made at least 12 ``pclk`` cycles before the read. A refusal
+counted on the ``clk`` side but not yet passed is lost in a ``clk`` reset.
+
+Encoder link
+------------
+
+Each stream has a two-entry skid buffer. Bit groups are taken only while a
+PPDU is active and only as data tones need them: the data tones of every data
+symbol take exactly as many groups as the RU has data tones. The encoder
+delivers them in tone order, after segment parsing and LDPC tone mapping. A
+group offered outside a PPDU waits.
+
+IFFT link
+---------
+
+Tone link
+~~~~~~~~~
+
+Each stream has its own output FIFO of 32 tones. For every block the stream
+offers exactly L tones, in increasing j, with ``ifft_tone_last`` on the last.
+The order between the two streams is free: the IFFT can take either stream's
+tones in any order, including one stream's whole block first.
+
+Sample link
+~~~~~~~~~~~
+
+For every block the IFFT returns exactly L samples per stream, in the order
+of the blocks' tones. ``ifft_smp_ready[s]`` is low while stream s replays,
+while its skid buffer is full and while the ``clk`` domain is in reset or
+flushing. The IFFT must supply every sample of a stream before the stream's
+pacer slot needs it (doc/spec.rst, Pacing).
+
+Flush
+~~~~~
+
+After every release of ``rst_n``, ``ifft_flush`` rises in the first cycle out
+of reset and stays high until ``ifft_flush_ack`` is seen high. It then falls,
+and the block waits for ``ifft_flush_ack`` to be seen low before ``ppdu_busy``
+falls. While ``ifft_flush`` is high or the block is in reset,
+``ifft_tone_valid`` and ``ifft_smp_ready`` are low. The IFFT engine drops
+every tone and sample of this block's streams that it holds when it raises
+``ifft_flush_ack``.
+
+Front-end output
+----------------
+
+``fe_valid[s]`` is high for one cycle per sample, at the pacer's cadence:
+stream 0 at cycles F + 7m and F + 7m + 4, stream 1 at F + 7m + 1 and
+F + 7m + 5, where F is the cycle of the PPDU's first front-end sample. F is
+11 cycles after the stream-0 handshake of the PPDU's first IFFT sample.
+``fe_first[s]`` is high with stream s's first sample of the PPDU. The stream
+carries, in order, the STF block five times, then each LTF and data block as
+its L samples followed by their first G, each turned by the CFO rotation.
+``fe_data`` holds its value while ``fe_valid`` is low.
+
+Resets
+------
+
+``clk`` reset alone
+~~~~~~~~~~~~~~~~~~~
+
+When ``rst_n`` falls, ``enc_ready``, ``ifft_smp_ready`` fall and
+``ppdu_busy`` rises at once. At the next ``clk`` edge ``ifft_tone_valid``,
+``fe_valid``, ``fe_first`` and ``ifft_flush`` are cleared and held low. A
+running PPDU is dropped: tones and samples inside the block are lost, the
+phase accumulators and counters clear, and the active set is lost. The
+receive pipe keeps running and delivers every beat two cycles later.
+
+After release, the block flushes the IFFT link (Flush above), then lowers
+``ppdu_busy``. Starts during the reset, the release cycles and the flush are
+refused; those seen after release are counted. An armed set stays armed. If a
+start had been taken before the reset but its acknowledge had not reached
+``pclk``, the set is still armed after the reset, and the MAC can start it
+again or withdraw it with DISARM. Table loads that were pending are written
+after the flush.
+
+``pclk`` reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+When ``presetn`` falls, ``apb_pready`` falls at once, and an access in
+progress ends without completing. ARMED, COMMITTED, LOAD_PENDING,
+ALL_WRITTEN and REFUSED clear. The shadow and staging registers keep their
+values, since their gates open only for an accepted write. The ``clk`` side
+sees ARMED fall after its synchronizer: a start taken in the two or three
+cycles before that still copies the unchanged shadow set and runs normally.
+Arming again needs every shadow register to be written again. A table load
+that was pending is either written once or not at all; which one depends on
+whether the ``clk`` side had seen the request.
+
+The ``clk`` side keeps running a PPDU through a ``pclk`` reset.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB access whose setup phase is in the first ``pclk`` cycle after
+``presetn`` rises completes normally. A ``ppdu_start`` in the first cycle after
+``ppdu_busy`` falls is taken if the set is armed.

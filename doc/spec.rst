@@ -1,0 +1,754 @@
+Auklet-TBTX specification
+=========================
+
+Auklet-TBTX assembles the uplink trigger-based PPDU of a two-stream Wi-Fi 7
+station. Bit groups from the encoder are mapped to tones and joined with the
+training fields. The tones are pre-corrected for the trigger's timing offset,
+the stream's cyclic shift and power, and are sent to the shared IFFT engine.
+The samples that come back get their guard intervals and the CFO correction,
+and leave for the front end at 320 Msps per stream. A 128-bit receive bus
+passes through the outline on its own two-stage pipeline.
+
+The block is one flat level, ``auklet_tbtx``, implemented in ASAP7 at
+1.12 GHz. Ports and registers are specified in the interface description
+(doc/interface.rst). This document gives the structure, the arithmetic and the
+physical plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - value
+     - use
+   * - ``clk``
+     - clock port
+     - 892.8 ps in ``func``, 10 ns in ``shift``
+     - every datapath register and all SRAMs
+   * - ``pclk``
+     - clock port
+     - 10 ns in both modes
+     - APB slave, shadow set and table staging
+   * - ``rst_n``
+     - reset port, active low
+     - asynchronous assertion
+     - resets the ``clk`` domain alone
+   * - ``presetn``
+     - reset port, active low
+     - asynchronous assertion
+     - resets the ``pclk`` domain alone
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - main mode
+   * - ``shift``
+     - mode
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - scan shift at 100 MHz on both clocks
+
+The main clock is 3.5 times the 320 MHz sample clock. The two clocks are
+asynchronous.
+
+Each reset port is asserted asynchronously and released through a two-flop
+reset synchronizer (``tbtx_reset_sync``) in its own domain. The synchronizer
+output is the domain's internal reset. Every other register uses it
+synchronously, because the ASAP7 scan flops have no asynchronous reset. In
+``scan_mode`` the synchronizer is bypassed and the internal reset follows the
+reset port.
+
+Every clock gate is held open while its domain's internal reset is asserted,
+so that a gated register sees the reset. The shadow-set and table-staging
+registers are the exception. They have no reset, and their gates open only
+for an accepted APB write, never during ``presetn``, so an APB reset cannot
+change a set that the ``clk`` side may be copying. The receive pipe has no
+reset either, since it flushes itself in two cycles.
+
+Only three outputs have logic after their flop, and each takes the
+domain's asynchronously asserted internal reset:
+
+* ``enc_ready`` and ``ifft_smp_ready`` are ANDed with the inverted ``clk``
+  internal reset, and ``apb_pready`` with the inverted ``pclk`` internal
+  reset, so that no port accepts a transfer once its logic is in reset.
+* ``ppdu_busy`` is ORed with the ``clk`` internal reset, so that it is high
+  from the moment ``rst_n`` falls.
+
+Data formats
+------------
+
+I/Q pairs are 32 bits with I in bits [31:16] and Q in bits [15:0], each a
+16-bit two's complement value. All rounding in the block is to nearest with
+ties away from zero, followed by saturation to the result width. Dividing a
+signed value ``p`` by ``2^S`` with this rounding is written ``rnd(p, S)``::
+
+   rnd(p, S) = (p + 2^(S-1) - (p < 0 ? 1 : 0)) >>> S
+
+where ``>>>`` is an arithmetic shift. ``sat16(v)`` limits ``v`` to
+[-32768, 32767].
+
+PPDU structure
+--------------
+
+A PPDU carries, for each of its one or two streams, a sequence of blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - count
+     - transform size L
+     - tone grid step
+     - guard interval G
+     - front-end samples
+   * - STF
+     - 1
+     - 512
+     - 8
+     - none, the block is sent five times
+     - 2560
+   * - LTF, 2x
+     - N_LTF
+     - 2048
+     - 2
+     - GI
+     - 2048 + G
+   * - LTF, 4x
+     - N_LTF
+     - 4096
+     - 1
+     - GI
+     - 4096 + G
+   * - data
+     - N_SYM
+     - 4096
+     - 1
+     - GI
+     - 4096 + G
+
+GI is 256, 512 or 1024 samples (0.8, 1.6 or 3.2 us). N_LTF is 1, 2, 4, 6 or 8.
+Every block of stream s carries exactly L tones on the tone link, tone
+positions j = -L/2 to L/2 - 1 in that order, and the last tone is marked by
+``ifft_tone_last[s]``. The IFFT returns exactly L samples for each block. Tone
+j of a block sits on tone k = j x step of the 4096-tone grid (78.125 kHz
+spacing).
+
+The circular shift that places the guard interval is part of the ramp (see
+Pre-correction), so the IFFT returns y[n] = x[(n - G) mod L]. The sequencer
+forwards y[0] to y[L-1] and then replays y[0] to y[G-1], which gives exactly
+the symbol x[L-G .. L-1], x[0 .. L-1]. The STF block is forwarded and then
+replayed four more times.
+
+Stream s = 0 is always used. Stream 1 is used when the set asks for two
+streams. The space-time stream index of stream s is i = i0 + s, where i0 is
+the starting stream index of the set.
+
+Tone plan
+---------
+
+The 4096-tone grid, k = -2048 to 2047, is four 80 MHz subblocks b = 0 to 3,
+with centers c_b = -1536 + 1024 b. A tone's local index is m = k - c_b, with
+m in [-512, 511] and b = (k + 2048) >> 10.
+
+Within each subblock the RUs of 242 tones and more are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RU
+     - per subblock
+     - local tones m
+   * - 996
+     - 1
+     - [-500, -3] and [3, 500]
+   * - 484
+     - 2
+     - r = 0: [-500, -259] and [-253, -12]; r = 1: [12, 253] and [259, 500]
+   * - 242
+     - 4
+     - [-500, -259], [-253, -12], [12, 253], [259, 500] for r = 0 to 3
+
+RU index q counts from the lowest frequency. A 996-tone RU q is subblock q; a
+484-tone RU q is half q mod 2 of subblock q >> 1; a 242-tone RU q is quarter
+q mod 4 of subblock q >> 2. A 2x996-tone RU q is the 996-tone RUs of
+subblocks 2q and 2q + 1, and the 4x996-tone RU is all four.
+
+Pilots of the 996-tone RU are at local m = +-24, +-92, +-158, +-226, +-266,
++-334, +-400 and +-468. Pilots of the 242- and 484-tone RUs are the tones of
+the RU among m = +-24, +-50, +-92, +-118, +-158, +-184, +-226, +-252, +-266,
++-292, +-334, +-360, +-400, +-426, +-468 and +-494. Larger RUs take the
+pilots of their 996-tone parts.
+
+RUs below 242 tones lie inside a 242-tone RU whose lowest local tone is a.
+Offsets are from a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RU
+     - per 242-tone RU
+     - tones (offsets from a)
+     - pilots (offsets from the RU's own first tone)
+   * - 106
+     - 2
+     - [1, 106], [108, 213]
+     - 6, 32, 73, 99
+   * - 52
+     - 4
+     - [1, 52], [55, 106], [108, 159], [162, 213]
+     - 6, 19, 32, 45
+   * - 26
+     - 9
+     - [1, 26], [27, 52], [55, 80], [81, 106], [108, 133], [134, 159],
+       [162, 187], [188, 213], [216, 241]
+     - 6, 19
+
+The RU index of these sizes counts 242-tone RUs first: 26-tone RU q lies in
+242-tone RU q div 9 at position q mod 9. The layout of RUs below 242 tones is
+the block's own regular layout. It has not been compared with the standard's
+RU tables, which are not part of this repository.
+
+A tone of the grid is a pilot tone if it is one of the RU's pilots, a data
+tone if it is another tone of the RU, and a null tone otherwise. Data tones
+take the bit groups in increasing k.
+
+.. list-table:: RU size codes, counts of tones and valid indices
+   :header-rows: 1
+
+   * - code
+     - RU
+     - data tones
+     - pilot tones
+     - index q
+   * - 0
+     - 26
+     - 24
+     - 2
+     - 0 to 143
+   * - 1
+     - 52
+     - 48
+     - 4
+     - 0 to 63
+   * - 2
+     - 106
+     - 102
+     - 4
+     - 0 to 31
+   * - 3
+     - 242
+     - 234
+     - 8
+     - 0 to 15
+   * - 4
+     - 484
+     - 468
+     - 16
+     - 0 to 7
+   * - 5
+     - 996
+     - 980
+     - 16
+     - 0 to 3
+   * - 6
+     - 2x996
+     - 1960
+     - 32
+     - 0 to 1
+   * - 7
+     - 4x996
+     - 3920
+     - 64
+     - 0
+
+An index beyond the range of its size is taken modulo the count.
+
+Tone values
+-----------
+
+Data tones
+~~~~~~~~~~
+
+A bit group of N_BPSCS bits arrives in ``enc_data[12s+11:12s]`` with its first
+bit b0 in the lowest position. Half of the bits, h = N_BPSCS / 2, go to each
+axis: b0 to b(h-1) to I and b(h) to b(2h-1) to Q, each with its first bit as
+the most significant bit of a Gray code g. BPSK has h = 1 on I and Q = 0.
+The level is ``a = 2 * gray_to_binary(g) - (2^h - 1)``, and the tone is
+``(a_I * c, a_Q * c)`` with the scale c of the constellation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - constellation
+     - N_BPSCS
+     - c
+   * - 0
+     - BPSK
+     - 1
+     - 8192
+   * - 1
+     - QPSK
+     - 2
+     - 5793
+   * - 2
+     - 16-QAM
+     - 4
+     - 2591
+   * - 3
+     - 64-QAM
+     - 6
+     - 1264
+   * - 4
+     - 256-QAM
+     - 8
+     - 628
+   * - 5
+     - 1024-QAM
+     - 10
+     - 314
+   * - 6
+     - 4096-QAM
+     - 12
+     - 157
+
+c is round(8192 / sqrt(E)) for the mean energy E of the constellation's odd
+integer levels, so every constellation has a mean power of 8192^2. Bits of
+``enc_data`` above the group are ignored. Codes 7 and up are taken as 6.
+
+Pilot tones of data symbols
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pilot p of the RU (p = 0 first, in increasing k) in data symbol n (n = 0
+first) has the value ``(8192 * v, 0)`` with::
+
+   v = pol[(n + 4) mod 127] * psi[(n + p) mod 8]
+   psi = 1, 1, 1, -1, -1, 1, 1, 1
+
+pol is the polarity sequence from the seven-bit scrambler x^7 + x^4 + 1
+started with all ones. Each step forms ``t = x7 xor x4``, shifts
+``x7..x2 <= x6..x1`` and ``x1 <= t``, and outputs t. Output 0 gives +1 and
+output 1 gives -1. The sequence begins +1, +1, +1, +1, -1, -1, -1, +1.
+
+Training tones
+~~~~~~~~~~~~~~
+
+Training tones come from the 256 x 32 training table, loaded over APB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - tones j
+     - words
+     - entry for tone j
+   * - LTF, 4x
+     - -2048 to 2047
+     - 0 to 127
+     - bit t mod 32 of word t >> 5, with t = j + 2048
+   * - LTF, 2x
+     - -1024 to 1023
+     - 128 to 191
+     - bit t mod 32 of word 128 + (t >> 5), with t = j + 1024
+   * - STF
+     - -256 to 255
+     - 192 to 223
+     - bits [2u+1:2u] of word 192 + (t >> 4), with t = j + 256 and u = t mod 16
+
+An LTF entry of 0 gives (8192, 0) and 1 gives (-8192, 0). An STF entry of 0
+or 1 gives (0, 0), 2 gives (5793, 5793) and 3 gives (-5793, -5793). A
+training tone whose grid tone k is a null tone of the RU is (0, 0). Words
+224 to 255 are not used.
+
+P matrix
+~~~~~~~~
+
+LTF symbol n (n = 0 to N_LTF - 1) of stream s is multiplied by an entry of
+the N_LTF x N_LTF matrix P: row i = i0 + s on data tones, and row 0 on pilot
+tones. The entry is passed on as a phase in sixths of a turn, e = 0 to 5,
+meaning exp(j 2 pi e / 6). Entries of +1 are e = 0 and of -1 are e = 3.
+
+::
+
+   P1 = [ 1 ]
+
+   P2 = [ 1 -1 ]
+        [ 1  1 ]
+
+   P4 = [  1 -1  1  1 ]
+        [  1  1 -1  1 ]
+        [  1  1  1 -1 ]
+        [ -1  1  1  1 ]
+
+   P6[r][c] = w^(r c), negated in columns c = 1 and c = 5,
+              with w = exp(-j 2 pi / 6)
+
+   P8 = [ P4  P4 ]
+        [ P4 -P4 ]
+
+For P6 the phase is e = (-r c) mod 6, plus 3 in columns 1 and 5. A row at or
+beyond N_LTF has e = 0. The set must have i0 + (number of streams) <= N_LTF
+for the standard's training to hold, which the block does not check. The STF
+and data symbols carry no P entry.
+
+Cyclic shift
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - space-time stream i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - T_CS (ns)
+     - 0
+     - -400
+     - -200
+     - -600
+     - -350
+     - -650
+     - -100
+     - -750
+   * - T_CS (samples at 320 Msps)
+     - 0
+     - -128
+     - -64
+     - -192
+     - -112
+     - -208
+     - -32
+     - -240
+
+Pre-correction
+--------------
+
+Each tone of stream s is turned by the phase::
+
+   d     = 16 G + 16 T_CS(i0 + s) + toff        (units of 1/16 sample)
+   ramp  = (-k * d * 16) mod 2^20               (units of 2^-20 turn)
+   theta = (ramp + P6TAB[e]) mod 2^20
+   P6TAB = 0, 174763, 349525, 524288, 699051, 873813
+
+where k is the tone's grid index, G the block's guard interval (0 for the
+STF), toff the signed 16-bit timing offset of the set and e the P entry (0
+outside LTF symbols). Only d mod 2^16 matters, so d is kept in 16 bits. A
+positive d delays the stream.
+
+The rotation is a CORDIC on 20-bit words with 16 iterations, one per
+pipeline stage:
+
+1. ``x = I << 2``, ``y = Q << 2``, both 20 bits.
+2. Coarse turn: ``t = (theta + 2^17) mod 2^20``, ``q = t[19:18]`` and
+   ``z = t[17:0] - 2^17`` (signed). The pair is turned by q quarter turns:
+   q = 1 gives (-y, x), q = 2 gives (-x, -y) and q = 3 gives (y, -x).
+3. For i = 0 to 15: with ``u = +1`` if z >= 0 and -1 otherwise,
+   ``x' = x - u (y >>> i)``, ``y' = y + u (x >>> i)`` and ``z' = z - u A[i]``.
+
+::
+
+   A = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+       652, 326, 163, 81, 41, 20, 10, 5
+
+The CORDIC has a gain of 1.646760. The power scale W of the stream (16 bits,
+unsigned) then gives the tone::
+
+   I_out = sat16(rnd(x * W, 16))
+   Q_out = sat16(rnd(y * W, 16))
+
+A scale of 9949 gives unit gain, and 16384 leaves the CORDIC gain in. Null
+tones are not rotated and leave as (0, 0). Tones of a mapped value (0, 0)
+that are not null tones, such as a zero STF entry, pass through the
+rotation and also leave as (0, 0).
+
+The multiply takes three pipeline stages and the rounding a stage of its
+own. The tone side has no latency bound.
+
+Sample path
+-----------
+
+Sequencer
+~~~~~~~~~
+
+For each block, stream s forwards the L samples that the IFFT returns and
+captures the first G of them (all 512 for the STF) in its buffers 2s and
+2s + 1, two samples a word: sample 2w in bits [31:0] and sample 2w + 1 in bits
+[63:32] of word w, samples 0 to 511 in buffer 2s and 512 to 1023 in buffer
+2s + 1. It then replays the captured samples, G of them, or 4 x 512 for the
+STF. While a stream replays, its ``ifft_smp_ready`` is low.
+
+Pacing
+~~~~~~
+
+The front end takes one sample per stream every 3.5 cycles and has no
+backpressure, so the sequencer sends each stream's samples at exactly that
+rate. The pacer runs a seven-cycle frame from the cycle in which the PPDU's
+first stream-0 sample is accepted on the IFFT link. Stream 0 has the slots
+at frame cycles 0 and 4, and stream 1 at frame cycles 1 and 5. In each slot
+the stream's next sample, forwarded or replayed, enters the rotator. The
+IFFT must supply each sample before its slot. A slot whose sample is missing
+is lost, the front end sees no sample in it, and the stream's sample
+sequence goes on in the next slot. The pacer stops after the PPDU's last
+sample.
+
+The front end therefore sees stream 0 at cycles F + 7m and F + 7m + 4, and
+stream 1 one cycle after each, where F is the cycle of the PPDU's first
+front-end sample. Since the slots of the two streams never meet, one rotator
+lane serves both.
+
+CFO rotation
+~~~~~~~~~~~~
+
+Each stream has a 32-bit phase accumulator, cleared when a PPDU is started.
+Every sample that leaves the sequencer, guard-interval replays and STF
+repetitions included, is turned by the accumulator's value, and the
+accumulator then adds the set's CFO step in the same cycle.
+
+The rotator lane reads its own 256 x 64 sine table, loaded over APB. The top
+11 bits of the phase, a = phase[31:21], address it: a[10:9] is the quadrant,
+a[8:1] the row and a[0] the pair in the word. Pair 0 is in bits [31:0] and
+pair 1 in bits [63:32], each with the cosine in the upper and the sine in the
+lower half, 16 bits each. For the table row read, with entry (c, s), the
+quadrant gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quadrant
+     - 0
+     - 1
+     - 2
+     - 3
+   * - (C, S)
+     - (c, s)
+     - (-s, c)
+     - (-c, -s)
+     - (s, -c)
+
+C and S are 17 bits, so that -(-32768) is exact. A sample (I, Q) leaves as::
+
+   I_out = sat16(rnd(I * C - Q * S, 15))
+   Q_out = sat16(rnd(I * S + Q * C, 15))
+
+The table intended for use holds entry e = 0 to 511 as
+c = round(32767 cos(2 pi e / 2048)) and s = round(32767 sin(2 pi e / 2048)),
+and the MAC loads it. The block uses whatever was loaded.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample path, first IFFT sample to first front-end sample
+     - cycles
+   * - IFFT input register, sequencer forward register
+     - 2
+   * - phase accumulate and table address, SRAM read, SRAM output register
+     - 3
+   * - quadrant fold, complex multiply (three stages), round and saturate
+     - 5
+   * - front-end output register
+     - 1
+   * - total
+     - 11
+
+If the stream-0 handshake of the PPDU's first IFFT sample is in cycle c,
+``fe_valid[0]`` and ``fe_first[0]`` are high in cycle c + 11. The bound is 14
+cycles, and the value is the same for every PPDU.
+
+Receive pipe
+------------
+
+``rx_in_valid`` and ``rx_in_data`` appear on ``rx_out_valid`` and
+``rx_out_data`` exactly two cycles later. The data stages load only when
+their valid is high, so in a cycle with ``rx_out_valid`` low,
+``rx_out_data`` holds the value of the last valid beat. The pipe has no reset
+and runs through a ``clk`` reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - APB slave
+     - ``tbtx_apb``
+     - registers, shadow set, table staging, pclk side of every crossing
+   * - control
+     - ``tbtx_ctrl``
+     - start and busy, active set, table writes, IFFT flush, clk side of
+       every crossing
+   * - tone mapper
+     - ``tbtx_tone_map``
+     - encoder link, per-stream block and tone counters, credits, stream
+       choice, tone plan, QAM mapping, pilots
+   * - training generator
+     - ``tbtx_train``
+     - training table, STF and LTF tones, P entry per tone
+   * - pre-corrector
+     - ``tbtx_precorr``
+     - ramp, CORDIC, power scale, rounding, output FIFOs, tone link
+   * - symbol sequencer
+     - ``tbtx_seq``
+     - sample link, pacer, forward, capture and replay through four buffers
+   * - CFO rotator
+     - ``tbtx_rotator``
+     - phase accumulators, sine table, quadrant fold, complex multiply,
+       front-end output
+   * - receive pipe
+     - ``tbtx_rx_pipe``
+     - two register stages
+   * - wrappers
+     - ``tbtx_sram_256x64``, ``tbtx_sram_256x32``, ``tbtx_clock_gate``,
+       ``tbtx_sync``, ``tbtx_reset_sync``
+     - one kit cell or macro each
+
+The top module's parameter ``LANES`` (1 or 2) sets the number of
+pre-corrector and rotator lanes and nothing else. At 1 one lane serves both
+streams, tagged by stream. At 2 each stream has its own lane, and on the
+sample side its own sine table, which makes seven SRAMs. The tone sources
+give one tone per cycle at either value.
+
+Tone side
+~~~~~~~~~
+
+The tone mapper keeps, for each stream, a block counter (STF, the LTFs, then
+the data symbols) and a tone counter. In each cycle it issues at most one
+tone, for a stream that has a credit and whose next tone is ready. A data
+tone is ready when a bit group of its stream is waiting in the encoder link's
+skid buffer; every other tone is always ready. When both streams can go, the
+stream that did not go last time goes. The credit counter of each stream
+starts at the depth of its output FIFO (32 tones), falls by one for each
+tone issued and rises by one for each tone that leaves on the tone link, so
+no ready signal crosses the pipeline and an IFFT that takes one stream's
+whole block first cannot deadlock the other.
+
+The issued tone passes through the training generator, which reads the
+training table for STF and LTF tones and sets the P entry, and then the
+pre-corrector. The pipelines never stall. Each stage is loaded by its own
+valid, and a stage that is not loaded keeps its multiplier inputs.
+
+Sample side
+~~~~~~~~~~~
+
+The IFFT sample link has a two-entry skid buffer per stream. The sequencer
+takes samples from it in the stream's pacer slots, captures and replays, and
+hands one sample per slot to the rotator with its stream tag.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The units meet at these signals. All are registered at their source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - ``tbtx_apb``
+     - ``tbtx_ctrl``
+     - shadow fields; ``arm_req``, ``tbl_req`` (levels); table staging
+       (row, table, 64-bit data); ``cnt_ack`` (level)
+   * - ``tbtx_ctrl``
+     - ``tbtx_apb``
+     - ``arm_ack``, ``arm_hold``, ``tbl_ack``, ``tbl_open``, ``cnt_req``
+       (levels); ``cnt_data`` (16 bits, held while ``cnt_req`` differs from
+       ``cnt_ack``)
+   * - ``tbtx_ctrl``
+     - tone and sample units
+     - ``go`` (one-cycle pulse at a taken start), the active set, table
+       write (``tbl_we``, table, row, data)
+   * - ``tbtx_tone_map``
+     - ``tbtx_train``
+     - valid, stream, block kind, LTF number, j, tone class, last, mapped
+       value
+   * - ``tbtx_train``
+     - ``tbtx_precorr``
+     - valid, stream, block kind, j, null, last, tone value, P entry
+   * - ``tbtx_precorr``
+     - ``tbtx_tone_map``
+     - ``tone_pop[1:0]``, a pulse for each tone that leaves on the tone link
+   * - ``tbtx_seq``
+     - ``tbtx_rotator``
+     - valid, stream, first, last, sample
+   * - ``tbtx_rotator``
+     - ``tbtx_ctrl``
+     - ``fe_last``: high with the PPDU's last front-end sample
+
+Every synchronizer sits in the receiving unit.
+
+Power
+-----
+
+Clock gates are instantiated through ``tbtx_clock_gate``
+(``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``). Each unit is gated as
+a whole while it has no work, and each pipeline stage and register bank by
+its own valid or write enable. Null tones do not load the CORDIC or
+multiplier stages. In idle, only the receive pipe's valid flops, the
+synchronizers and the start logic run, and the receive data stages are
+gated by valid.
+
+Power is measured at SS 100 C on the routed netlist over one window in each
+of three runs: from ``ppdu_start`` to the last front-end sample, after the
+tables are loaded. The idle run has no PPDU and the receive bus at full rate
+(``rx_in_valid`` high one cycle in seven), over a window of the same length.
+Idle and partial-load power are given as shares of full-load
+standard-cell power.
+
+Timing plan
+-----------
+
+Every register is a scan flop (``SDFHx1``, 84 ps clock to output and 34 ps
+setup at SS in LVT). From the 892.8 ps period, 27 ps of uncertainty and 5%
+derates leave about 700 ps of Liberty delay a stage, wires included.
+Multipliers take three stages, the CORDIC one iteration a stage, and
+rounding a stage of its own. Base cells are LVT. SLVT is kept for repair, at
+most 32% of cells and less where idle power needs it. RVT serves hold and
+paths with slack.
+
+Crossings are synchronized level handshakes. Their bound is
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
+``set_false_path -hold``. No multicycle path is used.
+
+Floorplan
+---------
+
+The outline is a rectangle, 1:1.3 wide to tall, at 54% utilization, set from
+the first synthesis. Data flows from the west edge north, down through the
+middle and out to the south. The receive bus keeps to a strip along the east
+edge, its first stage near ``rx_in`` on the south edge and its second near
+``rx_out`` on the north edge, so it never crosses the rotator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - encoder link, PPDU control, APB
+   * - north
+     - IFFT tone link, IFFT sample link, IFFT flush, receive bus out (east end)
+   * - south
+     - front-end output, receive bus in (east end)
+   * - east
+     - scan
+
+The training table sits near the tone mapper in the north-west, the four
+sequencer buffers in a row across the middle, and the sine table beside the
+rotator in the south. Macros face their pin edge to the logic that uses
+them and keep halos and channels for taps and routing. Signals use M1 to M7.
+The grid has M1 and M2 rails and a mesh on M8 and M9, with via stacks down
+to the rails and straps over each SRAM's M4 supply pins. Static IR drop is at
+most 3% per rail with 1.2 mW per SRAM. SRAM clock pins hang on the register
+tree.

@@ -1,0 +1,110 @@
+Auklet-TBTX verification
+========================
+
+The block is verified by a self-checking top-level testbench (``tb/``)
+against vectors from a bit-exact Python model (``model/``). The model writes
+the stimulus and the expected outputs of every run into ``tests/cases/``,
+and those files are committed with the command that made them
+(``make cases``). The testbench is written from the specification and the
+interface description, and it checks every output in every cycle: the value
+of each valid-qualified transfer against the model's vectors, and the cycle
+rules of the interface description for everything else.
+
+Case files
+----------
+
+Each run reads the folder ``tests/cases/NAME/`` named by ``+test=NAME``. All
+files are ``$readmemh`` text, one value a line, in the order given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+     - contents
+   * - ``setup.hex``
+     - 32-bit word
+     - word 0: number of PPDUs P; word 1: length of the power window in
+       cycles (the idle run uses it); words 2 + 16p to 17 + 16p: PPDU p
+   * - ``training.hex``
+     - 32-bit word
+     - 256 rows of the training table
+   * - ``sine.hex``
+     - 64-bit word
+     - 256 rows of the sine table, loaded into every lane's table
+   * - ``enc0.hex``, ``enc1.hex``
+     - 12-bit group
+     - bit groups of stream 0 and 1, every PPDU in order
+   * - ``tone0.hex``, ``tone1.hex``
+     - 33 bits
+     - expected tones, bit 32 the ``last`` flag, bits [31:0] the I/Q pair
+   * - ``smp0.hex``, ``smp1.hex``
+     - 32-bit pair
+     - samples that the testbench's IFFT returns, in block order, one for
+       each tone
+   * - ``fe0.hex``, ``fe1.hex``
+     - 32-bit pair
+     - expected front-end samples
+
+The 16 words of PPDU p are the values written to RU, STREAMS, LTF, GI, DATA,
+CFO, TOFFSET, POWER0 and POWER1 (words 0 to 8), then the counts of bit
+groups of streams 0 and 1 (9, 10), of tones of streams 0 and 1 (11, 12) and
+of front-end samples of streams 0 and 1 (13, 14), and 0 (15). The counts of
+stream 1 are 0 for a one-stream PPDU. Every file that a run does not use is
+still written, possibly empty.
+
+The samples that the testbench's IFFT returns are the model's fixed-point
+inverse transform of the expected tones, so the sample path sees realistic
+values. The block does not depend on them being a transform.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``test=workload``
+     - two streams, 4x996-tone RU, 4096-QAM, 4x LTF, N_LTF = 2, GI 0.8 us,
+       two data symbols; prints ``FIGURE fe_samples_per_kcycle``,
+       ``FIGURE fe_latency_cycles`` and the power window
+       (``FIGURE power_from_ns``, ``FIGURE power_to_ns``)
+   * - ``test=idle``
+     - tables loaded, no PPDU, receive bus at full rate (valid one cycle in
+       seven), a window of the workload's length
+   * - ``test=partial``
+     - one stream on a 484-tone RU, two data symbols
+   * - ``test=reset_clk``
+     - ``rst_n`` alone during PPDUs at eight phases within a cycle, the
+       receive bus at full rate and checked through, starts in the first
+       three cycles after release, table loads during the reset, then a
+       bit-exact PPDU
+   * - ``test=reset_apb``
+     - ``presetn`` alone with the set armed and ``ppdu_start`` at ``clk``
+       edges 0 to 5 after the reset acts, an access in the first ``pclk``
+       cycle after release
+   * - ``test=reset_ready``
+     - each reset asserted at 10% and 90% of a cycle with valid and ready
+       high on every link; any handshake while that reset is low fails
+   * - ``test=apb``
+     - every APB error, arm and disarm, disarm against a start, shadow
+       writes while locked, table loads around ``ppdu_start`` at every
+       ``pclk`` phase
+   * - ``test=stalls``
+     - encoder and IFFT stalls, IFFT block orders stream 0 then 1, 1 then 0,
+       and alternating, each under a watchdog
+   * - ``test=training``
+     - every GI, 2x and 4x LTF, N_LTF of 1, 2, 4, 6 and 8, starting stream
+       indices 0, 1, 2 and 4
+   * - ``test=constellations``
+     - every constellation and every RU size
+   * - ``test=ltf_stall``
+     - two streams, 2x LTF, GI 1.6 us, eight LTFs, an IFFT that serves one
+       stream's block at a time; the front-end count of each stream never
+       falls behind 2/7 sample a cycle
+
+Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. In
+every run the testbench asserts that the first-sample latency is the same
+for every PPDU and at most 14 cycles, that ``rx_out`` equals ``rx_in`` two
+cycles earlier, and that the front-end cadence of the specification holds.
