@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, and again after the first specification.
+Each row gives the failing case they showed, its severity, the fix that the
+specification now carries, and the test or run that covers it. Test names
+are runs of the testbench (``test=NAME``); the model's own checks are
+``model/check_model.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With a fixed 4096-sample transform, a 2x LTF symbol took 9,216 cycles
+       against 8,960 on air, and eight LTFs put the data field 1,280 cycles
+       late.
+     - high
+     - The transform size follows the field (512, 2048 or 4096), each block
+       carries exactly L tones and returns L samples, and nothing is dropped.
+     - ``ltf_stall``: two streams, 2x LTF, GI 1.6 us, eight LTFs, an IFFT
+       serving one stream's block at a time, front-end count never behind
+       2/7 sample a cycle
+   * - 2
+     - With N_LTF = 2, pilot tones of stream 1 need the first row of P, and
+       P6 rows need 60 degree turns that no sign can give.
+     - high
+     - The training generator gives a P entry per tone as a phase in sixths
+       of a turn, the stream's row on data tones and row 0 on pilots, added
+       to the ramp ahead of the CORDIC.
+     - ``training``: N_LTF 2 and 6 at starting indices 0, 1, 2 and 4, every
+       LTF tone compared with the model; ``check_model.py`` checks that the
+       P matrices are unitary
+   * - 3
+     - One shared tagged FIFO deadlocks the tone link when the IFFT takes
+       stream 0's whole block first.
+     - medium
+     - One output FIFO and credit counter per stream; the shared lane serves
+       a stream with both a credit and a tone ready.
+     - ``stalls``: IFFT block orders 0 then 1, 1 then 0 and alternating,
+       each finishing a two-stream PPDU under a watchdog
+   * - 4
+     - The ramp lacked the per-stream cyclic shift, so both streams left
+       with the same shift.
+     - high
+     - Each stream's ramp adds T_CS of its space-time stream index.
+     - ``training``: two-stream 4x LTF at starting indices 0 and 2 (shifts of
+       0, -128, -64 and -192 samples), compared with the model
+   * - 5
+     - A 484-tone RU's LDPC tone mapping needs a store that the block lacks.
+     - medium
+     - The encoder link delivers bit groups in tone order, after segment
+       parsing and LDPC tone mapping.
+     - ``partial`` and ``workload`` stimulus in tone order;
+       ``check_model.py`` checks tone counts and positions of every RU,
+       484 and 996 tones included
+   * - 6
+     - A synchronous reset cannot reach flops behind a closed clock gate, so
+       stale valids survive a reset.
+     - high
+     - Every clock gate is held open while its domain's reset is asserted
+       (the shadow and staging banks excepted, see second review case 4).
+     - gate-level runs from random starts (sign-off ``gatesim``), the
+       four-state Icarus run, ``reset_clk`` at eight phases within a cycle
+       followed by a bit-exact PPDU
+   * - 7
+     - A registered ready accepts one more transfer after its reset asserts.
+     - high
+     - Each ready output passes an AND gate with its domain's asynchronously
+       asserted internal reset.
+     - ``reset_ready``: each reset at 10% and 90% of a cycle with valid and
+       ready high on every link
+   * - 8
+     - A ``clk`` reset drops receive beats, and a start in the release cycles
+       is neither taken nor refused.
+     - high
+     - The receive pipe has no reset, and ``ppdu_busy`` is high during reset
+       and until a start can be taken.
+     - ``reset_clk``: receive bus at full rate checked through the reset,
+       starts at the first three edges after release
+   * - 9
+     - A ``presetn`` reset while armed lets a start copy values that the MAC
+       never wrote.
+     - high
+     - The shadow data registers have no reset, and arming needs every field
+       written since reset.
+     - ``reset_apb``: armed set, ``ppdu_start`` at ``clk`` edges 0 to 5 after
+       the reset acts, each start committing the unchanged set or refused
+   * - 10
+     - A table load while the ``clk`` domain is in reset or busy hangs APB.
+     - medium
+     - A synchronized level opens the tables, and a table access while it is
+       low or a load is pending ends at once with ``apb_pslverr``.
+     - ``reset_clk`` and ``apb``: table loads during a ``rst_n`` reset and
+       during a PPDU
+   * - 11
+     - Idle and partial-load power missed at SS 100 C.
+     - high
+     - Power is judged at SS 100 C over the same window in each run, after
+       the tables are loaded, with the SLVT share held low.
+     - the power script on the routed netlist for ``workload``, ``idle`` and
+       ``partial``
+   * - 12
+     - Two CORDIC iterations on 20-bit words do not fit a 700 ps stage.
+     - medium
+     - One CORDIC iteration per stage, every stage budget derived with scan
+       flops.
+     - placed timing at SS with scan flops and derates, worst path of each
+       pipeline group in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - Nothing holds the front-end output to 320 Msps. With samples sent as
+       fast as the IFFT and the replays supply them, a data symbol leaves
+       1,865 samples per stream early, and the excess grows with every
+       symbol.
+     - high
+     - The sequencer paces each stream at exactly 3.5 cycles a sample with a
+       seven-cycle frame that starts at the PPDU's first stream-0 sample,
+       so the first-sample latency stays fixed.
+     - front-end cadence assertion in every run; ``ltf_stall``
+   * - 14
+     - After a ``clk`` reset alone, the shared IFFT still holds the old
+       PPDU's tones and samples, and the next PPDU is built from them.
+     - high
+     - ``ifft_flush`` and ``ifft_flush_ack`` were added to the IFFT link.
+       After every reset, ``ppdu_busy`` stays high until the engine has
+       dropped this block's pending tones and samples.
+     - ``reset_clk``: the testbench IFFT holds samples at the reset, drops
+       them only on the flush, and the next PPDU must be bit-exact
+   * - 15
+     - An armed set cannot be withdrawn, so a cancelled response blocks the
+       next trigger, and a ``clk`` reset soon after a start leaves the used
+       set armed.
+     - medium
+     - CTRL gains DISARM. LOCKED falls only once the ``clk`` side has
+       released or committed the set, and COMMITTED tells which.
+     - ``apb``: DISARM alone and against a start; ``reset_clk``: a reset
+       right after a start, then DISARM
+   * - 16
+     - An APB reset clocks the shadow banks through their open gates while
+       the ``clk`` side may still copy them.
+     - high
+     - The shadow and staging banks are gated by an accepted write alone and
+       never open during ``presetn``.
+     - ``reset_apb``: a start at each of the first cycles after ``presetn``
+       acts copies the unchanged set
+   * - 17
+     - A table write accepted just after ``ppdu_start`` meets the running
+       PPDU with no defined outcome.
+     - medium
+     - The ``clk`` side holds a request that arrives during a PPDU and writes
+       it when the PPDU has ended.
+     - ``apb``: TBL_GO at every ``pclk`` phase around ``ppdu_start``, the
+       load never lost and the PPDU bit-exact
