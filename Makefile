@@ -5,6 +5,7 @@ TOP        := auklet_tbtx
 CONFIG     := signoff/$(TOP).toml
 PYTHON     ?= python3
 BUILD      := build
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
 .PHONY: all cases model-check bench lint ci signoff clean
 
@@ -19,7 +20,7 @@ model-check:
 
 # rtl lint and testbench
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module $(TOP) rtl/*.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SPECIFYIGN --top-module $(TOP) rtl/*.v $(KIT_VERILOG)/fakeram_256x64.v $(KIT_VERILOG)/fakeram7_256x32.v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
