@@ -216,11 +216,13 @@ Ports
 Every input is registered with no logic between pin and flop, and every
 output comes from a flop, with the exceptions of ``enc_ready``,
 ``ifft_smp_ready``, ``apb_pready`` and ``ppdu_busy`` given in the
-specification (Clocks, resets and modes). Valid/ready links follow the usual
-rule: a transfer happens in a cycle where both are high, and an offered
+specification (Clocks, resets and modes). An incoming ready or valid loads
+only the flops of the skid buffer or port register at its link. Valid/ready
+links follow the usual rule: a transfer happens in a cycle where both are high, and an offered
 transfer holds its data until it is taken. While a valid output is low, the
 data and ``last`` outputs that go with it keep the values of the previous
-cycle.
+cycle. Data outputs have no reset, so they are unknown until their first
+transfer after power-up.
 
 APB
 ---
@@ -307,8 +309,9 @@ Registers
      - any write loads the staged row into the table
 
 Fields that are not listed read as 0 and are ignored on write. N_LTF values
-other than 1, 2, 4, 6 and 8 are taken as the next larger listed value, and
-N_SYM = 0 as 1. The shadow and staging registers have no reset. A read
+other than 1, 2, 4, 6 and 8 are taken as the next larger listed value (0 as
+1, and 9 to 15 as 8), and N_SYM = 0 as 1. A space-time stream index
+i0 + s of 8 is taken as 0. The shadow and staging registers have no reset. A read
 returns what was last written.
 
 .. list-table:: STATUS
@@ -380,17 +383,20 @@ The MAC writes every shadow register and then writes CTRL with ARM = 1.
      - any
      - no effect, no error
 
-ARMED crosses to ``clk`` through a synchronizer. A start taken with the set
-armed copies it into the active set and raises an acknowledge, which
-crosses back. When the ``pclk`` side sees the acknowledge, ARMED falls and
-COMMITTED rises. LOCKED stays high until the ``clk`` side has seen ARMED low
-and dropped its acknowledge, so a set is never unlocked while a start may
-still copy it.
+ARMED crosses to ``clk`` through a synchronizer. The ``clk`` side answers
+with two levels that cross back. The hold level is high while it sees the
+set armed and for two cycles after the last cycle in which a start could
+still take it. The taken level rises when a start copies the set into the
+active set, and is cleared only when the ``clk`` side sees the next arm.
+When the ``pclk`` side sees the taken level, ARMED falls and COMMITTED
+rises. LOCKED stays high until the hold level has been seen low, so a set is
+never unlocked while a start may still copy it.
 
 DISARM and a start can meet. If the start is taken before the ``clk`` side
-sees ARMED fall, the set is committed, the PPDU runs, and COMMITTED rises
-before LOCKED falls. Otherwise the set is released and COMMITTED stays low.
-Either way the MAC reads STATUS after LOCKED falls to learn the outcome.
+sees ARMED fall, the set is committed, the PPDU runs, and COMMITTED is high
+no later than the ``pclk`` cycle in which LOCKED falls. Otherwise the set is
+released and COMMITTED stays low. Either way the MAC reads STATUS after
+LOCKED falls to learn the outcome.
 
 Start and busy
 ~~~~~~~~~~~~~~
@@ -450,9 +456,11 @@ Reading the start count
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Refused starts are counted on the ``clk`` side and passed to ``pclk`` in
-batches through a request and acknowledge handshake, so REFUSED includes
-every refusal made at least 12 ``pclk`` cycles before the read. A refusal
-counted on the ``clk`` side but not yet passed is lost in a ``clk`` reset.
+batches through a four-phase request and acknowledge handshake, so REFUSED
+includes every refusal made at least 12 ``pclk`` cycles before the read. A
+``clk`` reset lets a batch in flight finish and loses only the count not yet
+sent. A ``presetn`` reset drops a batch in flight; refusals counted on the
+``clk`` side and not yet sent still arrive after it.
 
 Encoder link
 ------------
@@ -479,15 +487,18 @@ Sample link
 
 For every block the IFFT returns exactly L samples per stream, in the order
 of the blocks' tones. ``ifft_smp_ready[s]`` is low while stream s replays,
-while its skid buffer is full and while the ``clk`` domain is in reset or
-flushing. The IFFT must supply every sample of a stream before the stream's
-pacer slot needs it (doc/spec.rst, Pacing).
+while its skid buffer is full, while the stream has no PPDU running (before
+the start, after its last sample, and for stream 1 in a one-stream PPDU),
+and while the ``clk`` domain is in reset or flushing. The IFFT must supply
+every sample of a stream before the stream's pacer slot needs it
+(specification, Pacing). In particular the PPDU's first stream-1 sample
+must be accepted no later than the cycle after the first stream-0 sample.
 
 Flush
 ~~~~~
 
-After every release of ``rst_n``, ``ifft_flush`` rises in the first cycle out
-of reset and stays high until ``ifft_flush_ack`` is seen high. It then falls,
+After every release of ``rst_n``, ``ifft_flush`` rises in the second cycle
+after the internal reset falls and stays high until ``ifft_flush_ack`` is seen high. It then falls,
 and the block waits for ``ifft_flush_ack`` to be seen low before ``ppdu_busy``
 falls. While ``ifft_flush`` is high or the block is in reset,
 ``ifft_tone_valid`` and ``ifft_smp_ready`` are low. The IFFT engine drops

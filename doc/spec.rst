@@ -141,8 +141,8 @@ the symbol x[L-G .. L-1], x[0 .. L-1]. The STF block is forwarded and then
 replayed four more times.
 
 Stream s = 0 is always used. Stream 1 is used when the set asks for two
-streams. The space-time stream index of stream s is i = i0 + s, where i0 is
-the starting stream index of the set.
+streams. The space-time stream index of stream s is i = (i0 + s) mod 8, where i0
+is the starting stream index of the set.
 
 Tone plan
 ---------
@@ -488,8 +488,8 @@ Pacing
 
 The front end takes one sample per stream every 3.5 cycles and has no
 backpressure, so the sequencer sends each stream's samples at exactly that
-rate. The pacer runs a seven-cycle frame from the cycle in which the PPDU's
-first stream-0 sample is accepted on the IFFT link. Stream 0 has the slots
+rate. The pacer runs a seven-cycle frame whose cycle 0 is the cycle after the
+PPDU's first stream-0 sample is accepted on the IFFT link. Stream 0 has the slots
 at frame cycles 0 and 4, and stream 1 at frame cycles 1 and 5. In each slot
 the stream's next sample, forwarded or replayed, enters the rotator. The
 IFFT must supply each sample before its slot. A slot whose sample is missing
