@@ -230,8 +230,10 @@ APB
 The slave follows the APB protocol with registered inputs. Every access,
 read or write, ends with ``apb_pready`` high in the third cycle of its access
 phase, so it has two wait states. ``apb_pready`` is high for that one cycle,
-and ``apb_prdata`` and ``apb_pslverr`` are valid with it; in other cycles
-``apb_pslverr`` is low and ``apb_prdata`` keeps its last value. A write that
+and ``apb_pslverr`` is valid with it. A read that ends without an error
+loads ``apb_prdata`` with the register's value in its ``apb_pready`` cycle. In
+every other cycle, and for writes and refused reads, ``apb_pslverr`` is low
+and ``apb_prdata`` keeps its last value. A write that
 ends with ``apb_pslverr`` changes nothing. A read of a write-only address or
 a write to a read-only one ends with ``apb_pslverr``, as does any access to
 an address that is not listed.
@@ -249,7 +251,7 @@ Registers
    * - 0x000
      - CTRL
      - R/W
-     - [0] ARM, [1] DISARM
+     - write: [0] ARM, [1] DISARM; read: [0] ARMED, [1] 0
    * - 0x004
      - STATUS
      - R
@@ -542,7 +544,8 @@ after the flush.
 ~~~~~~~~~~~~~~~~~~~~
 
 When ``presetn`` falls, ``apb_pready`` falls at once, and an access in
-progress ends without completing. ARMED, COMMITTED, LOAD_PENDING,
+progress ends without completing. ``apb_prdata`` is cleared at the next
+``pclk`` edge. ARMED, COMMITTED, LOAD_PENDING,
 ALL_WRITTEN and REFUSED clear. The shadow and staging registers keep their
 values, since their gates open only for an accepted write. The ``clk`` side
 sees ARMED fall after its synchronizer: a start taken in the two or three
@@ -559,3 +562,11 @@ First access after a reset
 An APB access whose setup phase is in the first ``pclk`` cycle after
 ``presetn`` rises completes normally. A ``ppdu_start`` in the first cycle after
 ``ppdu_busy`` falls is taken if the set is armed.
+
+Scan mode
+~~~~~~~~~
+
+With ``scan_mode`` high the reset synchronizers are bypassed, so each
+domain's internal reset follows its reset port directly, without the two
+release cycles. With ``scan_en`` low the block otherwise works as in the
+``func`` mode.
