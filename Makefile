@@ -27,3 +27,5 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/*
+
+include scripts/checks.mk

@@ -1,0 +1,34 @@
+# project checks that the sign-off command does not make
+
+CHECKS_RESULTS ?= build/flow/results/asap7/auklet_tbtx/base
+NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+ODB ?= $(CHECKS_RESULTS)/6_final.odb
+SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+CHECKS_OUT := build/checks
+OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 4
+
+# the logs are written through tee, so a failing tool must still fail the target
+SHELL := /bin/bash
+
+.PHONY: fourstate gated-flops vt-mix power scan-shift
+
+# the RTL always, and the netlist unless NETLIST is given empty
+fourstate:
+	scripts/fourstate.sh
+	$(if $(NETLIST),scripts/fourstate.sh $(NETLIST))
+
+gated-flops:
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; ODB=$(ODB) NETLIST=$(NETLIST) $(OPENROAD_CHECK) scripts/gated_flops.tcl 2>&1 \
+		| grep -v 'ORD-2011' | tee $(CHECKS_OUT)/gated_flops.log
+
+vt-mix:
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; ODB=$(ODB) NETLIST=$(NETLIST) $(OPENROAD_CHECK) scripts/vt_mix.tcl 2>&1 \
+		| grep -v 'ORD-2011' | tee $(CHECKS_OUT)/vt_mix.log
+
+power:
+	NETLIST=$(NETLIST) SPEF=$(SPEF) ODB=$(ODB) scripts/power.sh
+
+scan-shift:
+	scripts/scan_shift.sh $(NETLIST)

@@ -1,0 +1,3 @@
+`verilator_config
+tracing_off -scope "power_top" -levels 1
+tracing_off -scope "power_top.tb" -levels 1
