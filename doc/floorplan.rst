@@ -1,0 +1,263 @@
+Auklet-TBTX floorplan
+=====================
+
+The block is placed as one flat level in a rectangle 1:1.3 wide to tall. Data
+enters on the west edge, turns north to the tone side and the IFFT link, comes
+back down through the sequencer buffers in the middle and leaves on the south
+edge. The receive bus keeps to the east edge. The flow scripts in ``flow/``
+build this floorplan by query, and ``scripts/check_floorplan.tcl`` holds the
+placed design to it.
+
+Outline
+-------
+
+The core is sized from the first synthesis at ``LANES`` = 1 for a starting
+utilization of 54%. Every plain flop becomes a scan flop at the floorplan, so
+the area of the scan flops is counted in, and so are the tap and end cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - basis
+   * - standard cells
+     - 5,467
+     - 39,931 cells after synthesis at the slow corner
+   * - scan flops
+     - 524
+     - 7,193 flops, ``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1``
+   * - SRAMs
+     - 3,862
+     - five ``fakeram_256x64`` (16.72 x 42.0 um) and one ``fakeram7_256x32``
+       (8.36 x 42.0 um)
+   * - tap and end cells
+     - 104
+     - 3,576 cells, one at each end of every row and one every 25 um
+   * - total
+     - 9,958
+     -
+
+The core area is then 9,958 / 0.54 = 18,441 um2, which gives a core width of
+119.1 um at a height of 1.3 times the width. The width is rounded to 2,208
+sites (119.232 um). The height is 575 rows (155.25 um), one row more than
+1.3 times the width, so that die and core both lie within 0.3% of the ratio
+once the margin of 1.08 um is added on every side. The core then has
+18,510 um2, and the utilization measured at the floorplan is 53.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+     - height to width
+   * - die
+     - 0, 0
+     - 121.392, 157.410
+     - 1.297
+   * - core
+     - 1.080, 1.080
+     - 120.312, 156.330
+     - 1.302
+
+Macros
+------
+
+Every SRAM has its pins on one long edge in M4. Each macro is turned so that
+this edge faces the logic that uses it. ``MY`` puts the pins on the east
+side and ``R0`` on the west side. Macros are never rotated by 90 degrees,
+because the M4 pins would then lie across their preferred direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - lower left
+     - orientation
+   * - sequencer buffers 0 and 1 of stream 0
+     - ``u_seq.g_stream[0].u_stream.u_buffer0``, ``u_buffer1``
+     - flush with the west core edge, then one pin channel further east,
+       centred in height
+     - ``MY``
+   * - sequencer buffers 0 and 1 of stream 1
+     - ``u_seq.g_stream[1].u_stream.u_buffer0``, ``u_buffer1``
+     - mirrored about the sequencer, the east one 8.64 um from the east core
+       edge
+     - ``R0``
+   * - training table
+     - ``u_train.u_table``
+     - flush with the north core edge, 25% of the core width from the west
+     - ``MY``
+   * - sine table of lane 0
+     - ``u_rotator.g_lane[0].u_lane.u_sine``
+     - flush with the south core edge, 35% of the core width from the west
+     - ``MY``
+   * - sine table of lane 1 (``LANES`` = 2)
+     - ``u_rotator.g_lane[1].u_lane.u_sine``
+     - flush with the south core edge, west of the receive fence
+     - ``R0``
+
+The four sequencer buffers form a row across the middle of the core. Within
+each pair the outer buffer shows its pins to an 8.64 um pin channel, which
+holds its data and address registers, and the inner buffer shows its pins to
+the sequencer between the pairs. About 26 um is left for the sequencer
+between the pairs, and its logic also spreads into the rows above and below
+the row of buffers. The
+channel of 8.64 um between the east buffer and the east core edge carries
+the receive bus past the row.
+
+The training table sits in the north-west next to the tone mapper, with its
+pins towards the training generator and the pre-corrector. The sine table
+sits in the south beside the rotator, which lies east of it, and the control
+and APB logic take the south-west corner.
+
+Each macro has a halo of 2.16 um on every side, in which the rows are cut, so
+no standard cell comes closer. Tap and end cells are placed at both ends of
+every row, including the short rows in the pin channels.
+
+Receive strip
+-------------
+
+The receive pipe is placed in two exclusive fences of 17.28 x 8.1 um at the
+east end of the core. The fence of the first stage is in the south-east
+corner, next to ``rx_in``, and the fence of the second stage in the north-east
+corner, next to ``rx_out``. Each fence holds the 129 flops of its stage (and,
+for the first stage, the clock gate of its data flops), which are found from
+the ports by their timing fan-out and fan-in. The flops of a stage fill about
+30% of their fence, which leaves room for the placer's padding. A band of
+2.7 um along the edge is kept outside each fence for the port buffers. The 129 wires between the
+stages run north along the east channel on the vertical layers.
+
+Pins
+----
+
+Pins are placed on M4 on the west and east edges and on M5 on the north and
+south edges. The spans are set from the macro positions and the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span (um)
+     - ports
+   * - west
+     - 101.9 to 157.4
+     - ``clk``, ``rst_n``, encoder link
+   * - west
+     - 0 to 55.6
+     - ``pclk``, ``presetn``, PPDU control, APB
+   * - north
+     - 41.4 to 71.4
+     - IFFT tone link
+   * - north
+     - 71.4 to 101.4
+     - IFFT sample link, ``ifft_flush``, ``ifft_flush_ack``
+   * - north
+     - 101.4 to 121.4
+     - receive bus out, in bit order
+   * - south
+     - 61.7 to 101.4
+     - front-end output
+   * - south
+     - 101.4 to 121.4
+     - receive bus in, in the same bit order as the outputs
+   * - east
+     - whole edge
+     - scan
+
+The span of the west edge beside the west sequencer buffer has no pins,
+because the macro blocks M4 there.
+
+Every input and output is buffered at its port. The two scan controls get
+their port buffers from the flow's own script, because the stock port
+buffering passes over inputs held by case analysis. For the same reason the
+scan enable tree is built in a repair pass with the case analysis of
+``scan_en`` and ``scan_mode`` released.
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``. The grid leaves its block pins on M9
+for the level above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - purpose
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row boundary
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps between the rails and the mesh
+   * - M5 over SRAMs
+     - vertical
+     - 0.12
+     - 4.8
+     - straps across the M4 supply bars of each SRAM
+   * - M8
+     - horizontal
+     - 1.2
+     - 21.6
+     - mesh
+   * - M9
+     - vertical
+     - 1.2
+     - 21.6
+     - mesh and block pins
+
+The rails reach the mesh through via stacks to the M5 straps and from the M5
+straps to M8. A direct stack from M9 to the rails is not used, because M8
+runs parallel to the rails and would leave the rails below each M8 strap
+unconnected, and because the short rows in the pin channels lie between two
+M9 straps. The M5 straps take 4.4% of the M5 tracks. The stacks from M5 to
+M8 and the arrays between M8 and M9 use a cut pitch of 0.114 um, because the
+default arrays break the cut spacing rules of V6 and V8.
+
+Scan flops
+----------
+
+Synthesis maps every flop to ``DFFHQNx1``. At the floorplan each of them is
+replaced by ``SDFHx1`` of the same threshold voltage, which has the same QN
+output, with its scan enable on ``scan_en``. Until the chains are stitched,
+each scan input is tied to the flop's own output. The four flops of the two
+reset synchronizers keep their asynchronous reset and stay outside the
+chains.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads the placed database, the floorplan
+database beside it and ``flow/config.mk``, prints one line for each check and
+exits with 1 if any fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bound
+   * - utilization at the floorplan
+     - 54% +- 2
+   * - height to width of die and core
+     - 1.3 +- 1%
+   * - macros
+     - inside the core, halo of 2.16 um free of standard cells, orientation
+       as in the table of macros
+   * - pins
+     - every port on its edge, the receive bus in the east 20% of its edge,
+       pins on M1 to M7
+   * - routing layers
+     - signals on M1 to M7, ``MAX_ROUTING_LAYER`` = M7, supply straps on M8
+       and M9, no signal wire above M7
+   * - scan
+     - every flop a scan flop except the four reset synchronizer flops

@@ -1,0 +1,58 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = auklet_tbtx
+export DESIGN_NICKNAME = auklet_tbtx
+
+# synthesis
+LANES ?= 1
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# timing corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 121.392 157.41
+export CORE_AREA = 1.08 1.08 120.312 156.33
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+# global routing of the first placement used 14% of the tracks with no
+# overflow, so the placer's own congestion loop only cost run time
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ports.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# hooks that the stock flow does not track as prerequisites
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(PROJECT_ROOT)/flow/scan.tcl
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(PROJECT_ROOT)/flow/pins.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(PROJECT_ROOT)/flow/ports.tcl
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PROJECT_ROOT)/flow/repair.tcl
