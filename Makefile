@@ -7,7 +7,7 @@ PYTHON     ?= python3
 BUILD      := build
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
-.PHONY: all cases model-check bench lint ci signoff clean
+.PHONY: all cases model-check bench lint ci ci-signoff ci-flow signoff clean
 
 all: bench
 
@@ -28,4 +28,35 @@ bench:
 clean:
 	rm -rf $(BUILD)/*
 
+# continuous integration: sign-off of the sources beside the flow through
+# global placement, which then gets the early sign-off and the floorplan check
+CI_RESULTS := $(BUILD)/flow/results/asap7/$(TOP)/ci
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/*.result
+	-$(MAKE) -j2 ci-signoff ci-flow
+	@passed=$$(grep -l pass $(BUILD)/ci/*.result 2>/dev/null | wc -l); \
+	 failed=$$(grep -L pass $(BUILD)/ci/*.result 2>/dev/null | wc -l); \
+	 expected=4; missing=$$((expected - passed - failed)); \
+	 for file in $(BUILD)/ci/*.result; do echo "$$(basename $$file .result): $$(cat $$file)"; done; \
+	 echo "$$passed passed, $$((failed + missing)) failed"; \
+	 test $$failed -eq 0 -a $$missing -eq 0
+
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci \
+		&& echo pass > $(BUILD)/ci/signoff.result || echo fail > $(BUILD)/ci/signoff.result
+
+ci-flow:
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=ci global-place \
+		&& echo pass > $(BUILD)/ci/flow.result || echo fail > $(BUILD)/ci/flow.result
+	signoff run $(CONFIG) --early $(CI_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early \
+		&& echo pass > $(BUILD)/ci/early.result || echo fail > $(BUILD)/ci/early.result
+	cd . && PLACED_ODB=$(CI_RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit -threads 4 \
+		scripts/check_floorplan.tcl && echo pass > $(BUILD)/ci/floorplan.result || echo fail > $(BUILD)/ci/floorplan.result
+
 include scripts/checks.mk
+
+# layout pictures for runs/ and the README, from the flow's full-size images
+runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/base/%.png
+	convert $< -resize 400x -colors 64 $@

@@ -1,10 +1,14 @@
 include = "signoff/auklet_tbtx.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/auklet_tbtx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/auklet_tbtx/base/6_final.odb"
-gds = "build/flow/results/asap7/auklet_tbtx/base/6_final.gds"
+synth = "build/flow/results/asap7/auklet_tbtx/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/auklet_tbtx/$variant/$stage.odb"
+gds = "build/flow/results/asap7/auklet_tbtx/$variant/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -24,3 +28,38 @@ name = "fakeram7_256x32"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers and the tester drives the resets"
+
+# level handshakes between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.arm_req", "u_apb.tbl_req", "u_apb.cnt_ack", "u_ctrl.arm_ack", "u_ctrl.arm_hold", "u_ctrl.tbl_ack", "u_ctrl.tbl_open", "u_ctrl.cnt_req"]
+reason = "each level enters a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.sh_*", "u_apb.tbl_row*", "u_apb.tbl_sel*", "u_apb.staged_*", "u_ctrl.cnt_data*"]
+reason = "held while the synchronized request is up and read only after it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned and the interface ignores the two low bits"

@@ -1,0 +1,60 @@
+Runs
+====
+
+Every flow run that decided something, newest last. Timing is at SS in the
+``func`` mode with 5% derates and 27 ps setup uncertainty, as the flow
+reports it. Runs before clock tree synthesis use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-lanes
+     - 64829f3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,250 (LANES = 1), 12,639 (LANES = 2)
+     - synthesis-lanes.rst
+   * - place-1
+     - 64829f3
+     - placement
+     - -39.2
+     - -141.4
+     -
+     -
+     -
+     -
+     - placement-first.rst
+   * - place-2
+     - 64829f3
+     - placement
+     - -33.2
+     - -147.8
+     -
+     - 0 (trial global route)
+     -
+     -
+     - placement-first.rst
+   * - place-3
+     - 64829f3
+     - placement
+     - -30.7
+     - -133.4
+     - -9.1 (FF, ideal clocks)
+     -
+     -
+     - 10,217 (55%)
+     - placement-first.rst
