@@ -489,7 +489,8 @@ Sample link
 
 For every block the IFFT returns exactly L samples per stream, in the order
 of the blocks' tones. ``ifft_smp_ready[s]`` is low while stream s replays,
-while its skid buffer is full, while the stream has no PPDU running (before
+while its skid buffer is full or holds one sample with another that may
+already be arriving, while the stream has no PPDU running (before
 the start, after its last sample, and for stream 1 in a one-stream PPDU),
 and while the ``clk`` domain is in reset or flushing. The IFFT must supply
 every sample of a stream before the stream's pacer slot needs it

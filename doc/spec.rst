@@ -467,7 +467,7 @@ tones are not rotated and leave as (0, 0). Tones of a mapped value (0, 0)
 that are not null tones, such as a zero STF entry, pass through the
 rotation and also leave as (0, 0).
 
-The multiply takes three pipeline stages and the rounding a stage of its
+The multiply takes four pipeline stages and the rounding a stage of its
 own. The tone side has no latency bound.
 
 Sample path
@@ -552,7 +552,7 @@ Latency
      - 2
    * - phase accumulate and table address, SRAM read, SRAM output register
      - 3
-   * - quadrant fold, complex multiply (three stages), round and saturate
+   * - complex multiply by the table entry (four stages), round and saturate
      - 5
    * - front-end output register
      - 1
@@ -712,7 +712,7 @@ Timing plan
 Every register is a scan flop (``SDFHx1``, 84 ps clock to output and 34 ps
 setup at SS in LVT). From the 892.8 ps period, 27 ps of uncertainty and 5%
 derates leave about 700 ps of Liberty delay a stage, wires included.
-Multipliers take three stages, the CORDIC one iteration a stage, and
+Multipliers take four stages, the CORDIC one iteration a stage, and
 rounding a stage of its own. Base cells are LVT. SLVT is kept for repair, at
 most 32% of cells and less where idle power needs it. RVT serves hold and
 paths with slack.
@@ -748,7 +748,10 @@ The training table sits near the tone mapper in the north-west, the four
 sequencer buffers in a row across the middle, and the sine table beside the
 rotator in the south. Macros face their pin edge to the logic that uses
 them and keep halos and channels for taps and routing. Signals use M1 to M7.
-The grid has M1 and M2 rails and a mesh on M8 and M9, with via stacks down
-to the rails and straps over each SRAM's M4 supply pins. Static IR drop is at
+The grid has M1 and M2 rails and a mesh on M8 and M9. The rails reach the
+mesh through thin M5 straps at a 5.4 um pitch, because M8 runs parallel to
+the rails and a direct stack from M9 would leave the rails under M8 and the
+short rows between the SRAMs unconnected. M5 straps also cross each SRAM's
+M4 supply pins. Static IR drop is at
 most 3% per rail with 1.2 mW per SRAM. SRAM clock pins hang on the register
 tree.
