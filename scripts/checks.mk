@@ -1,6 +1,8 @@
 # project checks that the sign-off command does not make
 
-CHECKS_RESULTS ?= build/flow/results/asap7/auklet_tbtx/base
+VARIANT ?= base
+STAGE ?= 6_final
+CHECKS_RESULTS ?= build/flow/results/asap7/auklet_tbtx/$(VARIANT)
 NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 ODB ?= $(CHECKS_RESULTS)/6_final.odb
 SPEF ?= $(CHECKS_RESULTS)/6_final.spef
@@ -27,8 +29,15 @@ vt-mix:
 	set -o pipefail; ODB=$(ODB) NETLIST=$(NETLIST) $(OPENROAD_CHECK) scripts/vt_mix.tcl 2>&1 \
 		| grep -v 'ORD-2011' | tee $(CHECKS_OUT)/vt_mix.log
 
+# the sign-off power check once for each window, then the ratios of their
+# standard-cell power
+POWER_OUT := build/signoff/power
 power:
-	NETLIST=$(NETLIST) SPEF=$(SPEF) ODB=$(ODB) scripts/power.sh
+	for run in workload idle partial; do \
+		signoff run signoff/auklet_tbtx.toml --only power -j 4 -D power_run=test=$$run \
+			-D variant=$(VARIANT) -D stage=$(STAGE) --out $(POWER_OUT)/$$run || exit 1; \
+	done
+	python3 scripts/power_ratio.py $(POWER_OUT)
 
 scan-shift:
 	scripts/scan_shift.sh $(NETLIST)

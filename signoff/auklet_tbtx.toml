@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 variant = "base"
 stage = "6_final"
+power_run = "test=workload"
 
 [files]
 synth = "build/flow/results/asap7/auklet_tbtx/$variant/1_2_yosys.v"
@@ -25,7 +26,7 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 [power]
-workload = "test=workload"
+workload = "$power_run"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
