@@ -8,6 +8,7 @@ module tb_auklet_tbtx;
   localparam int FE_LATENCY = 11;
   localparam int FE_LATENCY_BOUND = 14;
   localparam int IFFT_LATENCY = 32;
+  localparam int FLUSH_RISE = 3;
   localparam int FLUSH_ACK_DELAY = 6;
   localparam int FLUSH_ACK_HOLD = 3;
   localparam int MAX_ERRORS = 10;
@@ -514,10 +515,11 @@ module tb_auklet_tbtx;
     end else if (ifft_flush) begin
       if (!recovering)
         fail("ifft_flush high outside a reset recovery");
+      // scan_mode bypasses the two release cycles of the reset synchronizer
       if (!flush_seen) begin
         flush_seen = 1;
-        if (cyc > rst_rise_cycle + 5)
-          fail($sformatf("ifft_flush rose %0d cycles after rst_n", cyc - rst_rise_cycle));
+        if (checks_on && cyc - rst_rise_cycle != (scan_mode ? FLUSH_RISE - 2 : FLUSH_RISE))
+          fail($sformatf("ifft_flush rose %0d cycles after rst_n with scan_mode %b", cyc - rst_rise_cycle, scan_mode));
       end
       flush_high++;
       if (flush_high == FLUSH_ACK_DELAY) begin
@@ -954,6 +956,7 @@ module tb_auklet_tbtx;
   // APB monitor
   int pcyc = 0;
   int apb_access_cycles = 0;
+  int preset_edges = 0;
   bit prdata_known = 0;
   logic [31:0] prev_prdata;
 
@@ -962,9 +965,14 @@ module tb_auklet_tbtx;
     if (!presetn) begin
       if (apb_pready && pcyc > 2)
         fail("apb_pready high while presetn is low");
+      preset_edges++;
+      if (preset_edges >= 2 && apb_prdata !== 32'h0)
+        fail($sformatf("apb_prdata reads %h after a pclk edge in presetn", apb_prdata));
       apb_access_cycles = 0;
-      prdata_known = 0;
+      prev_prdata = 32'h0;
+      prdata_known = 1;
     end else if (pcyc > 2) begin
+      preset_edges = 0;
       if (apb_psel && apb_penable)
         apb_access_cycles++;
       else
@@ -975,6 +983,10 @@ module tb_auklet_tbtx;
         fail("apb_pslverr high without apb_pready");
       if (!apb_pready && prdata_known && apb_prdata !== prev_prdata)
         fail("apb_prdata changed outside an access end");
+      if (apb_pready && apb_pwrite && prdata_known && apb_prdata !== prev_prdata)
+        fail($sformatf("apb_prdata changed from %h to %h at the end of a write", prev_prdata, apb_prdata));
+      if (apb_pready && !apb_pwrite && apb_pslverr && prdata_known && apb_prdata !== prev_prdata)
+        fail($sformatf("apb_prdata changed from %h to %h at the end of a refused read", prev_prdata, apb_prdata));
       if (apb_pready)
         apb_access_cycles = 0;
       prev_prdata = apb_prdata;
@@ -1104,9 +1116,17 @@ module tb_auklet_tbtx;
 
   int armed_ppdu = -1;
 
+  task automatic check_ctrl(input bit armed, input string where);
+    logic [31:0] ctrl;
+    apb_read(ADDR_CTRL, ctrl, 0);
+    if (ctrl !== {31'h0, armed})
+      fail($sformatf("CTRL reads %h %s", ctrl, where));
+  endtask
+
   task automatic arm_set(input int p);
     write_set(p);
     apb_write(ADDR_CTRL, 32'h1, 0);
+    check_ctrl(1, "after ARM");
     armed_ppdu = p;
     @(negedge clk);
     plan_ppdu = p;
@@ -1214,6 +1234,13 @@ module tb_auklet_tbtx;
       @(negedge clk);
   endtask
 
+  // the next staging write would only meet LOAD_PENDING, so the master waits out the acknowledge
+  task automatic apb_idle(input int cycles);
+    repeat (cycles) @(posedge pclk);
+    #1;
+    apb_free_time = $realtime;
+  endtask
+
   // tables
   task automatic load_row(input int table_index, input int row, input logic [63:0] data);
     apb_write_retry(ADDR_TBL_ADDR, 32'(table_index * 256 + row));
@@ -1221,29 +1248,100 @@ module tb_auklet_tbtx;
     if (table_index != 0)
       apb_write_retry(ADDR_TBL_DATA1, data[63:32]);
     apb_write(ADDR_TBL_GO, 32'h0, 0);
+    apb_idle(3);
     if (lanes == 2 && table_index == 1) begin
       apb_write_retry(ADDR_TBL_ADDR, 32'(512 + row));
       apb_write(ADDR_TBL_GO, 32'h0, 0);
+      apb_idle(3);
     end
   endtask
 
-  // rows of an LTF type that no PPDU of the run uses are left unloaded
+  // tone plan of an RU, true for its data and pilot tones
+  function automatic bit ru_tone(input logic [31:0] ru_word, input int k);
+    int counts [0:7] = '{144, 64, 32, 16, 8, 4, 2, 1};
+    int quarter_low [0:3] = '{-500, -253, 12, 259};
+    int quarter_high [0:3] = '{-259, -12, 253, 500};
+    int spans_106 [0:3] = '{1, 106, 108, 213};
+    int spans_52 [0:7] = '{1, 52, 55, 106, 108, 159, 162, 213};
+    int spans_26 [0:17] = '{1, 26, 27, 52, 55, 80, 81, 106, 108, 133, 134, 159, 162, 187, 188, 213, 216, 241};
+    int code;
+    int q;
+    int b;
+    int m;
+    int parent;
+    int position;
+    int offset;
+    int low;
+    int high;
+    bit in_996;
+
+    code = ru_word[2:0];
+    q = ru_word[15:8] % counts[code];
+    b = (k + 2048) >> 10;
+    m = k + 1536 - 1024 * b;
+    in_996 = (m >= -500 && m <= -3) || (m >= 3 && m <= 500);
+    case (code)
+      7: return in_996;
+      6: return b >> 1 == q && in_996;
+      5: return b == q && in_996;
+      4: return b == q >> 1 && ((q % 2 == 0) ? (m >= -500 && m <= -12 && !(m > -259 && m < -253))
+                                              : (m >= 12 && m <= 500 && !(m > 253 && m < 259)));
+      3: return b == q >> 2 && m >= quarter_low[q % 4] && m <= quarter_high[q % 4];
+      default: begin
+        parent = code == 2 ? q / 2 : code == 1 ? q / 4 : q / 9;
+        position = code == 2 ? q % 2 : code == 1 ? q % 4 : q % 9;
+        if (b != parent >> 2)
+          return 0;
+        offset = m - quarter_low[parent % 4];
+        low = code == 2 ? spans_106[2 * position] : code == 1 ? spans_52[2 * position] : spans_26[2 * position];
+        high = code == 2 ? spans_106[2 * position + 1] : code == 1 ? spans_52[2 * position + 1] : spans_26[2 * position + 1];
+        return offset >= low && offset <= high;
+      end
+    endcase
+  endfunction
+
+  // training rows whose tones are null in every PPDU of the run are left unloaded
   task automatic load_tables(input bit skip_sine_row0);
     logic [31:0] status;
-    logic [31:0] word;
-    bit ltf4;
-    bit ltf2;
-    ltf4 = 0;
-    ltf2 = 0;
+    logic [31:0] ru_word;
+    logic [31:0] ltf_word;
+    logic [63:0] expected;
+    bit need_row [0:223];
+    int size;
+    int row;
+
+    foreach (need_row[r]) need_row[r] = 0;
     for (int p = 0; p < ppdu_count; p++) begin
-      word = set_word(p, 2);
-      if (word[0])
-        ltf4 = 1;
-      else
-        ltf2 = 1;
+      ru_word = set_word(p, 0);
+      ltf_word = set_word(p, 2);
+      for (int t = 0; t < 512; t++)
+        if (ru_tone(ru_word, 8 * (t - 256)))
+          need_row[192 + (t >> 4)] = 1;
+      for (int t = 0; t < 4096; t++)
+        if (ltf_word[0] && ru_tone(ru_word, t - 2048))
+          need_row[t >> 5] = 1;
+        else if (!ltf_word[0] && t < 2048 && ru_tone(ru_word, 2 * (t - 1024)))
+          need_row[128 + (t >> 5)] = 1;
     end
+
+    // every training tone that the model gives a value must sit in a loaded row
+    for (int p = 0; p < ppdu_count; p++) begin
+      ltf_word = set_word(p, 2);
+      size = ltf_word[0] ? 4096 : 2048;
+      for (int s = 0; s < (ppdu_two(p) ? 2 : 1); s++)
+        for (int i = 0; i < 512 + size && tone_off[p][s] + i < tone_off[p + 1][s]; i++) begin
+          expected = tone_word(s, tone_off[p][s] + i);
+          if (i < 512)
+            row = 192 + (i >> 4);
+          else
+            row = ltf_word[0] ? (i - 512) >> 5 : 128 + ((i - 512) >> 5);
+          if (expected[31:0] != 0 && !need_row[row])
+            fail($sformatf("training row %0d is left unloaded, but tone %0d of stream %0d in PPDU %0d needs it", row, i, s, p));
+        end
+    end
+
     for (int r = 0; r < 224; r++)
-      if (r >= 192 || (r < 128 && ltf4) || (r >= 128 && ltf2))
+      if (need_row[r])
         load_row(0, r, {32'h0, training_mem[r][31:0]});
     for (int r = skip_sine_row0 ? 1 : 0; r < 256; r++)
       load_row(1, r, sine_mem[r][63:0]);
@@ -1297,6 +1395,7 @@ module tb_auklet_tbtx;
     read_status(status);
     if (status[5])
       fail("ARMED high at the end of the run");
+    check_ctrl(0, "at the end of the run");
     if (committed && !status[1])
       fail("COMMITTED low after the last PPDU");
     if (!status[2])
@@ -1541,40 +1640,44 @@ module tb_auklet_tbtx;
     check_final_status(0);
   endtask
 
+  // rst_n falls a fraction of a cycle after a handshake on the encoder or the sample link
+  task automatic reset_in_transfer(input int p, input bit sample_link, input real fraction);
+    int waited;
+    bit found;
+    prepare_after_reset(p, found);
+    start_when_free(p, 1);
+    waited = 0;
+    found = 0;
+    while (!found) begin
+      @(posedge clk);
+      #(0.05 * period_ns);
+      found = sample_link ? (ifft_smp_ready[0] && ifft_smp_valid[0]) : (enc_ready[0] && enc_valid[0]);
+      waited++;
+      if (waited > 40000) begin
+        fail("no cycle with valid and ready both high");
+        finish_run();
+      end
+    end
+    #((fraction - 0.05) * period_ns);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    @(posedge clk);
+    #(0.5 * period_ns);
+    rst_n = 1'b1;
+    wait_recovered();
+  endtask
+
   task automatic run_reset_ready();
     logic [31:0] status;
     logic [31:0] rdata;
     bit err;
-    int waited;
     bit found;
     int plan_ppdus [0:3] = '{0, 0, 1, 1};
     real fractions [0:1] = '{0.1, 0.9};
     rx_pattern = RX_RANDOM;
 
-    // rst_n with the encoder link and then the sample link mid-transfer
-    for (int n = 0; n < 4; n++) begin
-      prepare_after_reset(plan_ppdus[n], found);
-      start_when_free(plan_ppdus[n], 1);
-      waited = 0;
-      found = 0;
-      while (!found) begin
-        @(posedge clk);
-        #(0.05 * period_ns);
-        found = n % 2 == 0 ? (enc_ready[0] && enc_valid[0]) : (ifft_smp_ready[0] && ifft_smp_valid[0]);
-        waited++;
-        if (waited > 40000) begin
-          fail("no cycle with valid and ready both high");
-          finish_run();
-        end
-      end
-      #((fractions[n / 2] - 0.05) * period_ns);
-      rst_n = 1'b0;
-      wait_cycles(10);
-      @(posedge clk);
-      #(0.5 * period_ns);
-      rst_n = 1'b1;
-      wait_recovered();
-    end
+    for (int n = 0; n < 4; n++)
+      reset_in_transfer(plan_ppdus[n], n % 2 == 1, fractions[n / 2]);
 
     // presetn with an access in its last cycle, while a PPDU runs on
     for (int n = 0; n < 2; n++) begin
@@ -1600,11 +1703,28 @@ module tb_auklet_tbtx;
       wait_done(done_count + 1);
     end
 
+    // both resets again in scan_mode, which bypasses the reset synchronizers, and a PPDU to the end
+    @(negedge clk);
+    scan_mode = 1'b1;
+    @(posedge pclk);
+    #2.5;
+    presetn = 1'b0;
+    refused_base = refused_count;
+    repeat (2) @(posedge pclk);
+    #5.3;
+    presetn = 1'b1;
+    apb_access(1'b0, ADDR_STATUS, 32'h0, 0, status, err, 1);
+    if (status[4] || status[5])
+      fail($sformatf("STATUS right after presetn in scan_mode reads %h", status));
+    reset_in_transfer(0, 0, 0.1);
     prepare_after_reset(4, found);
     start_when_free(4, 1);
     wait_done(done_count + 1);
-    if (dropped_count != 4)
-      fail($sformatf("%0d PPDUs dropped by rst_n, expected 4", dropped_count));
+    @(negedge clk);
+    scan_mode = 1'b0;
+
+    if (dropped_count != 5)
+      fail($sformatf("%0d PPDUs dropped by rst_n, expected 5", dropped_count));
     check_final_status(1);
   endtask
 
@@ -1633,7 +1753,7 @@ module tb_auklet_tbtx;
       apb_read(unlisted[i], status, 1);
       apb_write(unlisted[i], 32'hFFFF_FFFF, 1);
     end
-    apb_read(ADDR_CTRL, status, 0);
+    check_ctrl(0, "after reset");
 
     // arming needs every shadow register
     apb_write(ADDR_CTRL, 32'h1, 1);
@@ -1671,6 +1791,7 @@ module tb_auklet_tbtx;
     read_status(status);
     if (!status[5] || !status[0] || status[1])
       fail($sformatf("STATUS after ARM reads %h", status));
+    check_ctrl(1, "after ARM");
     apb_write(ADDR_RU + 12'h014, ~set_word(0, 5), 1);
     check_readback(ADDR_RU + 12'h014, set_word(0, 5));
     apb_write(ADDR_CTRL, 32'h1, 1);
@@ -1679,6 +1800,7 @@ module tb_auklet_tbtx;
     read_status(status);
     if (status[5] || status[1])
       fail($sformatf("STATUS after DISARM reads %h", status));
+    check_ctrl(0, "after DISARM");
 
     // a start without an armed set
     pulse_start(0, 0);
@@ -1709,6 +1831,7 @@ module tb_auklet_tbtx;
                        last_start_taken ? "taken" : "refused"));
       if (status[5])
         fail("ARMED high after DISARM");
+      check_ctrl(0, "after DISARM against a start");
       if (last_start_taken) begin
         wait_cycles(200);
         pulse_start(j, 0);
