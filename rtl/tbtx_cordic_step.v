@@ -11,9 +11,11 @@ module tbtx_cordic_step #(
   input  wire signed [19:0]     x_in,
   input  wire signed [19:0]     y_in,
   input  wire signed [ZIN-1:0]  z_in,
+  input  wire                   forward_in,
   output reg  signed [19:0]     x_out,
   output reg  signed [19:0]     y_out,
-  output reg  signed [ZOUT-1:0] z_out
+  output reg  signed [ZOUT-1:0] z_out,
+  output reg                    forward_out
 );
 
   wire gclk;
@@ -26,20 +28,23 @@ module tbtx_cordic_step #(
   );
 
   // z >= 0 turns the pair forward
-  wire forward = ~z_in[ZIN-1];
+  // The direction reaches x and the angle from its own register and y from
+  // the sign of z, so neither copy drives all three adders.
+  wire backward = z_in[ZIN-1];
 
   wire signed [19:0] x_shift = x_in >>> SHIFT;
   wire signed [19:0] y_shift = y_in >>> SHIFT;
   wire signed [ZIN:0] z_wide = {z_in[ZIN-1], z_in};
 
-  wire signed [19:0] x_next = forward ? x_in - y_shift : x_in + y_shift;
-  wire signed [19:0] y_next = forward ? y_in + x_shift : y_in - x_shift;
-  wire signed [ZIN:0] z_next = forward ? z_wide - ANGLE : z_wide + ANGLE;
+  wire signed [19:0] x_next = forward_in ? x_in - y_shift : x_in + y_shift;
+  wire signed [19:0] y_next = backward ? y_in - x_shift : y_in + x_shift;
+  wire signed [ZIN:0] z_next = forward_in ? z_wide - ANGLE : z_wide + ANGLE;
 
   always @(posedge gclk) begin
     x_out <= x_next;
     y_out <= y_next;
     z_out <= z_next[ZOUT-1:0];
+    forward_out <= ~z_next[ZOUT-1];
   end
 
 endmodule

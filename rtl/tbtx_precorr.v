@@ -175,8 +175,9 @@ module tbtx_precorr #(
   endgenerate
 
   // output fifos and the tone link
-  // A tone leaves the fifo only while the skid entry is free, so the ready
-  // pin loads nothing but the two port registers and the pop flag.
+  // The ready pin loads only the offer register, its skid entry and its own
+  // port register. The pop is formed from the registered ready and offer,
+  // so it comes in the cycle after the transfer as before.
   genvar stream;
   generate
     for (stream = 0; stream < 2; stream = stream + 1) begin : g_link
@@ -189,7 +190,8 @@ module tbtx_precorr #(
       reg  [31:0] data;
       reg         held;
       reg  [32:0] held_tone;
-      reg         pop;
+      reg         offered;
+      reg         ready_port;
 
       wire push = fifo_filled[stream] & ~held;
       wire free = ~valid | ready;
@@ -210,9 +212,9 @@ module tbtx_precorr #(
           valid <= 1'b0;
           last <= 1'b0;
           held <= 1'b0;
-          pop <= 1'b0;
+          offered <= 1'b0;
         end else begin
-          pop <= valid & ready;
+          offered <= valid;
           if (free) begin
             valid <= held | push;
             held <= 1'b0;
@@ -227,6 +229,10 @@ module tbtx_precorr #(
       end
 
       always @(posedge gclk_unit) begin
+        ready_port <= ready;
+      end
+
+      always @(posedge gclk_unit) begin
         if (free & held)
           data <= held_tone[31:0];
         else if (free & push)
@@ -236,7 +242,7 @@ module tbtx_precorr #(
       end
 
       assign offer_valid[stream] = valid;
-      assign tone_pop[stream] = pop;
+      assign tone_pop[stream] = offered & ready_port;
       assign ifft_tone_valid[stream] = valid;
       assign ifft_tone_last[stream] = last;
       assign ifft_tone_data[32*stream +: 32] = data;

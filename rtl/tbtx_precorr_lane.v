@@ -25,7 +25,7 @@ module tbtx_precorr_lane #(
   output wire        busy
 );
 
-  localparam DEPTH = 24;
+  localparam DEPTH = 26;
 
   // tag pipeline, one bit per stage
   reg [DEPTH-1:0] valid;
@@ -57,6 +57,7 @@ module tbtx_precorr_lane #(
 
   wire gclk_capture;
   wire gclk_product;
+  wire gclk_ramp;
   wire gclk_turn;
   wire gclk_coarse;
   wire gclk_round;
@@ -75,23 +76,30 @@ module tbtx_precorr_lane #(
     .gclk    (gclk_product)
   );
 
-  tbtx_clock_gate u_cg_turn (
+  tbtx_clock_gate u_cg_ramp (
     .clk     (clk),
     .en      (load[2] | rst),
+    .test_en (scan_en),
+    .gclk    (gclk_ramp)
+  );
+
+  tbtx_clock_gate u_cg_turn (
+    .clk     (clk),
+    .en      (load[3] | rst),
     .test_en (scan_en),
     .gclk    (gclk_turn)
   );
 
   tbtx_clock_gate u_cg_coarse (
     .clk     (clk),
-    .en      (load[3] | rst),
+    .en      (load[4] | rst),
     .test_en (scan_en),
     .gclk    (gclk_coarse)
   );
 
   tbtx_clock_gate u_cg_round (
     .clk     (clk),
-    .en      (load[23] | rst),
+    .en      (load[25] | rst),
     .test_en (scan_en),
     .gclk    (gclk_round)
   );
@@ -100,27 +108,55 @@ module tbtx_precorr_lane #(
   wire is_stf = in_kind == 2'd0;
   wire is_ltf = in_kind == 2'd1;
 
+  reg [15:0] delay;
+
+  always @(*) begin
+    case ({in_stream, is_stf})
+      2'b00: delay = delay_sym0;
+      2'b01: delay = delay_stf0;
+      2'b10: delay = delay_sym1;
+      default: delay = delay_stf1;
+    endcase
+  end
+
   reg [11:0] cap_k;
   reg [15:0] cap_delay;
+  reg [15:0] cap_triple;
   reg [2:0]  cap_pphase;
   reg [31:0] cap_value;
 
   always @(posedge gclk_capture) begin
     cap_k <= in_k;
-    case ({in_stream, is_stf})
-      2'b00: cap_delay <= delay_sym0;
-      2'b01: cap_delay <= delay_stf0;
-      2'b10: cap_delay <= delay_sym1;
-      default: cap_delay <= delay_stf1;
-    endcase
+    cap_delay <= delay;
+    cap_triple <= delay + (delay << 1);
     cap_pphase <= is_ltf ? in_pphase : 3'd0;
     cap_value <= in_value;
   end
 
   // ramp partial products
   // The delay registers hold -d, so no negation is needed here. k is
-  // sign-extended to 16 bits and taken a nibble at a time.
+  // sign-extended to 16 bits and taken a nibble at a time, each nibble as
+  // two digits that select a multiple of the delay.
   wire [15:0] k_wide = {{4{cap_k[11]}}, cap_k};
+
+  function [15:0] multiple;
+    input [1:0]  digit;
+    input [15:0] value;
+    input [15:0] triple;
+    begin
+      case (digit)
+        2'd1: multiple = value;
+        2'd2: multiple = value << 1;
+        2'd3: multiple = triple;
+        default: multiple = 16'd0;
+      endcase
+    end
+  endfunction
+
+  wire [15:0] digit_sum0 = multiple(k_wide[1:0], cap_delay, cap_triple) + (multiple(k_wide[3:2], cap_delay, cap_triple) << 2);
+  wire [15:0] digit_sum1 = multiple(k_wide[5:4], cap_delay, cap_triple) + (multiple(k_wide[7:6], cap_delay, cap_triple) << 2);
+  wire [15:0] digit_sum2 = multiple(k_wide[9:8], cap_delay, cap_triple) + (multiple(k_wide[11:10], cap_delay, cap_triple) << 2);
+  wire [15:0] digit_sum3 = multiple(k_wide[13:12], cap_delay, cap_triple) + (multiple(k_wide[15:14], cap_delay, cap_triple) << 2);
 
   reg [15:0] prod_part0;
   reg [15:0] prod_part1;
@@ -130,10 +166,10 @@ module tbtx_precorr_lane #(
   reg [31:0] prod_value;
 
   always @(posedge gclk_product) begin
-    prod_part0 <= cap_delay * k_wide[3:0];
-    prod_part1 <= (cap_delay * k_wide[7:4]) << 4;
-    prod_part2 <= (cap_delay * k_wide[11:8]) << 8;
-    prod_part3 <= (cap_delay * k_wide[15:12]) << 12;
+    prod_part0 <= digit_sum0;
+    prod_part1 <= digit_sum1 << 4;
+    prod_part2 <= digit_sum2 << 8;
+    prod_part3 <= digit_sum3 << 12;
     prod_pphase <= cap_pphase;
     prod_value <= cap_value;
   end
@@ -152,13 +188,26 @@ module tbtx_precorr_lane #(
     endcase
   end
 
+  // ramp sums
+  reg [15:0] ramp_low;
+  reg [15:0] ramp_high;
+  reg [3:0]  ramp_fraction;
+  reg [31:0] ramp_value;
+
+  always @(posedge gclk_ramp) begin
+    ramp_low <= prod_part0 + prod_part1;
+    ramp_high <= prod_part2 + prod_part3 + pphase_turn[19:4];
+    ramp_fraction <= pphase_turn[3:0];
+    ramp_value <= prod_value;
+  end
+
   reg [19:0] turn;
   reg [31:0] turn_value;
 
   always @(posedge gclk_turn) begin
-    turn[19:4] <= prod_part0 + prod_part1 + prod_part2 + prod_part3 + pphase_turn[19:4];
-    turn[3:0] <= pphase_turn[3:0];
-    turn_value <= prod_value;
+    turn[19:4] <= ramp_low + ramp_high;
+    turn[3:0] <= ramp_fraction;
+    turn_value <= ramp_value;
   end
 
   // coarse quarter turn
@@ -168,6 +217,7 @@ module tbtx_precorr_lane #(
   reg signed [19:0] coarse_x;
   reg signed [19:0] coarse_y;
   reg signed [17:0] coarse_z;
+  reg               coarse_forward;
 
   always @(posedge gclk_coarse) begin
     case (turn[19:18])
@@ -189,6 +239,7 @@ module tbtx_precorr_lane #(
       end
     endcase
     coarse_z <= {~turn[17], turn[16:0]};
+    coarse_forward <= turn[17];
   end
 
   // iterations
@@ -196,15 +247,16 @@ module tbtx_precorr_lane #(
   wire signed [19:0] cordic_y;
 
   tbtx_cordic u_cordic (
-    .clk     (clk),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .load    (load[19:4]),
-    .x_in    (coarse_x),
-    .y_in    (coarse_y),
-    .z_in    (coarse_z),
-    .x_out   (cordic_x),
-    .y_out   (cordic_y)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .load       (load[20:5]),
+    .x_in       (coarse_x),
+    .y_in       (coarse_y),
+    .z_in       (coarse_z),
+    .forward_in (coarse_forward),
+    .x_out      (cordic_x),
+    .y_out      (cordic_y)
   );
 
   // power scale
@@ -220,17 +272,17 @@ module tbtx_precorr_lane #(
 
       tbtx_clock_gate u_cg_scale (
         .clk     (clk),
-        .en      (load[19] | rst),
+        .en      (load[20] | rst),
         .test_en (scan_en),
         .gclk    (gclk_scale)
       );
 
       always @(posedge gclk_scale)
-        scale_held <= stream[18] ? scale1 : scale0;
+        scale_held <= stream[19] ? scale1 : scale0;
 
       assign scale = scale_held;
     end else begin : g_scale
-      assign scale = stream[19] ? scale1 : scale0;
+      assign scale = stream[20] ? scale1 : scale0;
     end
   endgenerate
 
@@ -241,7 +293,7 @@ module tbtx_precorr_lane #(
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
-    .load    (load[22:20]),
+    .load    (load[24:21]),
     .x_in    (cordic_x),
     .y_in    (cordic_y),
     .scale   (scale),

@@ -21,14 +21,14 @@ module tbtx_rot_lane (
   reg addr_valid;
   reg read_valid;
   reg table_valid;
-  reg fold_valid;
-  reg mul1_valid;
-  reg mul2_valid;
-  reg mul3_valid;
+  reg part_valid;
+  reg slice_valid;
+  reg half_valid;
+  reg full_valid;
   reg round_valid;
 
   // stage valids
-  wire busy = in_valid | addr_valid | read_valid | table_valid | fold_valid | mul1_valid | mul2_valid | mul3_valid | round_valid;
+  wire busy = in_valid | addr_valid | read_valid | table_valid | part_valid | slice_valid | half_valid | full_valid | round_valid;
   wire gclk_valid;
 
   tbtx_clock_gate u_cg_valid (
@@ -43,20 +43,20 @@ module tbtx_rot_lane (
       addr_valid <= 1'b0;
       read_valid <= 1'b0;
       table_valid <= 1'b0;
-      fold_valid <= 1'b0;
-      mul1_valid <= 1'b0;
-      mul2_valid <= 1'b0;
-      mul3_valid <= 1'b0;
+      part_valid <= 1'b0;
+      slice_valid <= 1'b0;
+      half_valid <= 1'b0;
+      full_valid <= 1'b0;
       round_valid <= 1'b0;
     end else begin
       addr_valid <= in_valid;
       read_valid <= addr_valid;
       table_valid <= read_valid;
-      fold_valid <= table_valid;
-      mul1_valid <= fold_valid;
-      mul2_valid <= mul1_valid;
-      mul3_valid <= mul2_valid;
-      round_valid <= mul3_valid;
+      part_valid <= table_valid;
+      slice_valid <= part_valid;
+      half_valid <= slice_valid;
+      full_valid <= half_valid;
+      round_valid <= full_valid;
     end
   end
 
@@ -64,10 +64,10 @@ module tbtx_rot_lane (
   wire gclk_addr;
   wire gclk_read;
   wire gclk_table;
-  wire gclk_fold;
-  wire gclk_mul1;
-  wire gclk_mul2;
-  wire gclk_mul3;
+  wire gclk_part;
+  wire gclk_slice;
+  wire gclk_half;
+  wire gclk_full;
   wire gclk_round;
 
   tbtx_clock_gate u_cg_addr (
@@ -91,37 +91,37 @@ module tbtx_rot_lane (
     .gclk   (gclk_table)
   );
 
-  tbtx_clock_gate u_cg_fold (
+  tbtx_clock_gate u_cg_part (
     .clk    (clk),
     .en     (table_valid | rst),
     .test_en(scan_en),
-    .gclk   (gclk_fold)
+    .gclk   (gclk_part)
   );
 
-  tbtx_clock_gate u_cg_mul1 (
+  tbtx_clock_gate u_cg_slice (
     .clk    (clk),
-    .en     (fold_valid | rst),
+    .en     (part_valid | rst),
     .test_en(scan_en),
-    .gclk   (gclk_mul1)
+    .gclk   (gclk_slice)
   );
 
-  tbtx_clock_gate u_cg_mul2 (
+  tbtx_clock_gate u_cg_half (
     .clk    (clk),
-    .en     (mul1_valid | rst),
+    .en     (slice_valid | rst),
     .test_en(scan_en),
-    .gclk   (gclk_mul2)
+    .gclk   (gclk_half)
   );
 
-  tbtx_clock_gate u_cg_mul3 (
+  tbtx_clock_gate u_cg_full (
     .clk    (clk),
-    .en     (mul2_valid | rst),
+    .en     (half_valid | rst),
     .test_en(scan_en),
-    .gclk   (gclk_mul3)
+    .gclk   (gclk_full)
   );
 
   tbtx_clock_gate u_cg_round (
     .clk    (clk),
-    .en     (mul3_valid | rst),
+    .en     (full_valid | rst),
     .test_en(scan_en),
     .gclk   (gclk_round)
   );
@@ -161,119 +161,160 @@ module tbtx_rot_lane (
     read_pair <= addr_phase[0];
   end
 
-  // table output register
-  reg [2:0]  table_tag;
-  reg [31:0] table_sample;
-  reg [1:0]  table_quadrant;
-  reg        table_pair;
-  reg [63:0] table_word;
+  // table output register, with the sample multiples for the multiply
+  // The pair select is held in both polarities, so that each copy drives
+  // only the cosine or only the sine half.
+  wire signed [15:0] read_i = read_sample[31:16];
+  wire signed [15:0] read_q = read_sample[15:0];
+
+  reg [2:0]         table_tag;
+  reg [31:0]        table_sample;
+  reg signed [17:0] table_triple_i;
+  reg signed [17:0] table_triple_q;
+  reg signed [16:0] table_negated_i;
+  reg signed [16:0] table_negated_q;
+  reg [1:0]         table_quadrant;
+  reg               table_pair;
+  reg               table_even;
+  reg [63:0]        table_word;
 
   always @(posedge gclk_table) begin
     table_tag <= read_tag;
     table_sample <= read_sample;
+    table_triple_i <= read_i + (read_i <<< 1);
+    table_triple_q <= read_q + (read_q <<< 1);
+    table_negated_i <= -read_i;
+    table_negated_q <= -read_q;
     table_quadrant <= read_quadrant;
     table_pair <= read_pair;
+    table_even <= ~read_pair;
     table_word <= table_rdata;
   end
 
-  // quadrant fold
-  wire [31:0]        pair_word = table_pair ? table_word[63:32] : table_word[31:0];
-  wire signed [16:0] cos_entry = {pair_word[31], pair_word[31:16]};
-  wire signed [16:0] sin_entry = {pair_word[15], pair_word[15:0]};
-  wire signed [16:0] cos_negated = -cos_entry;
-  wire signed [16:0] sin_negated = -sin_entry;
+  // partial products on 4-bit slices of the raw entry
+  // The quadrant's swap and negation are applied after rounding instead of
+  // here, which is exact because rounding is symmetric about zero. That keeps
+  // the operand select off the multiplier inputs.
+  wire [15:0] entry_cos = table_pair ? table_word[63:48] : table_word[31:16];
+  wire [15:0] entry_sin = table_even ? table_word[15:0] : table_word[47:32];
+  wire [15:0] sample_i = table_sample[31:16];
+  wire [15:0] sample_q = table_sample[15:0];
 
-  reg [2:0]         fold_tag;
-  reg signed [15:0] fold_i;
-  reg signed [15:0] fold_q;
-  reg signed [16:0] fold_cos;
-  reg signed [16:0] fold_sin;
+  // sample times one radix-4 digit of the entry, the top digit signed
+  function signed [17:0] multiple;
+    input [1:0]  digit;
+    input        top;
+    input [15:0] sample;
+    input [17:0] triple;
+    input [16:0] negated;
+    begin
+      case ({top, digit})
+        3'b001, 3'b101: multiple = {{2{sample[15]}}, sample};
+        3'b010: multiple = {sample[15], sample, 1'b0};
+        3'b011: multiple = triple;
+        3'b110: multiple = {negated, 1'b0};
+        3'b111: multiple = {negated[16], negated};
+        default: multiple = 18'd0;
+      endcase
+    end
+  endfunction
 
-  always @(posedge gclk_fold) begin
-    fold_tag <= table_tag;
-    fold_i <= table_sample[31:16];
-    fold_q <= table_sample[15:0];
-    case (table_quadrant)
-      2'd0: begin
-        fold_cos <= cos_entry;
-        fold_sin <= sin_entry;
-      end
-      2'd1: begin
-        fold_cos <= sin_negated;
-        fold_sin <= cos_entry;
-      end
-      2'd2: begin
-        fold_cos <= cos_negated;
-        fold_sin <= sin_negated;
-      end
-      default: begin
-        fold_cos <= sin_entry;
-        fold_sin <= cos_negated;
-      end
-    endcase
+  reg [2:0]         part_tag;
+  reg [1:0]         part_quadrant;
+  reg signed [19:0] part_ic [0:3];
+  reg signed [19:0] part_qs [0:3];
+  reg signed [19:0] part_is [0:3];
+  reg signed [19:0] part_qc [0:3];
+
+  integer slice;
+
+  always @(posedge gclk_part) begin
+    part_tag <= table_tag;
+    part_quadrant <= table_quadrant;
+    for (slice = 0; slice < 4; slice = slice + 1) begin
+      part_ic[slice] <= multiple(entry_cos[4*slice +: 2], 1'b0, sample_i, table_triple_i, table_negated_i)
+                        + (multiple(entry_cos[4*slice+2 +: 2], slice == 3, sample_i, table_triple_i, table_negated_i) <<< 2);
+      part_qs[slice] <= multiple(entry_sin[4*slice +: 2], 1'b0, sample_q, table_triple_q, table_negated_q)
+                        + (multiple(entry_sin[4*slice+2 +: 2], slice == 3, sample_q, table_triple_q, table_negated_q) <<< 2);
+      part_is[slice] <= multiple(entry_sin[4*slice +: 2], 1'b0, sample_i, table_triple_i, table_negated_i)
+                        + (multiple(entry_sin[4*slice+2 +: 2], slice == 3, sample_i, table_triple_i, table_negated_i) <<< 2);
+      part_qc[slice] <= multiple(entry_cos[4*slice +: 2], 1'b0, sample_q, table_triple_q, table_negated_q)
+                        + (multiple(entry_cos[4*slice+2 +: 2], slice == 3, sample_q, table_triple_q, table_negated_q) <<< 2);
+    end
   end
 
-  // multiply, partial products
-  // each 17-bit factor is split at bit 8 so that a stage holds only 16 x 9 products
-  wire signed [8:0] cos_low = {1'b0, fold_cos[7:0]};
-  wire signed [8:0] cos_high = fold_cos[16:8];
-  wire signed [8:0] sin_low = {1'b0, fold_sin[7:0]};
-  wire signed [8:0] sin_high = fold_sin[16:8];
+  // slice sums, swapped for odd quadrants
+  reg [2:0]         slice_tag;
+  reg               slice_negate_i;
+  reg               slice_negate_q;
+  reg signed [20:0] slice_i [0:3];
+  reg signed [20:0] slice_q [0:3];
 
-  reg [2:0]         mul1_tag;
-  reg signed [23:0] mul1_ic_low;
-  reg signed [23:0] mul1_ic_high;
-  reg signed [23:0] mul1_qs_low;
-  reg signed [23:0] mul1_qs_high;
-  reg signed [23:0] mul1_is_low;
-  reg signed [23:0] mul1_is_high;
-  reg signed [23:0] mul1_qc_low;
-  reg signed [23:0] mul1_qc_high;
-
-  always @(posedge gclk_mul1) begin
-    mul1_tag <= fold_tag;
-    mul1_ic_low <= fold_i * cos_low;
-    mul1_ic_high <= fold_i * cos_high;
-    mul1_qs_low <= fold_q * sin_low;
-    mul1_qs_high <= fold_q * sin_high;
-    mul1_is_low <= fold_i * sin_low;
-    mul1_is_high <= fold_i * sin_high;
-    mul1_qc_low <= fold_q * cos_low;
-    mul1_qc_high <= fold_q * cos_high;
+  always @(posedge gclk_slice) begin
+    slice_tag <= part_tag;
+    slice_negate_i <= part_quadrant[1] ^ part_quadrant[0];
+    slice_negate_q <= part_quadrant[1];
+    for (slice = 0; slice < 4; slice = slice + 1) begin
+      if (part_quadrant[0]) begin
+        slice_i[slice] <= part_is[slice] + part_qc[slice];
+        slice_q[slice] <= part_ic[slice] - part_qs[slice];
+      end else begin
+        slice_i[slice] <= part_ic[slice] - part_qs[slice];
+        slice_q[slice] <= part_is[slice] + part_qc[slice];
+      end
+    end
   end
 
-  // multiply, real and imaginary halves
-  reg [2:0]         mul2_tag;
-  reg signed [24:0] mul2_real_low;
-  reg signed [24:0] mul2_real_high;
-  reg signed [24:0] mul2_imag_low;
-  reg signed [24:0] mul2_imag_high;
+  // byte sums
+  reg [2:0]         half_tag;
+  reg               half_negate_i;
+  reg               half_negate_q;
+  reg signed [25:0] half_i_low;
+  reg signed [25:0] half_i_high;
+  reg signed [25:0] half_q_low;
+  reg signed [25:0] half_q_high;
 
-  always @(posedge gclk_mul2) begin
-    mul2_tag <= mul1_tag;
-    mul2_real_low <= mul1_ic_low - mul1_qs_low;
-    mul2_real_high <= mul1_ic_high - mul1_qs_high;
-    mul2_imag_low <= mul1_is_low + mul1_qc_low;
-    mul2_imag_high <= mul1_is_high + mul1_qc_high;
+  always @(posedge gclk_half) begin
+    half_tag <= slice_tag;
+    half_negate_i <= slice_negate_i;
+    half_negate_q <= slice_negate_q;
+    half_i_low <= slice_i[0] + (slice_i[1] <<< 4);
+    half_i_high <= slice_i[2] + (slice_i[3] <<< 4);
+    half_q_low <= slice_q[0] + (slice_q[1] <<< 4);
+    half_q_high <= slice_q[2] + (slice_q[3] <<< 4);
   end
 
-  // multiply, final sums
-  reg [2:0]         mul3_tag;
-  reg signed [32:0] mul3_real;
-  reg signed [32:0] mul3_imag;
+  // full products
+  reg [2:0]         full_tag;
+  reg               full_negate_i;
+  reg               full_negate_q;
+  reg signed [32:0] full_i;
+  reg signed [32:0] full_q;
 
-  always @(posedge gclk_mul3) begin
-    mul3_tag <= mul2_tag;
-    mul3_real <= (mul2_real_high <<< 8) + {{8{mul2_real_low[24]}}, mul2_real_low};
-    mul3_imag <= (mul2_imag_high <<< 8) + {{8{mul2_imag_low[24]}}, mul2_imag_low};
+  always @(posedge gclk_full) begin
+    full_tag <= half_tag;
+    full_negate_i <= half_negate_i;
+    full_negate_q <= half_negate_q;
+    full_i <= half_i_low + (half_i_high <<< 8);
+    full_q <= half_q_low + (half_q_high <<< 8);
   end
 
-  // round and saturate
+  // round, negate and saturate
+  // rnd(-p) is formed as (~p + 2^14 + sign(p)) >>> 15, so the negation costs
+  // an inversion and a different bias rather than a second carry chain.
   function [15:0] round_saturate;
     input [32:0] value;
+    input        negate;
+    reg   [32:0] operand;
+    reg   [32:0] bias;
     reg   [32:0] biased;
     begin
-      biased = value + (value[32] ? 33'd16383 : 33'd16384);
+      operand = negate ? ~value : value;
+      if (negate)
+        bias = value[32] ? 33'd16385 : 33'd16384;
+      else
+        bias = value[32] ? 33'd16383 : 33'd16384;
+      biased = operand + bias;
       if (biased[32:30] == 3'b000 || biased[32:30] == 3'b111)
         round_saturate = biased[30:15];
       else if (biased[32])
@@ -287,8 +328,8 @@ module tbtx_rot_lane (
   reg [31:0] round_data;
 
   always @(posedge gclk_round) begin
-    round_tag <= mul3_tag;
-    round_data <= {round_saturate(mul3_real), round_saturate(mul3_imag)};
+    round_tag <= full_tag;
+    round_data <= {round_saturate(full_i, full_negate_i), round_saturate(full_q, full_negate_q)};
   end
 
   assign out_valid = round_valid;

@@ -32,7 +32,11 @@ module tbtx_seq (
   wire [1:0]  done;
 
   // slots at frame cycles 0 and 4 for stream 0, 1 and 5 for stream 1
-  wire [1:0] slot = {running & (frame[1] | frame[5]), running & (frame[0] | frame[4])};
+  // Frame cycle 0 of a PPDU is the cycle in which the first stream-0
+  // transfer shows in the skid buffer's port flops, so the pacer start comes
+  // from flops and not from the valid pin.
+  wire       start = waiting & accept[0];
+  wire [1:0] slot = {running & (frame[1] | frame[5]), start | (running & (frame[0] | frame[4]))};
 
   genvar stream;
   generate
@@ -101,10 +105,10 @@ module tbtx_seq (
       if (go) begin
         waiting <= 1'b1;
         running <= 1'b0;
-      end else if (waiting & accept[0]) begin
+      end else if (start) begin
         waiting <= 1'b0;
         running <= 1'b1;
-        frame <= 7'b0000001;
+        frame <= 7'b0000010;
       end else if (running) begin
         running <= ~last;
         frame <= {frame[5:0], frame[6]};

@@ -31,48 +31,38 @@ module tbtx_seq_stream (
   reg [11:0] block;
   reg [11:0] index;
   reg [10:0] repeat_index;
-  reg [1:0]  count;
-  reg        write_pointer;
-  reg        read_pointer;
-  reg        ready;
   reg        request_valid;
   reg        request_write;
   reg        request_bank;
   reg [7:0]  request_row;
   reg [1:0]  read_done;
 
-  // skid buffer
-  reg [31:0] entry0;
-  reg [31:0] entry1;
+  // skid buffer at the port
+  wire        allow;
+  wire        buffered;
+  wire [31:0] pop_sample;
+  wire        pop;
+  wire        taken;
 
-  wire push = smp_valid & ready;
-  wire gclk_entry0;
-  wire gclk_entry1;
-
-  assign accept = push;
-  assign smp_ready = ready & ~rst;
-
-  tbtx_clock_gate u_cg_entry0 (
-    .clk    (clk),
-    .en     ((push & ~write_pointer) | rst),
-    .test_en(scan_en),
-    .gclk   (gclk_entry0)
+  tbtx_skid #(
+    .WIDTH (32)
+  ) u_skid (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .on          (go | active),
+    .in_valid    (smp_valid),
+    .in_ready    (smp_ready),
+    .in_data     (smp_data),
+    .allow       (allow),
+    .out_valid   (buffered),
+    .out_data    (pop_sample),
+    .out_pop     (pop),
+    .taken       (taken),
+    .ready_state ()
   );
 
-  tbtx_clock_gate u_cg_entry1 (
-    .clk    (clk),
-    .en     ((push & write_pointer) | rst),
-    .test_en(scan_en),
-    .gclk   (gclk_entry1)
-  );
-
-  always @(posedge gclk_entry0) begin
-    entry0 <= smp_data;
-  end
-
-  always @(posedge gclk_entry1) begin
-    entry1 <= smp_data;
-  end
+  assign accept = taken;
 
   // block sizes
   wire [11:0] forward_last = (kind == KIND_STF) ? 12'd511 : (kind == KIND_LTF && !act_ltf4x) ? 12'd2047 : 12'd4095;
@@ -81,14 +71,14 @@ module tbtx_seq_stream (
   wire        capture = (kind == KIND_STF) || (index[11:10] == 2'b00 && index[9:0] <= guard_last[9:0]);
 
   // slot actions
-  wire slot_forward = slot & active & ~replay & (count != 2'd0);
+  wire slot_forward = slot & active & ~replay & buffered;
   wire slot_replay = slot & active & replay;
   wire forward_end = slot_forward & (index == forward_last);
   wire replay_end = slot_replay & (repeat_index == replay_last);
   wire [11:0] block_next = block + 12'd1;
   wire ltf_end = (kind == KIND_LTF) & (block_next[3:0] == act_nltf);
   wire data_end = (kind == KIND_DATA) & (block_next == act_nsym);
-  wire pop = slot_forward;
+  assign pop = slot_forward;
 
   // replayed samples come from the word that the previous read brought in
   reg  [63:0] bank_word0;
@@ -96,7 +86,6 @@ module tbtx_seq_stream (
   wire [9:0]  replay_position = (kind == KIND_STF) ? {1'b0, repeat_index[8:0]} : repeat_index[9:0];
   wire [63:0] replay_word = replay_position[9] ? bank_word1 : bank_word0;
   wire [31:0] replay_sample = replay_position[0] ? replay_word[63:32] : replay_word[31:0];
-  wire [31:0] pop_sample = read_pointer ? entry1 : entry0;
   wire [10:0] repeat_next = repeat_index + 11'd1;
 
   assign emit = slot_forward | slot_replay;
@@ -113,9 +102,10 @@ module tbtx_seq_stream (
   wire replay_read = slot_replay & replay_position[0] & ~replay_end;
 
   // next state
-  wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
   wire       active_next = go ? used : active & ~emit_final;
   wire       replay_next = ~go & (replay ? ~replay_end : forward_end);
+
+  assign allow = active_next & ~replay_next & ~link_hold;
 
   // control registers
   wire gclk_control;
@@ -136,10 +126,6 @@ module tbtx_seq_stream (
       block <= 12'd0;
       index <= 12'd0;
       repeat_index <= 11'd0;
-      count <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      ready <= 1'b0;
       request_valid <= 1'b0;
       request_write <= 1'b0;
       request_bank <= 1'b0;
@@ -148,7 +134,6 @@ module tbtx_seq_stream (
     end else begin
       active <= active_next;
       replay <= replay_next;
-      ready <= active_next & ~replay_next & (count_next != 2'd2) & ~link_hold;
       read_done[0] <= request_valid & ~request_write & ~request_bank;
       read_done[1] <= request_valid & ~request_write & request_bank;
 
@@ -158,15 +143,7 @@ module tbtx_seq_stream (
         block <= 12'd0;
         index <= 12'd0;
         repeat_index <= 11'd0;
-        count <= 2'd0;
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
       end else begin
-        count <= count_next;
-        if (push)
-          write_pointer <= ~write_pointer;
-        if (pop)
-          read_pointer <= ~read_pointer;
         if (emit_final)
           done <= 1'b1;
 

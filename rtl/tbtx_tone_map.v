@@ -148,10 +148,8 @@ module tbtx_tone_map (
     reg  [11:0] s4_k;
     reg  [1:0]  s4_class;
     reg         s4_last;
-    reg  [15:0] s4_high_i;
-    reg  [15:0] s4_low_i;
-    reg  [15:0] s4_high_q;
-    reg  [15:0] s4_low_q;
+    reg  [11:0] s4_part_i [0:3];
+    reg  [11:0] s4_part_q [0:3];
 
     // unit gate
     wire unit_en = go | go_d1 | go_d2 | (|busy) | s1_valid | s2_valid | s3_valid | s4_valid | tm_valid;
@@ -411,7 +409,7 @@ module tbtx_tone_map (
         endcase
     end
 
-    // stage 4: partial products on the two halves of the scale
+    // stage 4: partial products on the nibbles of the scale
     tbtx_clock_gate u_cg_s4 (
         .clk     (clk),
         .en      (s3_valid | rst),
@@ -419,8 +417,9 @@ module tbtx_tone_map (
         .gclk    (gclk_s4)
     );
 
-    wire signed [7:0] scale_high = {1'b0, s3_scale[13:7]};
-    wire signed [7:0] scale_low = {1'b0, s3_scale[6:0]};
+    wire [15:0] scale_wide = {2'b00, s3_scale};
+
+    integer nibble;
 
     always @(posedge gclk_s4) begin
         s4_stream <= s3_stream;
@@ -429,10 +428,10 @@ module tbtx_tone_map (
         s4_k <= s3_k;
         s4_class <= s3_class;
         s4_last <= s3_last;
-        s4_high_i <= $signed(s3_level_i) * scale_high;
-        s4_low_i <= $signed(s3_level_i) * scale_low;
-        s4_high_q <= $signed(s3_level_q) * scale_high;
-        s4_low_q <= $signed(s3_level_q) * scale_low;
+        for (nibble = 0; nibble < 4; nibble = nibble + 1) begin
+            s4_part_i[nibble] <= $signed(s3_level_i) * $signed({1'b0, scale_wide[4*nibble +: 4]});
+            s4_part_q[nibble] <= $signed(s3_level_q) * $signed({1'b0, scale_wide[4*nibble +: 4]});
+        end
     end
 
     // stage 5: sum, tone index and output
@@ -445,8 +444,8 @@ module tbtx_tone_map (
 
     wire [11:0] s4_j = (s4_kind == KIND_STF) ? {{3{s4_k[11]}}, s4_k[11:3]} : ((s4_kind == KIND_LTF) & ~ltf4x) ? {s4_k[11], s4_k[11:1]} : s4_k;
 
-    wire [15:0] value_i = {s4_high_i[8:0], 7'd0} + s4_low_i;
-    wire [15:0] value_q = {s4_high_q[8:0], 7'd0} + s4_low_q;
+    wire [15:0] value_i = {{4{s4_part_i[0][11]}}, s4_part_i[0]} + {s4_part_i[1], 4'd0} + {s4_part_i[2][7:0], 8'd0} + {s4_part_i[3][3:0], 12'd0};
+    wire [15:0] value_q = {{4{s4_part_q[0][11]}}, s4_part_q[0]} + {s4_part_q[1], 4'd0} + {s4_part_q[2][7:0], 8'd0} + {s4_part_q[3][3:0], 12'd0};
 
     always @(posedge gclk_out) begin
         tm_stream <= s4_stream;

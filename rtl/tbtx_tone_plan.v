@@ -23,22 +23,24 @@ module tbtx_tone_plan (
     wire in_second = (m >= $signed(lo2)) & (m <= $signed(hi2));
     wire in_ru = blocks[block] & (in_first | in_second);
 
-    // pilots of the large RUs by magnitude of m
-    wire [9:0] magnitude = m[9] ? -m : m;
+    // pilots of the large RUs at m and -m
+    // m is compared with both signs of each position, which keeps a negation
+    // off the path from the tone counter.
+    wire [9:0] m_bits = m;
 
     reg pilot_996;
     reg pilot_242_extra;
 
     always @(*) begin
-        case (magnitude)
-            10'd24, 10'd92, 10'd158, 10'd226, 10'd266, 10'd334, 10'd400, 10'd468: pilot_996 = 1'b1;
+        case (m_bits)
+            10'd24, -10'd24, 10'd92, -10'd92, 10'd158, -10'd158, 10'd226, -10'd226, 10'd266, -10'd266, 10'd334, -10'd334, 10'd400, -10'd400, 10'd468, -10'd468: pilot_996 = 1'b1;
             default: pilot_996 = 1'b0;
         endcase
     end
 
     always @(*) begin
-        case (magnitude)
-            10'd50, 10'd118, 10'd184, 10'd252, 10'd292, 10'd360, 10'd426, 10'd494: pilot_242_extra = 1'b1;
+        case (m_bits)
+            10'd50, -10'd50, 10'd118, -10'd118, 10'd184, -10'd184, 10'd252, -10'd252, 10'd292, -10'd292, 10'd360, -10'd360, 10'd426, -10'd426, 10'd494, -10'd494: pilot_242_extra = 1'b1;
             default: pilot_242_extra = 1'b0;
         endcase
     end
