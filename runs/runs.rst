@@ -58,3 +58,23 @@ reports it. Runs before clock tree synthesis use ideal clocks.
      -
      - 10,217 (55%)
      - placement-first.rst
+   * - place-4
+     - (working tree)
+     - placement
+     - -26.2 (rotator)
+     -
+     -
+     -
+     -
+     -
+     - placement-rtl-timing.rst
+   * - place-5
+     - 526cbac
+     - placement
+     - +46.0
+     - 0
+     -
+     -
+     -
+     - 9,892 (53%)
+     - placement-rtl-timing.rst
