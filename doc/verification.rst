@@ -108,3 +108,41 @@ Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. In
 every run the testbench asserts that the first-sample latency is the same
 for every PPDU and at most 14 cycles, that ``rx_out`` equals ``rx_in`` two
 cycles earlier, and that the front-end cadence of the specification holds.
+
+Results and RTL freeze
+----------------------
+
+The RTL is frozen at commit 526cbac. Later RTL changes need a reason from a
+report, a review or a failing test. On that commit the sign-off command
+gave these results (``--only lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - all eleven runs pass; first-sample latency 11 cycles in every PPDU;
+       571.4 front-end samples per 1000 cycles in the workload
+   * - coverage
+     - 98.9% of lines and 97.5% of branches
+   * - mutants
+     - 29 of 30 over all modules and 20 of 20 in control logic
+   * - run time
+     - 49 s for the eleven runs together, over the 40 s that the sign-off
+       command aims at (a note, not a failure)
+
+Coverage and mutants are part of CI from this commit on.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* One mutant survives: the clock of one tone FIFO entry's gate inverted.
+  The entry then captures the same registered value half a cycle early,
+  which no port can show, because the credit counters never let a tone
+  into a full FIFO.
+* The run time is over the aim mostly because of the table loads over APB
+  at 100 MHz (about a third of the cycles) and the scan-mode run, which
+  makes the internal resets live in every run.
+* The layout of RUs below 242 tones is the block's own regular layout and
+  was not compared with the standard's RU tables.
