@@ -1,5 +1,6 @@
 module tbtx_fifo_tone (
   input  wire        clk,
+  input  wire        tag_clk,
   input  wire        rst,
   input  wire        scan_en,
   input  wire        write,
@@ -12,7 +13,7 @@ module tbtx_fifo_tone (
   reg [5:0] write_ptr;
   reg [5:0] read_ptr;
 
-  always @(posedge clk) begin
+  always @(posedge tag_clk) begin
     if (rst) begin
       write_ptr <= 6'd0;
       read_ptr <= 6'd0;

@@ -72,7 +72,7 @@ module tbtx_precorr #(
   wire gclk_set;
 
   tbtx_clock_gate u_cg_set (
-    .clk     (gclk_unit),
+    .clk     (clk),
     .en      (go | rst),
     .test_en (scan_en),
     .gclk    (gclk_set)
@@ -109,7 +109,8 @@ module tbtx_precorr #(
         tbtx_precorr_lane #(
           .SHARED (0)
         ) u_lane (
-          .clk        (gclk_unit),
+          .clk        (clk),
+          .tag_clk    (gclk_unit),
           .rst        (rst),
           .scan_en    (scan_en),
           .in_valid   (tr_valid & (tr_stream == lane)),
@@ -141,7 +142,8 @@ module tbtx_precorr #(
       tbtx_precorr_lane #(
         .SHARED (1)
       ) u_lane (
-        .clk        (gclk_unit),
+        .clk        (clk),
+        .tag_clk    (gclk_unit),
         .rst        (rst),
         .scan_en    (scan_en),
         .in_valid   (tr_valid),
@@ -197,7 +199,8 @@ module tbtx_precorr #(
       wire free = ~valid | ready;
 
       tbtx_fifo_tone u_fifo (
-        .clk        (gclk_unit),
+        .clk        (clk),
+        .tag_clk    (gclk_unit),
         .rst        (rst),
         .scan_en    (scan_en),
         .write      (fifo_write[stream]),

@@ -2,6 +2,7 @@ module tbtx_precorr_lane #(
   parameter SHARED = 1
 ) (
   input  wire        clk,
+  input  wire        tag_clk,
   input  wire        rst,
   input  wire        scan_en,
   input  wire        in_valid,
@@ -35,7 +36,7 @@ module tbtx_precorr_lane #(
 
   wire in_live = in_valid & ~in_null;
 
-  always @(posedge clk) begin
+  always @(posedge tag_clk) begin
     if (rst) begin
       valid <= {DEPTH{1'b0}};
       live <= {DEPTH{1'b0}};
@@ -45,7 +46,7 @@ module tbtx_precorr_lane #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge tag_clk) begin
     stream <= {stream[DEPTH-2:0], in_stream};
     last <= {last[DEPTH-2:0], in_last};
   end
