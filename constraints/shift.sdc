@@ -24,13 +24,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 source /opt/signoff/sdc.tcl
 
-# test mode bypasses the reset synchronizers, so rst_n and presetn are
-# timed like any other input
 set port_budget [expr {0.4 * $shift_period}]
 
 # ports on pclk
 set outside [at_mean_arrival pclk]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[7]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set_input_delay {*}$outside -max $port_budget $apb_inputs
 set_input_delay {*}$outside -min 0 $apb_inputs
@@ -39,7 +37,7 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 
 # every other port on clk
 set outside [at_mean_arrival clk]
-set main_inputs [get_ports {rst_n enc_valid[*] enc_data[*] ppdu_start
+set main_inputs [get_ports {enc_valid[*] enc_data[*] ppdu_start
   ifft_tone_ready[*] ifft_smp_valid[*] ifft_smp_data[*] ifft_flush_ack
   rx_in_valid rx_in_data[*] scan_en scan_mode
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -59,3 +57,10 @@ set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk] -to [ge
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# resets
+# rst_n and presetn stay inactive while the chains shift, and in test mode
+# they reach the flops without the synchronizers, so each keeps a bound of
+# one port budget and no hold or removal check
+set_max_delay -ignore_clock_latency $port_budget -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -234,12 +234,140 @@ each scan input is tied to the flop's own output. The four flops of the two
 reset synchronizers keep their asynchronous reset and stay outside the
 chains.
 
+Scan chains
+-----------
+
+The chains are stitched by location after the first global placement
+(``flow/scan_chains.tcl``), before the pins are placed, so the pin placer
+puts each scan port next to the end of its chain. ``SDFHx1`` has only a QN
+output, so every link inverts the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - ``clk``
+     - equal shares of the ``clk`` flops, within one flop
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - every ``pclk`` flop
+
+The ``clk`` flops are sorted from south to north and cut into seven bands
+of equal flop count. Within a band the southern half is taken in columns of
+2.16 um from east to west, and the northern half comes back from west to
+east, so both ends of a chain lie towards the scan ports on the east edge.
+The first stage of every ``tbtx_sync`` synchronizer is placed in its chain
+directly ahead of its own second stage, so the first stage never feeds any
+other flop and no chain ends on it. Each chain ends on a flop with a
+synchronous reset where the band has one, so ``scan_out`` is known after a
+functional reset. ``scan_out`` is driven through a buffer of its own in place
+of the tie cell of the unstitched netlist.
+
+Clock tree
+----------
+
+Both clocks get their trees from the stock tree builder
+(``clock_tree_synthesis``) with ``BUFx12`` leaves and a ``BUFx16f`` root, in
+LVT. The builder's wire estimate is set to the RC of M5, which the clock
+nets are routed on, in place of the platform's value of 51 ohm/um.
+
+The SRAM clock pins are taken off their nets before the tree is built,
+because the builder would put the SRAMs on a macro tree of their own and
+clock them well ahead of their registers. After the tree is built each SRAM
+clock pin is joined to the leaf of its own clock net whose driver is nearest
+to the pin, and is then delayed with the branches below to the arrival of
+the registers. Every clock gate is sized up from ``ICGx1`` (RVT) to
+``ICGx3`` (LVT) before the tree is built. Gates are nested two deep in the
+pre-corrector and the rotator, and the weak gate added about 80 ps to the
+deepest branch, to which the builder then padded every other branch.
+
+The builder places each clock gate on the tree by its own estimate of the
+subtree below it. On the first placement this left whole branches of
+``clk`` up to 90 ps apart, while the registers within a branch lay within a
+few picoseconds of each other. After the tree is built the flow measures
+the mean arrival of the registers in every branch of the root tree, where
+a branch is a clock gate with everything below it (nested gates included),
+a subtree of buffers that holds registers and no gate, or a single register
+or SRAM. It puts ``BUFx4`` buffers ahead of each early branch, one for
+every 25 ps that it lies ahead of the latest branch. On the first placement
+this brought the register branches within 25 ps of each other and the SRAM
+clocks within 30 ps of them, with about 170 buffers.
+
+After the tree the flow reads ``constraints/flow.sdc`` again, with the
+tree marked as built, so that every port budget counts from the mean clock
+arrival at the registers. That file takes the functional constraints and
+releases the case analysis of ``scan_en``, so that hold is repaired on the
+shift paths as well. Setup is then repaired at both corners, and hold with
+a margin of 15 ps above the clock uncertainty of 8 ps.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. The global router
+keeps a reserve of 45% of the tracks on M2, 30% on M3 and 20% on M4 to M7
+(``flow/route_layers.tcl``). After global routing the flow's own repair
+(``flow/route_repair.tcl``) fixes slew, capacitance and fanout, then setup
+and hold, on the parasitics of the global routes, and routes the changed
+nets again. The final report reads M8 and M9 with a resistance of 8.4 and
+8.9 mohm per square from the extraction rules, because the platform gives
+them none.
+
+ECO and hand-off views
+----------------------
+
+The ECO stage (``flow/eco.tcl``) starts from the routed database and its
+extracted parasitics at both corners. If no setup, hold, slew, capacitance
+or fanout violation is left, the database passes unchanged. Otherwise the
+filler cells are removed, the violations are repaired, and only new and
+resized cells are legalized while every other cell is held in place. The
+nets whose pins changed or moved lose their wires and are routed again,
+globally and then in detail, and the rows are filled again. The result is
+the fill stage of its own flow variant (``base_eco`` after ``base``), from
+which the stock final report and GDS merge write ``6_final.odb``, ``.gds``,
+``.v`` and ``.spef``.
+
+The hand-off views are written into ``build/views`` from the ECO's database
+where it exists, else from the routed one: the GDS, the netlist, an
+abstract LEF, the SPEF extracted with the platform's rules, both mode
+constraints and a Liberty view for each of SS, TT and FF. Each Liberty view
+is written in a session that holds only its own corner, from a copy of the
+functional constraints without ``set_driving_cell``, because the clock
+port's driving cell would otherwise be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (``make -f flow/flow.mk``)
+     - result
+   * - ``all``
+     - synthesis to GDS, the routed picture and the run time of every step
+   * - ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``finish``
+     - one stage, restarted from the last saved database
+   * - ``eco``
+     - the ECO stage and its GDS
+   * - ``views``
+     - the hand-off views
+   * - ``check-floorplan``, ``clock-report``
+     - the project's own checks of the placed design and of the tree
+
 Checks
 ------
 
 ``scripts/check_floorplan.tcl`` reads the placed database, the floorplan
 database beside it and ``flow/config.mk``, prints one line for each check and
-exits with 1 if any fails.
+exits with 1 if any fails. ``scripts/clock_report.tcl`` reads a database
+after the tree, with its extracted parasitics where they exist, at one
+corner a session (``make -f flow/flow.mk clock-report`` runs SS and FF). It
+measures the clock arrival at every port register, that is every register
+that a port reaches or that reaches a port, leaving out clocks, resets and
+the scan controls. The arrival of a register is taken midway between its
+early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -259,5 +387,16 @@ exits with 1 if any fails.
    * - routing layers
      - signals on M1 to M7, ``MAX_ROUTING_LAYER`` = M7, supply straps on M8
        and M9, no signal wire above M7
-   * - scan
+   * - scan flops
      - every flop a scan flop except the four reset synchronizer flops
+   * - port register skew
+     - every port register within 30 ps of the mean of its clock, at each
+       corner
+   * - insertion delay
+     - at most 700 ps at any port register, at each corner
+   * - scan chains
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
+       ``clk`` and chain 7 on ``pclk`` alone, the ``clk`` chains within 4
+       flops of each other, every scan flop on a chain, no chain ending on a
+       synchronizer's first stage, and a first stage followed only by its
+       own second stage

@@ -38,11 +38,12 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# placement
+# placement and scan chains
 # global routing of the first placement used 14% of the tracks with no
 # overflow, so the placer's own congestion loop only cost run time
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_chains.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ports.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl
 
@@ -50,9 +51,33 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# clock tree
+# timing repair runs in the flow's own hook, after the constraints are read
+# again with the tree built
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
+export FLOW_CONSTRAINTS = $(PROJECT_ROOT)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 15
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl
+
 # hooks that the stock flow does not track as prerequisites
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(PROJECT_ROOT)/flow/scan.tcl
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PROJECT_ROOT)/flow/scan_chains.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(PROJECT_ROOT)/flow/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PROJECT_ROOT)/flow/ports.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PROJECT_ROOT)/flow/repair.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/clock_repair.tcl \
+  $(PROJECT_ROOT)/constraints/flow.sdc $(PROJECT_ROOT)/constraints/func.sdc
+$(STAGE_RESULTS)/5_1_grt.odb: $(PROJECT_ROOT)/flow/route_repair.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(PROJECT_ROOT)/flow/final_rc.tcl

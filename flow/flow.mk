@@ -1,5 +1,5 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
 LANES ?= 1
@@ -7,33 +7,90 @@ LANES ?= 1
 # the platform sets DONT_USE_CELLS itself, so the list is given here
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
-	FLOW_VARIANT=$(FLOW_VARIANT) \
 	LANES=$(LANES) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS = $(MAKE) $(ORFS_ARGS) FLOW_VARIANT=$(FLOW_VARIANT)
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/auklet_tbtx/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/auklet_tbtx/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/auklet_tbtx/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place place-image check-floorplan
+# each stage's wall time goes to build/flow/STAGE_VARIANT.time
+TIMED = /usr/bin/time -f '%E elapsed, %M kB peak' -o $(FLOW_WORK)/$@_$(FLOW_VARIANT).time
 
-synth:
-	$(ORFS) synth
+OPENROAD = openroad -no_init -no_splash -exit
+IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_ROOT)/flow/image.tcl
 
-floorplan:
-	$(ORFS) floorplan
+.PHONY: all synth floorplan place cts route finish eco views elapsed \
+	place-image route-image check-floorplan clock-report
+
+all:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk synth floorplan place cts route finish
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk route-image elapsed
+
+synth floorplan cts route:
+	@mkdir -p $(FLOW_WORK)
+	$(TIMED) $(ORFS) $@
 
 place:
-	$(ORFS) place
+	@mkdir -p $(FLOW_WORK)
+	$(TIMED) $(ORFS) place
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk place-image FLOW_VARIANT=$(FLOW_VARIANT)
 
+finish:
+	@mkdir -p $(FLOW_WORK)
+	$(TIMED) $(ORFS) finish
+
+elapsed:
+	$(ORFS) elapsed
+
 place-image:
-	cd $(FLOW_ROOT) && PLACED_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE=$(FLOW_REPORTS)/placed.png \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
+	cd $(FLOW_ROOT) && PLACED_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE=$(FLOW_REPORTS)/placed.png $(IMAGE)
+
+route-image:
+	cd $(FLOW_ROOT) && PLACED_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE=$(FLOW_REPORTS)/routed.png $(IMAGE)
 
 check-floorplan:
 	cd $(FLOW_ROOT) && PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
-		openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+		$(OPENROAD) -threads 4 scripts/check_floorplan.tcl
+
+# clock skew and insertion at the port registers, one corner a session
+CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+clock-report:
+	cd $(FLOW_ROOT) && for corner in SS FF; do \
+		ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) CORNER=$$corner \
+			$(OPENROAD) -threads 4 scripts/clock_report.tcl || exit 1; \
+	done
+
+# ECO on the routed database
+# The result is the fill stage of its own variant, from which the stock
+# final report and GDS merge write 6_final.odb, .gds, .v and .spef.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/auklet_tbtx/$(ECO_VARIANT)
+eco:
+	@mkdir -p $(ECO_RESULTS)
+	$(TIMED) $(MAKE) $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT) run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_SOURCE=$(FLOW_RESULTS)
+	$(MAKE) $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds elapsed
+
+# hand-off views
+# VIEW_VARIANT picks the database, the ECO's once it has run
+VIEW_VARIANT ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_VARIANT),$(FLOW_VARIANT))
+VIEW_RESULTS = $(FLOW_WORK)/results/asap7/auklet_tbtx/$(VIEW_VARIANT)
+VIEWS = $(FLOW_ROOT)/build/views
+views:
+	@mkdir -p $(VIEWS)
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/auklet_tbtx.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/auklet_tbtx.v
+	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(VIEWS)/
+	cd $(FLOW_ROOT) && ODB=$(VIEW_RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW=abstract \
+		$(OPENROAD) -threads 4 flow/views.tcl
+	cd $(FLOW_ROOT) && for corner in SS TT FF; do \
+		ODB=$(VIEW_RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW=timing CORNER=$$corner \
+			$(OPENROAD) -threads 4 flow/views.tcl || exit 1; \
+	done

@@ -16,8 +16,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 9.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 9.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# pdngen's default cut arrays on V6 and V8 break the cut spacing rules
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# pdngen's default cut arrays on V6 and V8 break the cut spacing rules.
+# A stack from M5 to a 1.2 um M8 strap also leaves M6 landing pads 1.2 um
+# tall, over M6's largest width of 0.64 um, so the stack is held to three
+# rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 3 -max_columns 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs, with straps over their M4 supply bars
@@ -25,4 +28,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
   -orient {R0 MY MX R180} -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.28 -pitch 4.8 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 3 -max_columns 3

@@ -6,3 +6,6 @@ foreach port {scan_en scan_mode} {
   set buffer [insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_input]
   set_dont_touch $buffer
 }
+
+# the new buffers need their supplies
+global_connect

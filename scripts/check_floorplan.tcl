@@ -251,5 +251,115 @@ foreach entry $plain {
 report [expr {[llength $plain] == 4 && $synchronizers == 4}] \
   "scan: $scanned of $flops flops are scan flops, the rest are [join $plain {, }]"
 
+# scan chains
+# a link from a flop's output to the next scan input may pass buffers,
+# inverters and hold cells, never other logic
+set clock_chains 7
+set balance 4
+set link_pattern {^(BUF|INV|HB|CKINV)}
+set chain_clocks [list clk clk clk clk clk clk clk pclk]
+
+proc scan_links {net} {
+  global link_pattern
+  set links {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend links [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend links [list flop $inst]
+    } elseif {[regexp $link_pattern $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set links [concat $links [scan_links [$output getNet]]]
+        }
+      }
+    }
+  }
+  return $links
+}
+
+proc clock_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pin {CLK A} {
+        set input [[$iterm getInst] findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [clock_port [$input getNet]]
+        }
+      }
+    }
+  }
+  return none
+}
+
+set lengths {}
+set stitched 0
+for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set clocks {}
+  set last ""
+  set fault ""
+  set previous ""
+  while {$fault eq ""} {
+    if {$net eq "NULL"} {
+      set fault "open after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    set links [scan_links $net]
+    if {[llength $links] != 1} {
+      set fault "[llength $links] scan links after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $links 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$index\]"} {
+        set fault "ends on $target"
+      }
+      break
+    }
+    if {$last ne "" && [regexp {^(.*\.u_sync_\w+)\.meta([^$]*)} [$last getName] -> prefix bit] &&
+        [string first "$prefix.q$bit\$" [$target getName]] != 0} {
+      set fault "synchronizer first stage [$last getName] feeds [$target getName]"
+      break
+    }
+    dict set clocks [clock_port [[$target findITerm CLK] getNet]] 1
+    set last $target
+    set net [[$target findITerm QN] getNet]
+    incr length
+    if {$length > $flops} {
+      set fault "loops"
+    }
+  }
+  set ending [expr {$last eq "" ? "nothing" : [$last getName]}]
+  if {$fault eq "" && [regexp {\.u_sync_\w+\.meta} $ending]} {
+    set fault "ends on the synchronizer first stage $ending"
+  }
+  set expected [lindex $chain_clocks $index]
+  if {$fault eq "" && [dict keys $clocks] ne [list $expected]} {
+    set fault "clocked by [dict keys $clocks], not $expected alone"
+  }
+  report [expr {$fault eq ""}] "scan: chain $index on $expected, $length flops, ends on $ending[expr {$fault eq "" ? "" : ", $fault"}]"
+  if {$index < $clock_chains} {
+    lappend lengths $length
+  }
+  incr stitched $length
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+report [expr {$spread <= $balance}] "scan: clk chains differ by $spread flops (at most $balance)"
+report [expr {$stitched == $scanned}] "scan: $stitched of $scanned scan flops are on a chain"
+
 puts "[expr {$failures == 0 ? "floorplan check passed" : "floorplan check failed: $failures"}]"
 exit [expr {$failures == 0 ? 0 : 1}]

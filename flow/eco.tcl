@@ -1,0 +1,120 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set source [file tail $::env(ECO_SOURCE)]
+load_design ../$source/6_final.odb ../$source/6_final.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# extracted parasitics at every corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+
+# the fanout count is left out, because no fanout limit is set and the
+# count crashes the timer on this database (CheckFanouts::check)
+proc violations {} {
+  return [list \
+    setup [sta::worst_slack_cmd max] \
+    hold [sta::worst_slack_cmd min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+
+proc format_violations {found} {
+  return [format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    [expr {1e12 * [dict get $found setup]}] [expr {1e12 * [dict get $found hold]}] \
+    [dict get $found slew] [dict get $found capacitance]]
+}
+
+# cells that a hook added after the grid was built get their supplies here
+# even when nothing else changes
+global_connect
+
+set before [violations]
+utl::info FLW 951 "before the ECO: [format_violations $before]"
+set electrical [expr {[dict get $before slew] + [dict get $before capacitance]}]
+set timing [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0}]
+
+if {$electrical == 0 && !$timing} {
+  utl::info FLW 952 "nothing to repair, the routed database passes unchanged"
+} else {
+  # cells as routed
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+
+  # With global routes as its source of parasitics the resizer stops on the
+  # first net it changes (RSZ-0074, or a crash in getPinGridPositions), so
+  # it is set to placement estimates, over which the extracted parasitics
+  # are read again. The whole design gets fresh guides after the repair.
+  remove_fillers
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  }
+
+  if {$electrical > 0} {
+    repair_design_helper
+  }
+  # rebuffering on a routed database crashes the resizer in
+  # getPinGridPositions, so setup is repaired by sizing and threshold swaps
+  repair_timing_helper -setup -skip_buffering
+  repair_timing_helper -hold
+
+  # only new and resized cells move
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net whose pins changed or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || ([dict exists $placed $name] && [dict get $placed $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 953 "[dict size $touched] nets rerouted"
+
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # repaired nets are timed on placement estimates until the final report
+  # extracts them again
+  utl::info FLW 954 "after the ECO: [format_violations [violations]]"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc $::env(RESULTS_DIR)/6_final.sdc
