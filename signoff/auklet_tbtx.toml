@@ -64,3 +64,14 @@ reason = "held while the synchronized request is up and read only after it"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are word aligned and the interface ignores the two low bits"
+
+# scan ports in the functional mode, where the chains are idle
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.offset]]
+name = ["u_rst_clk.*", "u_rst_pclk.*"]
+reason = "the reset synchronizers take rst_n and presetn, which are asynchronous and bounded by a maximum delay, so their clock arrival sets no port budget"
