@@ -78,3 +78,13 @@ reports it. Runs before clock tree synthesis use ideal clocks.
      -
      - 9,892 (53%)
      - placement-rtl-timing.rst
+   * - route-1
+     - 64829f3
+     - GDS
+     - -30.6
+     - -171
+     - -3.9 (FF, sign-off)
+     - 0
+     - 71 (M6.W.2)
+     - 11,289 (61%)
+     - route-first-pass.rst
