@@ -134,6 +134,22 @@ gave these results (``--only lock,design,bench,coverage,mutants``):
 
 Coverage and mutants are part of CI from this commit on.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 2c3c691
+     - the pre-corrector's stage and FIFO entry gates take the root clock
+       instead of the unit gate's output
+     - the first clock tree showed 348 ps of setup skew on gate enables and
+       about 540 ps of insertion, from the delay buffers that padded every
+       other branch to the depth of the nested gates
+
+The bench passes unchanged on 2c3c691, and CI runs coverage and mutants on
+every landing.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 

@@ -7,8 +7,13 @@ LANES ?= 1
 # the platform sets DONT_USE_CELLS itself, so the list is given here
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The flow reads a copy of the sources that is rewritten only where their
+# content changed, so a stage is redone for a changed input and never for a
+# checkout that only moved file dates.
+FLOW_SOURCE = $(FLOW_WORK)/src
+
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_SOURCE)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	LANES=$(LANES) \
 	NUM_CORES=8 \
@@ -25,24 +30,29 @@ TIMED = /usr/bin/time -f '%E elapsed, %M kB peak' -o $(FLOW_WORK)/$@_$(FLOW_VARI
 OPENROAD = openroad -no_init -no_splash -exit
 IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_ROOT)/flow/image.tcl
 
-.PHONY: all synth floorplan place cts route finish eco views elapsed \
+.PHONY: all sources synth floorplan global-place place cts route finish eco views elapsed \
 	place-image route-image check-floorplan clock-report
 
 all:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk synth floorplan place cts route finish
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk route-image elapsed
 
-synth floorplan cts route:
-	@mkdir -p $(FLOW_WORK)
+sources:
+	@mkdir -p $(FLOW_SOURCE)
+	rsync -rc --delete $(FLOW_ROOT)/rtl $(FLOW_ROOT)/constraints $(FLOW_ROOT)/flow $(FLOW_SOURCE)/
+
+synth floorplan cts route: sources
 	$(TIMED) $(ORFS) $@
 
-place:
-	@mkdir -p $(FLOW_WORK)
+# through global placement, for CI
+global-place: sources
+	$(TIMED) $(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place: sources
 	$(TIMED) $(ORFS) place
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk place-image FLOW_VARIANT=$(FLOW_VARIANT)
 
-finish:
-	@mkdir -p $(FLOW_WORK)
+finish: sources
 	$(TIMED) $(ORFS) finish
 
 elapsed:
@@ -72,7 +82,7 @@ clock-report:
 # final report and GDS merge write 6_final.odb, .gds, .v and .spef.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/auklet_tbtx/$(ECO_VARIANT)
-eco:
+eco: sources
 	@mkdir -p $(ECO_RESULTS)
 	$(TIMED) $(MAKE) $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT) run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_SOURCE=$(FLOW_RESULTS)
