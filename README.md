@@ -7,8 +7,8 @@ stream's cyclic shift and its power scale, and sends the tones to the shared
 IFFT engine. The samples that come back get their guard intervals and the
 CFO correction and leave for the front end at 320 Msps per stream. A 128-bit
 receive bus passes through the outline on a two-stage pipeline. The block is
-one flat level, `auklet_tbtx`, in ASAP7 at 1.12 GHz, with about 40,000 cells
-and six SRAMs.
+one flat level, `auklet_tbtx`, in ASAP7 at 1.12 GHz, with about 37,000 cells
+after synthesis and six SRAMs.
 
 ![placed layout](runs/placed.png)
 
@@ -16,24 +16,25 @@ The picture is the placed design of run place-3 (runs/runs.rst).
 
 ## Targets and results
 
-Figures come from commit 551cebd unless a row says otherwise. Timing is at
-SS, 0.63 V, 100 C with 5% OCV.
+The design is not signed off. Each figure names its run in runs/runs.rst;
+timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock | 1.12 GHz (892.8 ps) | placed WNS -30.7 ps, TNS -133 ps (ideal clocks) | place-3 |
-| cells | about 48,000 | 39,937 at LANES = 1 (60,512 at LANES = 2) | synth-lanes |
-| first IFFT sample to first front-end sample | at most 14 cycles, the same for every PPDU | 11 cycles in every PPDU | testbench, all runs |
+| main clock, placed | 1.12 GHz (892.8 ps) | worst setup slack +46.0 ps, TNS 0 (ideal clocks) | place-5 |
+| main clock, routed | 1.12 GHz, sign-off at SS and FF | see the status below | route-2 |
+| cells | about 48,000 | 37,258 at LANES = 1 (the first RTL gave 39,937; LANES = 2 gave 60,512) | synth-lanes, place-5 |
+| first IFFT sample to first front-end sample | at most 14 cycles, the same for every PPDU | 11 cycles in every PPDU | testbench |
 | front-end samples per 1000 cycles (two streams) | at least 572 (locked goal) | 571.4 | testbench, workload |
-| receive pipe | exactly two cycles | two cycles in every run | testbench, all runs |
-| outline | 1:1.3 at 54% starting utilization | 121.392 x 157.41 um die, 53.8% at the floorplan | place-3 |
-| clock-gated flops | at least 90% | 99.3% | placed netlist |
-| SLVT share | at most 32% of cells | 11.1% | placed netlist |
+| receive pipe | exactly two cycles | two cycles in every run | testbench |
+| outline | 1:1.3 at 54% starting utilization | 121.392 x 157.41 um die, 53.0% at the floorplan | place-5 |
+| clock-gated flops | at least 90% | 99.3% | place-3 netlist |
+| SLVT share | at most 32% of cells | 11.1% | place-3 netlist |
 | idle power | at most 18% of full load | not measured yet | |
 | partial-load power | at most 55% of full load | not measured yet | |
 | static IR drop | at most 3% per rail | not measured yet | |
-| RTL line and branch coverage | at least 90% | 98.8% of lines, 97.2% of branches | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | passed, six survivors listed below | sign-off mutants |
+| RTL coverage | at least 90% of lines and branches | 98.9% of lines, 97.5% of branches | sign-off coverage, 526cbac |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | sign-off mutants, 526cbac |
 
 The throughput goal cannot be met as locked: two streams at 320 Msps over a
 1.12 GHz clock are exactly 571.43 samples per 1000 cycles, and the front end
@@ -42,13 +43,29 @@ signoff/pending with that reason.
 
 ## Status
 
-The design is not signed off. Closed: the specification, the model, the full
-RTL, the testbench (eleven runs, all passing), the constraints of both modes,
-the flow through placement, and the project checks of clock gating, Vt mix,
-four-state outputs and the floorplan. Open: the clock tree, routing, GDS and
-the full sign-off run, the power figures, the scan chains and their shift
-test, and timing closure of three arithmetic stages. signoff/pending lists
-every item that is known to fail.
+Figures are from commit 526cbac (RTL) and the runs named above. The RTL is
+frozen at 526cbac, with one later change (2c3c691) recorded in the
+verification plan.
+
+Closed: the specification, the model, the full RTL, the testbench (eleven
+runs, all passing), the constraints of both modes, the flow from synthesis
+to GDS with its own hooks, scan stitching, the floorplan check, and the
+project checks of clock gating, Vt mix and four-state outputs.
+
+Open:
+
+* Timing closure after routing, and the ECO stage, which has not yet
+  completed on a routed database.
+* The three power figures, static IR drop and the full sign-off run with the
+  testbench on the final netlist.
+* The scan-shift simulation through the stitched chains.
+* Clock slew on the receive pipe's valid flops, seen on the first routed
+  pass.
+* The testbench takes 46 to 49 s for its eleven runs, over the 40 s that the
+  sign-off command aims at.
+
+signoff/pending lists every item that is known to fail and has a reason
+recorded.
 
 ## Layout of the repository
 
@@ -59,7 +76,7 @@ every item that is known to fail.
 | model/ | bit-exact Python model, its checks and the case generator |
 | tests/cases/ | testbench vectors, generated by `make cases` |
 | tb/ | self-checking testbench |
-| constraints/ | SDC of the `func` and `shift` modes |
+| constraints/ | SDC of the `func` and `shift` modes, and the flow's SDC |
 | flow/ | ORFS configuration and the Tcl hooks of each stage |
 | scripts/ | project checks that the sign-off command does not make |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
@@ -68,16 +85,17 @@ every item that is known to fail.
 ## Tools
 
 The project needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff`
-command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF
-PASS counts as signed off.
+Verilator, Icarus Verilog, KLayout, ImageMagick for the pictures, Python 3
+with NumPy, rsync, and the `signoff` command, which is the project's
+sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the flow through global placement, the early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, beside the flow through global placement with the early sign-off and the floorplan check |
 | `make cases` | model checks and testbench vectors |
 | `make bench` | the testbench through the sign-off command |
-| `make -f flow/flow.mk synth floorplan place` | the flow through placement |
+| `make -f flow/flow.mk all` | the flow from synthesis to GDS; single stages are `synth floorplan place cts route finish`, then `eco` and `views` |
 | `make fourstate gated-flops vt-mix power scan-shift` | project checks |
+| `signoff run signoff/auklet_tbtx.toml` | the whole sign-off of the routed design |
