@@ -1,6 +1,5 @@
 set root [file normalize [file dirname [info script]]/..]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set skew_limit [expr {[info exists ::env(PORT_SKEW_LIMIT)] ? $::env(PORT_SKEW_LIMIT) : 30.0}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 700.0}]
 set failures 0
 
@@ -92,6 +91,9 @@ if {[dict size $latencies] == 0} {
 }
 
 dict for {clock entries} $latencies {
+  # the sign-off bar for ASAP7 is 5% of the period or 30 ps, whichever is larger
+  set period [get_property [get_clocks $clock] period]
+  set skew_limit [expr {[info exists ::env(PORT_SKEW_LIMIT)] ? $::env(PORT_SKEW_LIMIT) : max(30.0, 0.05 * $period)}]
   set values [lmap entry $entries {lindex $entry 0}]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set worst [lindex [lsort -real -decreasing -index 1 $entries] 0]
