@@ -7,7 +7,7 @@ PYTHON     ?= python3
 BUILD      := build
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
-.PHONY: all cases model-check bench lint ci ci-signoff ci-flow signoff clean
+.PHONY: all cases model-check bench lint ci ci-signoff ci-flow signoff signoff-run signoff-checks views clean
 
 all: bench
 
@@ -60,3 +60,24 @@ include scripts/checks.mk
 # layout pictures for runs/ and the README, from the flow's full-size images
 runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/base/%.png
 	convert $< -resize 400x -colors 64 $@
+
+# full sign-off from a clean checkout: the flow to GDS, the ECO on the routed
+# database, the sign-off command and the project's own checks
+SIGNOFF_VARIANT ?= base
+SIGNOFF_LAYOUT = $(SIGNOFF_VARIANT)_eco
+
+signoff:
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
+	$(MAKE) signoff-run signoff-checks
+
+signoff-run:
+	signoff run $(CONFIG) -j 8 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) --out $(BUILD)/signoff/$(TOP)
+
+signoff-checks:
+	$(MAKE) fourstate gated-flops vt-mix scan-shift power VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT)
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_LAYOUT) clock-report
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) check-floorplan
+
+views:
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) views

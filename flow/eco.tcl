@@ -26,9 +26,22 @@ proc format_violations {found} {
     [dict get $found slew] [dict get $found capacitance]]
 }
 
-# cells that a hook added after the grid was built get their supplies here
-# even when nothing else changes
+# supplies of cells that a hook added after the grid was built
+# global_connect passes over dont_touch cells, such as the scan port
+# buffers, so their supply pins are tied directly
 global_connect
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set tied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {[dict exists $supplies $kind] && [$iterm getNet] eq "NULL"} {
+      $iterm connect [dict get $supplies $kind]
+      incr tied
+    }
+  }
+}
+utl::info FLW 955 "$tied supply pins tied directly"
 
 set before [violations]
 utl::info FLW 951 "before the ECO: [format_violations $before]"

@@ -1,8 +1,9 @@
 # project checks that the sign-off command does not make
 
 VARIANT ?= base
+LAYOUT ?= $(VARIANT)
 STAGE ?= 6_final
-CHECKS_RESULTS ?= build/flow/results/asap7/auklet_tbtx/$(VARIANT)
+CHECKS_RESULTS ?= build/flow/results/asap7/auklet_tbtx/$(LAYOUT)
 NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 ODB ?= $(CHECKS_RESULTS)/6_final.odb
 SPEF ?= $(CHECKS_RESULTS)/6_final.spef
@@ -35,7 +36,7 @@ POWER_OUT := build/signoff/power
 power:
 	for run in workload idle partial; do \
 		signoff run signoff/auklet_tbtx.toml --only power -j 4 -D power_run=test=$$run \
-			-D variant=$(VARIANT) -D stage=$(STAGE) --out $(POWER_OUT)/$$run || exit 1; \
+			-D variant=$(VARIANT) -D layout=$(LAYOUT) -D stage=$(STAGE) --out $(POWER_OUT)/$$run || exit 1; \
 	done
 	python3 scripts/power_ratio.py $(POWER_OUT)
 

@@ -3,13 +3,14 @@ design = "design.json"
 
 [vars]
 variant = "base"
+layout = "base_eco"
 stage = "6_final"
 power_run = "test=workload"
 
 [files]
 synth = "build/flow/results/asap7/auklet_tbtx/$variant/1_2_yosys.v"
-odb = "build/flow/results/asap7/auklet_tbtx/$variant/$stage.odb"
-gds = "build/flow/results/asap7/auklet_tbtx/$variant/$stage.gds"
+odb = "build/flow/results/asap7/auklet_tbtx/$layout/$stage.odb"
+gds = "build/flow/results/asap7/auklet_tbtx/$layout/$stage.gds"
 
 [[mode]]
 name = "func"
