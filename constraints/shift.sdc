@@ -61,6 +61,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # resets
 # rst_n and presetn stay inactive while the chains shift, and in test mode
 # they reach the flops without the synchronizers, so each keeps a bound of
-# one port budget and no hold or removal check
-set_max_delay -ignore_clock_latency $port_budget -from [get_ports {rst_n presetn}]
+# one shift period and no hold or removal check. The bound covers the output
+# budget too where a reset reaches a ready output through its AND gate.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
