@@ -33,13 +33,16 @@ global_connect
 set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
 set tied 0
 foreach inst [$block getInsts] {
+  set kept [$inst isDoNotTouch]
   foreach iterm [$inst getITerms] {
     set kind [[$iterm getMTerm] getSigType]
     if {[dict exists $supplies $kind] && [$iterm getNet] eq "NULL"} {
+      $inst setDoNotTouch 0
       $iterm connect [dict get $supplies $kind]
       incr tied
     }
   }
+  $inst setDoNotTouch $kept
 }
 utl::info FLW 955 "$tied supply pins tied directly"
 

@@ -88,3 +88,13 @@ reports it. Runs before clock tree synthesis use ideal clocks.
      - 71 (M6.W.2)
      - 11,289 (61%)
      - route-first-pass.rst
+   * - route-2
+     - 2c3c691
+     - GDS, sign-off
+     - +18.8 (sign-off, func SS)
+     - 0 (func)
+     - +0.9 (FF, sign-off)
+     - 0
+     - 72 (M6.W.2)
+     - 6,903 cells, 10,869 with fill and taps (59%)
+     - route-second-pass.rst
