@@ -166,11 +166,10 @@ foreach order $chains {
   set last [lindex $order end 2 end]
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
   set_dont_touch [get_cells scan_out_${index}_buffer]
 
   utl::info FLW 923 "scan chain $index: $length flops, ends on [lindex $ends $index]"
   incr index
 }
-
-# the new buffers need their supplies
-global_connect
