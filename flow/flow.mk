@@ -12,7 +12,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # checkout that only moved file dates.
 FLOW_SOURCE = $(FLOW_WORK)/src
 
-ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
+# The stock flow makes some files as side effects of others, so it runs
+# serially even under a parallel make of our own.
+ORFS_ARGS = -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_SOURCE)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	LANES=$(LANES) \
@@ -45,8 +47,11 @@ synth floorplan cts route: sources
 	$(TIMED) $(ORFS) $@
 
 # through global placement, for CI
+# the floorplan stage's phony target writes the copies that the placement
+# stages read, so it runs first
 global-place: sources
-	$(TIMED) $(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(TIMED) $(ORFS) floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 place: sources
 	$(TIMED) $(ORFS) place
