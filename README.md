@@ -10,9 +10,9 @@ receive bus passes through the outline on a two-stage pipeline. The block is
 one flat level, `auklet_tbtx`, in ASAP7 at 1.12 GHz, with about 37,000 cells
 after synthesis and six SRAMs.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed design of run place-3 (runs/runs.rst).
+The picture is the routed design of run route-2 (runs/runs.rst).
 
 ## Targets and results
 
@@ -22,17 +22,22 @@ timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty.
 | target | required | measured | run |
 |---|---|---|---|
 | main clock, placed | 1.12 GHz (892.8 ps) | worst setup slack +46.0 ps, TNS 0 (ideal clocks) | place-5 |
-| main clock, routed | 1.12 GHz, sign-off at SS and FF | see the status below | route-2 |
+| main clock, routed, func | 1.12 GHz, setup and hold at SS, TT and FF | setup +18.8 ps at SS, hold +0.9 ps at FF, met at every corner | route-2 |
+| scan shift, routed | 100 MHz | hold met; setup -398 ps on rst_n to the ready outputs, constraint fixed since | route-2 |
 | cells | about 48,000 | 37,258 at LANES = 1 (the first RTL gave 39,937; LANES = 2 gave 60,512) | synth-lanes, place-5 |
 | first IFFT sample to first front-end sample | at most 14 cycles, the same for every PPDU | 11 cycles in every PPDU | testbench |
 | front-end samples per 1000 cycles (two streams) | at least 572 (locked goal) | 571.4 | testbench, workload |
 | receive pipe | exactly two cycles | two cycles in every run | testbench |
 | outline | 1:1.3 at 54% starting utilization | 121.392 x 157.41 um die, 53.0% at the floorplan | place-5 |
-| clock-gated flops | at least 90% | 99.3% | place-3 netlist |
-| SLVT share | at most 32% of cells | 11.1% | place-3 netlist |
+| clock-gated flops | at least 90% | 99.4% | route-2 |
+| SLVT share | at most 32% of cells | 9.3% | route-2 |
+| clock at port registers | within 5% of the period of the mean | 32.3 ps at SS, insertion 307.6 ps | route-2 |
+| full-load power | (reference) | 13.48 mW of standard cells, 39.54 mW with the SRAMs' stated power | route-2, sign-off power |
 | idle power | at most 18% of full load | not measured yet | |
 | partial-load power | at most 55% of full load | not measured yet | |
-| static IR drop | at most 3% per rail | not measured yet | |
+| static IR drop | at most 3% per rail | not measured: unpowered scan buffers stopped the check | route-2 |
+| DRC | no class of error beyond a stock block's | 72 markers of M6.W.2 under the grid's via stacks, fixed for the next pass | route-2 |
+| LVS, routing, equivalence, crossings, gate-level bench | pass | pass | route-2 |
 | RTL coverage | at least 90% of lines and branches | 98.9% of lines, 97.5% of branches | sign-off coverage, 526cbac |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | sign-off mutants, 526cbac |
 
@@ -43,9 +48,10 @@ signoff/pending with that reason.
 
 ## Status
 
-Figures are from commit 526cbac (RTL) and the runs named above. The RTL is
-frozen at 526cbac, with one later change (2c3c691) recorded in the
-verification plan.
+Figures are from the runs named above: RTL commit 2c3c691 with the flow of
+commit 683f54f for route-2, and RTL commit 526cbac for the coverage and
+mutant figures. The RTL is frozen at 526cbac, with one later change
+(2c3c691) recorded in the verification plan.
 
 Closed: the specification, the model, the full RTL, the testbench (eleven
 runs, all passing), the constraints of both modes, the flow from synthesis
@@ -54,15 +60,17 @@ project checks of clock gating, Vt mix and four-state outputs.
 
 Open:
 
-* Timing closure after routing, and the ECO stage, which has not yet
-  completed on a routed database.
-* The three power figures, static IR drop and the full sign-off run with the
-  testbench on the final netlist.
+* Sign-off of route-2 failed grid and IR drop (scan port buffers without
+  supplies), DRC (M6 width under the via stacks), shift setup (the reset
+  bound), clock slew at the receive pipe's valid flops (101.7 ps at TT
+  against 60 ps) and 13 slews at SS. The first three and shift setup are
+  fixed in the scripts and constraints for the next pass; the clock slew and
+  the slews are for the ECO stage, whose first runs on the routed database
+  had not finished when these figures were taken.
+* The idle and partial power windows, hence both power ratios.
 * The scan-shift simulation through the stitched chains.
-* Clock slew on the receive pipe's valid flops, seen on the first routed
-  pass.
-* The testbench takes 46 to 49 s for its eleven runs, over the 40 s that the
-  sign-off command aims at.
+* The testbench takes 36 to 49 s for its eleven runs, depending on machine
+  load, against the 40 s that the sign-off command aims at.
 
 signoff/pending lists every item that is known to fail and has a reason
 recorded.
