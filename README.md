@@ -36,7 +36,7 @@ timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty.
 | idle power | at most 18% of full load | not measured yet | |
 | partial-load power | at most 55% of full load | not measured yet | |
 | static IR drop | at most 3% per rail | not measured: unpowered scan buffers stopped the check | route-2 |
-| DRC | no class of error beyond a stock block's | 72 markers of M6.W.2 under the grid's via stacks, fixed for the next pass | route-2 |
+| DRC | no class of error beyond a stock block's | 72 markers of M6.W.2 under the grid's via stacks; the stacks are limited for the next pass | route-2 |
 | LVS, routing, equivalence, crossings, gate-level bench | pass | pass | route-2 |
 | RTL coverage | at least 90% of lines and branches | 98.9% of lines, 97.5% of branches | sign-off coverage, 526cbac |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | sign-off mutants, 526cbac |
@@ -64,7 +64,8 @@ Open:
   supplies), DRC (M6 width under the via stacks), shift setup (the reset
   bound), clock slew at the receive pipe's valid flops (101.7 ps at TT
   against 60 ps) and 13 slews at SS. The first three and shift setup are
-  fixed in the scripts and constraints for the next pass; the clock slew and
+  changed in the scripts and constraints for the next pass, which has not
+  been signed off yet; the clock slew and
   the slews are for the ECO stage, whose first runs on the routed database
   had not finished when these figures were taken.
 * The idle and partial power windows, hence both power ratios.
