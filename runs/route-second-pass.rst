@@ -95,3 +95,19 @@ Causes and fixes:
 
 Not run: the idle and partial windows for the power ratios, and the
 scan-shift simulation.
+
+ECO on this pass
+----------------
+
+The ECO stage (``make -f flow/flow.mk FLOW_VARIANT=main eco``) tied the 20
+open supply pins and started on the 13 slews::
+
+   [INFO FLW-0955] 20 supply pins tied directly
+   [INFO FLW-0951] before the ECO: setup 16.4 ps, hold 0.9 ps, 13 slew and 0 capacitance violations
+   [INFO FLW-0953] 638 nets rerouted
+   [ERROR DRT-1231] Pin u_tone_map.tm_value\[19\]$_DFF_P_/D does not have access point
+
+The incremental detailed route stopped on a pin of a net that the repair
+did not touch, so the stage wrote no database. The known remedy is to
+destroy the wires of such nets as well and route again; it has not been
+tried yet.
