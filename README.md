@@ -66,8 +66,9 @@ Open:
   against 60 ps) and 13 slews at SS. The first three and shift setup are
   changed in the scripts and constraints for the next pass, which has not
   been signed off yet; the clock slew and
-  the slews are for the ECO stage, whose first runs on the routed database
-  had not finished when these figures were taken.
+  the slews are for the ECO stage, whose first run on the routed database
+  tied the open supply pins and then stopped in detailed routing with
+  DRT-1231 on an untouched pin (runs/route-second-pass.rst).
 * The idle and partial power windows, hence both power ratios.
 * The scan-shift simulation through the stitched chains.
 * The testbench takes 36 to 49 s for its eleven runs, depending on machine
