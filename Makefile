@@ -48,11 +48,11 @@ ci-signoff:
 		&& echo pass > $(BUILD)/ci/signoff.result || echo fail > $(BUILD)/ci/signoff.result
 
 ci-flow:
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=ci global-place \
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=ci detail-place \
 		&& echo pass > $(BUILD)/ci/flow.result || echo fail > $(BUILD)/ci/flow.result
-	signoff run $(CONFIG) --early $(CI_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early \
+	signoff run $(CONFIG) --early $(CI_RESULTS)/3_place.odb --out $(BUILD)/signoff/early \
 		&& echo pass > $(BUILD)/ci/early.result || echo fail > $(BUILD)/ci/early.result
-	cd . && PLACED_ODB=$(CI_RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit -threads 4 \
+	cd . && PLACED_ODB=$(CI_RESULTS)/3_place.odb openroad -no_init -no_splash -exit -threads 4 \
 		scripts/check_floorplan.tcl && echo pass > $(BUILD)/ci/floorplan.result || echo fail > $(BUILD)/ci/floorplan.result
 
 include scripts/checks.mk

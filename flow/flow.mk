@@ -32,7 +32,7 @@ TIMED = /usr/bin/time -f '%E elapsed, %M kB peak' -o $(FLOW_WORK)/$@_$(FLOW_VARI
 OPENROAD = openroad -no_init -no_splash -exit
 IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_ROOT)/flow/image.tcl
 
-.PHONY: all sources synth floorplan global-place place cts route finish eco views elapsed \
+.PHONY: all sources synth floorplan global-place detail-place place cts route finish eco views elapsed \
 	place-image route-image check-floorplan clock-report
 
 all:
@@ -52,6 +52,12 @@ synth floorplan cts route: sources
 global-place: sources
 	$(TIMED) $(ORFS) floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# through detailed placement without the picture, for CI, since the
+# keep-outs can only be held on a legal placement
+detail-place: sources
+	$(TIMED) $(ORFS) floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb
 
 place: sources
 	$(TIMED) $(ORFS) place

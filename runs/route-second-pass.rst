@@ -111,3 +111,16 @@ The incremental detailed route stopped on a pin of a net that the repair
 did not touch, so the stage wrote no database. The known remedy is to
 destroy the wires of such nets as well and route again; it has not been
 tried yet.
+
+Third pass
+----------
+
+A third pass (``main2``, run ``route-3``) was made from the floorplan with
+the via stacks from M5 to M8 held to three rows of cuts. It routed with 0
+router violations and a flow-reported worst setup slack of +12.0 ps at SS.
+Only the DRC check of the sign-off command was run on it::
+
+   PASS  drc          3 of 3 items passed, 1376 s
+         note: the deck ran on 42 of the die's 208 windows; --seed draws others
+
+The other checks were not run on this pass.

@@ -98,3 +98,13 @@ reports it. Runs before clock tree synthesis use ideal clocks.
      - 72 (M6.W.2)
      - 6,903 cells, 10,869 with fill and taps (59%)
      - route-second-pass.rst
+   * - route-3
+     - 2c3c691
+     - GDS, DRC only
+     - +12.0 (flow report)
+     - 0
+     -
+     - 0
+     - 0 (sign-off drc pass)
+     - 10,869 with fill and taps (59%)
+     - route-second-pass.rst

@@ -36,7 +36,7 @@ timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty.
 | idle power | at most 18% of full load | not measured yet | |
 | partial-load power | at most 55% of full load | not measured yet | |
 | static IR drop | at most 3% per rail | not measured: unpowered scan buffers stopped the check | route-2 |
-| DRC | no class of error beyond a stock block's | 72 markers of M6.W.2 under the grid's via stacks; the stacks are limited for the next pass | route-2 |
+| DRC | no class of error beyond a stock block's | route-2: 72 markers of M6.W.2 under the grid's via stacks; route-3, with the stacks held to three rows: pass | route-2, route-3 |
 | LVS, routing, equivalence, crossings, gate-level bench | pass | pass | route-2 |
 | RTL coverage | at least 90% of lines and branches | 98.9% of lines, 97.5% of branches | sign-off coverage, 526cbac |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | sign-off mutants, 526cbac |
@@ -61,7 +61,7 @@ project checks of clock gating, Vt mix and four-state outputs.
 Open:
 
 * Sign-off of route-2 failed grid and IR drop (scan port buffers without
-  supplies), DRC (M6 width under the via stacks), shift setup (the reset
+  supplies), DRC (M6 width under the via stacks, clean on route-3), shift setup (the reset
   bound), clock slew at the receive pipe's valid flops (101.7 ps at TT
   against 60 ps) and 13 slews at SS. The first three and shift setup are
   changed in the scripts and constraints for the next pass, which has not
@@ -103,7 +103,7 @@ sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, beside the flow through global placement with the early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, beside the flow through placement (global, then detailed, since keep-outs hold only on a legal placement) with the early sign-off and the floorplan check; it closes with a line `N passed, N failed` |
 | `make cases` | model checks and testbench vectors |
 | `make bench` | the testbench through the sign-off command |
 | `make -f flow/flow.mk all` | the flow from synthesis to GDS; single stages are `synth floorplan place cts route finish`, then `eco` and `views` |
