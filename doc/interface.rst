@@ -2,8 +2,8 @@ Auklet-TBTX interface
 =====================
 
 This is what is seen at the ports and registers of ``auklet_tbtx``. The
-arithmetic behind the tone and sample values is in the specification
-(doc/spec.rst). A cycle is a ``clk`` cycle unless it is called a ``pclk``
+arithmetic behind the tone and sample values is in the Auklet-TBTX
+specification. A cycle is a ``clk`` cycle unless it is called a ``pclk``
 cycle. "Cycle c" means the cycle that ends with rising edge c of its clock;
 inputs are sampled and outputs change at those edges.
 

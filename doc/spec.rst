@@ -10,8 +10,8 @@ and leave for the front end at 320 Msps per stream. A 128-bit receive bus
 passes through the outline on its own two-stage pipeline.
 
 The block is one flat level, ``auklet_tbtx``, implemented in ASAP7 at
-1.12 GHz. Ports and registers are specified in the interface description
-(doc/interface.rst). This document gives the structure, the arithmetic and the
+1.12 GHz. Ports and registers are specified in the Auklet-TBTX interface
+description. This document gives the structure, the arithmetic and the
 physical plan.
 
 Clocks, resets and modes

@@ -12,11 +12,11 @@ after synthesis and six SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run route-2 (runs/runs.rst).
+The picture is the routed design of run route-2 in the table of runs.
 
 ## Targets and results
 
-The design is not signed off. Each figure names its run in runs/runs.rst;
+The design is not signed off. Each figure names its run in the table of runs (folder runs);
 timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty.
 
 | target | required | measured | run |
@@ -68,7 +68,7 @@ Open:
   been signed off yet; the clock slew and
   the slews are for the ECO stage, whose first run on the routed database
   tied the open supply pins and then stopped in detailed routing with
-  DRT-1231 on an untouched pin (runs/route-second-pass.rst).
+  DRT-1231 on an untouched pin (run record of the second routed pass).
 * The idle and partial power windows, hence both power ratios.
 * The scan-shift simulation through the stitched chains.
 * The testbench takes 36 to 49 s for its eleven runs, depending on machine
