@@ -28,7 +28,7 @@ timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty.
 | first IFFT sample to first front-end sample | at most 14 cycles, the same for every PPDU | 11 cycles in every PPDU | testbench |
 | front-end samples per 1000 cycles (two streams) | at least 572 (locked goal) | 571.4 | testbench, workload |
 | receive pipe | exactly two cycles | two cycles in every run | testbench |
-| outline | 1:1.3 at 54% starting utilization | 121.392 x 157.41 um die, 53.0% at the floorplan | place-5 |
+| outline | 1:1.3 at 54% starting utilization | 121.392 x 157.41 um die, 53.0% at the floorplan | route-2 |
 | clock-gated flops | at least 90% | 99.4% | route-2 |
 | SLVT share | at most 32% of cells | 9.3% | route-2 |
 | clock at port registers | within 5% of the period of the mean | 32.3 ps at SS, insertion 307.6 ps | route-2 |
@@ -56,7 +56,9 @@ mutant figures. The RTL is frozen at 526cbac, with one later change
 Closed: the specification, the model, the full RTL, the testbench (eleven
 runs, all passing), the constraints of both modes, the flow from synthesis
 to GDS with its own hooks, scan stitching, the floorplan check, and the
-project checks of clock gating, Vt mix and four-state outputs.
+project checks of clock gating and Vt mix. The four-state run passes on the
+RTL; on the route-2 netlist ``scan_out`` is unknown for 20 cycles after
+reset, because some chains end on data flops without reset.
 
 Open:
 
