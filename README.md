@@ -57,7 +57,7 @@ Closed: the specification, the model, the full RTL, the testbench (eleven
 runs, all passing), the constraints of both modes, the flow from synthesis
 to GDS with its own hooks, scan stitching, the floorplan check, and the
 project checks of clock gating and Vt mix. The four-state run passes on the
-RTL; on the route-2 netlist ``scan_out`` is unknown for 20 cycles after
+RTL; on the route-2 netlist `scan_out` is unknown for 20 cycles after
 reset, because some chains end on data flops without reset.
 
 Open:
