@@ -211,7 +211,8 @@ Ports
      - 8
      - shift
      - east
-     - chain outputs, low in the RTL
+     - chain outputs; low in the RTL, and low in the netlist while
+       ``scan_mode`` is low
 
 Every input is registered with no logic between pin and flop, and every
 output comes from a flop, with the exceptions of ``enc_ready``,
@@ -570,4 +571,6 @@ Scan mode
 With ``scan_mode`` high the reset synchronizers are bypassed, so each
 domain's internal reset follows its reset port directly, without the two
 release cycles. With ``scan_en`` low the block otherwise works as in the
-``func`` mode.
+``func`` mode. The flow stitches each chain's last flop to its ``scan_out``
+port through an AND gate with ``scan_mode``, so ``scan_out`` is low, and known
+from reset on, whenever ``scan_mode`` is low.

@@ -58,6 +58,100 @@ foreach entry $::sram_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# long clock leaves
+# With few sinks on the root net, the builder gave the free-running
+# registers one leaf across the whole die: a flop 143 um from its driver
+# saw a clock slew of 102 ps at TT. Sinks of a clock net that lie more than
+# 70 um from its driver are grouped within 30 um of the farthest one, and
+# each group gets a buffer of its own at its centre. The branch balancing
+# below then sees the new delay.
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master] ||
+        ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[clock_tree_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set far_limit [ord::microns_to_dbu 70]
+set group_radius [ord::microns_to_dbu 30]
+set split 0
+foreach port {clk pclk} {
+  foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [instance_centre $driver] driver_x driver_y
+    # sinks beyond the limit, farthest first; the builder's dummy loads stay
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [instance_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $far_limit} {
+        lappend far [list $distance $x $y $iterm]
+      }
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] -> seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry -> x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach entry $group {
+        lassign $entry -> x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set centre_x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+      set centre_y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+      insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L -location [list $centre_x $centre_y] \
+        -buffer_name clock_split_$split -net_name clock_split_$split
+      utl::info FLW 937 [format "%s: %d far sinks moved behind clock_split_%d at (%.1f, %.1f)" \
+        [$net getName] [llength $group] $split $centre_x $centre_y]
+      incr split
+    }
+  }
+}
+utl::info FLW 938 "$split clock buffers added for far sinks"
+
 # constraints with the tree built
 # the port budgets now count from the mean clock arrival at the registers
 set ::clock_tree_built 1

@@ -47,6 +47,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_chains.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ports.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl
 
+# electrical repair
+# The routed second pass left one net 9% over the slew limit at SS in
+# sign-off, where the flow's own estimate had it just under; every repair
+# of slew keeps 15% in hand.
+export SLEW_MARGIN = 15
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

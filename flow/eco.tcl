@@ -78,6 +78,10 @@ if {$electrical == 0 && !$timing} {
   # rebuffering on a routed database crashes the resizer in
   # getPinGridPositions, so setup is repaired by sizing and threshold swaps
   repair_timing_helper -setup -skip_buffering
+  # The flow's hold margin of 15 ps cost some 130 buffers on a database
+  # whose hold already passed sign-off; the ECO keeps 5 ps over the
+  # constraints' own 8 ps of uncertainty.
+  set ::env(HOLD_SLACK_MARGIN) 5
   repair_timing_helper -hold
 
   # only new and resized cells move
@@ -112,12 +116,62 @@ if {$electrical == 0 && !$timing} {
       }
     }
   }
+  # The router works out pin access again for the cells beside a new or
+  # moved cell, and it stopped with DRT-1231 on a flop beside a hold buffer
+  # whose net it was not to route. The nets of every cell in the same row
+  # within 2 um of a changed cell, and in the rows above and below, are
+  # rerouted as well.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![$inst isFixed] && !([dict exists $placed $name] && [dict get $placed $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]])} {
+      lappend changed $inst
+    }
+  }
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set reach [ord::microns_to_dbu 2.0]
+  set by_row {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend by_row [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+  }
+  set neighbours 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set low [expr {[$box xMin] - $reach}]
+    set high [expr {[$box xMax] + $reach}]
+    foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if {![dict exists $by_row $near_row]} {
+        continue
+      }
+      foreach entry [dict get $by_row $near_row] {
+        lassign $entry x_min x_max other
+        if {$x_max < $low || $x_min > $high} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
+              ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 953 "[dict size $touched] nets rerouted"
+  utl::info FLW 953 "[dict size $touched] nets rerouted, $neighbours of them only for their place beside a changed cell"
 
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1

@@ -112,31 +112,21 @@ foreach unit $clock_units {
 lappend chains [order_band $band $column_width]
 lappend chains [order_band [dict get $units pclk] $column_width]
 
-# prefer a flop with a synchronous reset at the end of each chain, so that
-# scan_out is known after a functional reset
-set reset_pattern {\$_SDFF(C?E)?_}
 set ends {}
-for {set index 0} {$index < [llength $chains]} {incr index} {
-  set order [lindex $chains $index]
-  set last [expr {[llength $order] - 1}]
-  for {set position $last} {$position >= 0} {incr position -1} {
-    set members [lindex $order $position 2]
-    if {[regexp $reset_pattern [[lindex $members end] getName]]} {
-      break
-    }
-  }
-  if {$position >= 0 && $position != $last} {
-    set unit [lindex $order $position]
-    set order [concat [lreplace $order $position $position] [list $unit]]
-    lset chains $index $order
-  }
+foreach order $chains {
   lappend ends [[lindex $order end 2 end] getName]
 }
 
 # stitch
-# scan_out gets its own buffer, kept through remove_buffers, because the
-# port net still holds the tie cell of the unstitched netlist
+# Each chain's last flop reaches scan_out through an AND gate with
+# scan_mode, so that scan_out is low outside test mode, as the interface
+# gives it, and known from reset on: the chain's last flop may be a data
+# flop that no reset reaches. The port then gets its own buffer, kept
+# through remove_buffers, because the port net still holds the tie cell of
+# the unstitched netlist.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 set index 0
 foreach order $chains {
   set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -160,10 +150,19 @@ foreach order $chains {
       odb::dbInst_destroy $tie
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${index}_buffer"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $port_net
   set last [lindex $order end 2 end]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_${index}_gate"]
+  set gated [odb::dbNet_create $block "scan_out_${index}_gated"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm VDD] connect [$block findNet VDD]
+  [$gate findITerm VSS] connect [$block findNet VSS]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${index}_buffer"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm VDD] connect [$block findNet VDD]
