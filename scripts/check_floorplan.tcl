@@ -253,11 +253,41 @@ report [expr {[llength $plain] == 4 && $synchronizers == 4}] \
 
 # scan chains
 # a link from a flop's output to the next scan input may pass buffers,
-# inverters and hold cells, never other logic
+# inverters and hold cells, never other logic; the last link to scan_out may
+# also pass the AND gate with scan_mode that holds the port low outside test
+# mode
 set clock_chains 7
 set balance 4
 set link_pattern {^(BUF|INV|HB|CKINV)}
 set chain_clocks [list clk clk clk clk clk clk clk pclk]
+
+# nets that carry scan_mode, through buffers
+proc buffered_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[buffered_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set scan_mode_port [$block findBTerm scan_mode]
+set scan_mode_nets [expr {$scan_mode_port eq "NULL" ? {} : [buffered_nets [$scan_mode_port getNet]]}]
+
+proc scan_mode_gate {inst} {
+  global scan_mode_nets
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $scan_mode_nets [$iterm getNet]] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc scan_links {net} {
   global link_pattern
@@ -279,6 +309,16 @@ proc scan_links {net} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set links [concat $links [scan_links [$output getNet]]]
+        }
+      }
+    } elseif {[string match AND2* $master] && [scan_mode_gate $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach link [scan_links [$output getNet]] {
+            if {[lindex $link 0] eq "port"} {
+              lappend links $link
+            }
+          }
         }
       }
     }
