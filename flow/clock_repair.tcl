@@ -90,6 +90,9 @@ proc clock_tree_nets {net} {
   return $nets
 }
 
+# the SRAM pins were joined through odb, which the estimator must see
+# before the first insert_buffer (EST-0104)
+estimate_parasitics -placement
 set far_limit [ord::microns_to_dbu 70]
 set group_radius [ord::microns_to_dbu 30]
 set split 0
