@@ -3,13 +3,14 @@
 module scan_shift_tb;
 
   localparam CHAINS = 8;
-  localparam MAX_CYCLES = 65536;
+  localparam MAX_FLOPS = 32768;
+  localparam GAP = 16;
   localparam MIN_OBSERVED = 64;
+  localparam MAX_CYCLES = 2 * MAX_FLOPS + 2 * GAP + MIN_OBSERVED;
 
   reg          clk = 1'b0;
   reg          pclk = 1'b0;
-  // unknown until the pattern starts, so that nothing known enters a chain early
-  reg  [7:0]   scan_in = 8'bx;
+  reg  [7:0]   scan_in = 8'd0;
   wire [7:0]   scan_out;
 
   auklet_tbtx dut (
@@ -56,79 +57,108 @@ module scan_shift_tb;
   always #5 clk = ~clk;
   always #5 pclk = ~pclk;
 
-  reg [CHAINS-1:0] shifted [0:MAX_CYCLES-1];
+  reg [CHAINS-1:0] driven [0:MAX_CYCLES-1];
   reg [CHAINS-1:0] seen [0:MAX_CYCLES-1];
-  integer cycles;
-  integer flops;
-  integer t;
-  integer chain;
-  integer length;
-  integer total;
-  integer mismatches;
-  integer errors;
-  reg     polarity;
+  reg [31:0]       random;
+  reg              polarity;
+  integer          flops;
+  integer          flush;
+  integer          cycles;
+  integer          t;
+  integer          chain;
+  integer          length;
+  integer          total;
+  integer          wrong;
+  integer          errors;
 
-  // walking one, then random bits
-  initial begin
-    if (!$value$plusargs("flops=%d", flops)) begin
-      $display("ERROR no +flops=N given");
-      $display("SCAN FAIL");
-      $finish;
-    end
-    cycles = flops + 2 * MIN_OBSERVED;
-    if (cycles > MAX_CYCLES) begin
-      $display("ERROR %0d flops need more than %0d shift cycles", flops, MAX_CYCLES);
-      $display("SCAN FAIL");
-      $finish;
-    end
-    for (t = 0; t < cycles; t = t + 1) begin
-      if (t < 8)
-        shifted[t] = t == 0 ? {CHAINS{1'b1}} : {CHAINS{1'b0}};
-      else
-        shifted[t] = $random;
-    end
-
-    // sample each output before the edge that moves it, then drive the next bit
-    for (t = 0; t < cycles; t = t + 1) begin
-      @(negedge clk);
-      seen[t] = scan_out;
-      scan_in = shifted[t];
-    end
-
-    // the chain length is the first cycle with a known output, since every flop powers up unknown
-    errors = 0;
-    total = 0;
-    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      length = -1;
-      for (t = 0; t < cycles && length < 0; t = t + 1)
-        if (seen[t][chain] !== 1'bx && seen[t][chain] !== 1'bz)
-          length = t;
-      if (length <= 0 || length > cycles - MIN_OBSERVED) begin
-        $display("chain %0d: no pattern seen at scan_out (first known output at cycle %0d)", chain, length);
-        errors = errors + 1;
-      end else begin
-        polarity = seen[length][chain] ^ shifted[0][chain];
-        mismatches = 0;
-        for (t = length; t < cycles; t = t + 1)
-          if (seen[t][chain] !== (shifted[t - length][chain] ^ polarity))
-            mismatches = mismatches + 1;
-        $display("chain %0d: %0d flops, %0s, %0d of %0d bits wrong", chain, length,
-                 polarity ? "inverting" : "not inverting", mismatches, cycles - length);
-        if (mismatches != 0)
-          errors = errors + 1;
-        total = total + length;
+  // flush, walking one, zeros, then random bits
+  // No chain is longer than the netlist's flop count, so a flush of that many
+  // cycles leaves every chain in a known state before the one enters.
+  task make_pattern;
+    begin
+      flush = flops + GAP;
+      cycles = flush + GAP + flops + MIN_OBSERVED;
+      random = 32'h2545f491;
+      for (t = 0; t < cycles; t = t + 1) begin
+        random = random ^ (random << 13);
+        random = random ^ (random >> 17);
+        random = random ^ (random << 5);
+        if (t < flush)
+          driven[t] = {CHAINS{1'b0}};
+        else if (t == flush)
+          driven[t] = {CHAINS{1'b1}};
+        else if (t < flush + GAP)
+          driven[t] = {CHAINS{1'b0}};
+        else
+          driven[t] = random[CHAINS-1:0];
       end
     end
+  endtask
 
-    if (total != flops) begin
-      $display("ERROR the chains hold %0d flops, the netlist has %0d scan flops", total, flops);
-      errors = errors + 1;
+  // sample each output before the edge that moves it, then drive the next bit
+  task shift;
+    begin
+      for (t = 0; t < cycles; t = t + 1) begin
+        @(negedge clk);
+        seen[t] = scan_out;
+        scan_in = driven[t];
+      end
     end
-    $display("FIGURE scan_chain_flops %0d", total);
-    if (errors == 0)
-      $display("SCAN PASS");
-    else
+  endtask
+
+  // length from the walking one, polarity from the flushed output
+  task check_chains;
+    begin
+      errors = 0;
+      total = 0;
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        polarity = seen[flush - 1][chain];
+        length = -1;
+        for (t = flush; t <= flush + flops && length < 0; t = t + 1)
+          if (seen[t][chain] !== polarity)
+            length = t - flush;
+        if (length < 0) begin
+          $display("chain %0d: no walking one at scan_out within %0d cycles", chain, flops);
+          errors = errors + 1;
+        end else if (length == 0) begin
+          $display("chain %0d: scan_out not steady after a flush of %0d cycles", chain, flush);
+          errors = errors + 1;
+        end else begin
+          wrong = 0;
+          for (t = length; t < cycles; t = t + 1)
+            if (seen[t][chain] !== (driven[t - length][chain] ^ polarity))
+              wrong = wrong + 1;
+          $display("chain %0d: %0d flops, %0s, %0d of %0d bits wrong", chain, length,
+                   polarity ? "inverting" : "not inverting", wrong, cycles - length);
+          if (wrong != 0)
+            errors = errors + 1;
+          total = total + length;
+        end
+      end
+
+      if (total != flops) begin
+        $display("ERROR the chains hold %0d flops, the netlist has %0d scan flops", total, flops);
+        errors = errors + 1;
+      end
+      $display("FIGURE scan_chain_flops %0d", total);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("flops=%d", flops))
+      flops = 0;
+    if (flops < 1 || flops > MAX_FLOPS) begin
+      $display("ERROR +flops=N must give the netlist's scan flops, 1 to %0d", MAX_FLOPS);
       $display("SCAN FAIL");
+    end else begin
+      make_pattern;
+      shift;
+      check_chains;
+      if (errors == 0)
+        $display("SCAN PASS");
+      else
+        $display("SCAN FAIL");
+    end
     $finish;
   end
 
