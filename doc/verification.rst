@@ -162,3 +162,105 @@ Known weaknesses
   makes the internal resets live in every run.
 * The layout of RUs below 242 tones is the block's own regular layout and
   was not compared with the standard's RU tables.
+
+Project checks
+--------------
+
+The targets that the sign-off command does not measure are held by the
+project's own scripts in ``scripts/``: the four-state run
+(``fourstate.sh``), clock-gated flops (``gated_flops.tcl``), the Vt mix
+(``vt_mix.tcl``), the power ratios (``power_ratio.py``), the floorplan
+check (``check_floorplan.tcl``), the clock at the port registers
+(``clock_report.tcl``) and the scan shift. Their limits are the
+specification's.
+
+Checks on bad inputs
+~~~~~~~~~~~~~~~~~~~~
+
+``make checks-fail`` runs each of these checks except the scan shift on an
+input with one known fault. It passes only if every check exits non-zero
+with the failure line that names the fault. A check that passes, or a bad
+input that cannot be made, fails the target. The scripts in
+``tests/checks/`` make the bad inputs in ``build/checks/bad/``, and the
+databases among them are edited copies of those of the flow variant that
+``VARIANT`` names. On the databases of run route-3 (flow variant ``main2``)
+the target took 92 s, and every check failed as expected. The window case
+of the power ratios was added afterwards and run on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - reported
+   * - four-state run
+     - the RTL with the reset assignment of ``fe_first`` removed
+     - ``UNKNOWN fe_first = ...xx at 57.980 ns`` and ``FOURSTATE FAIL``
+   * - clock-gated flops
+     - routed database with the 14 clock gates of the CFO rotator bypassed
+     - ``FAIL: 85.4% of own flops behind a clock gate, at least 90%
+       required``
+   * - Vt mix
+     - routed database with 11,016 RVT cells swapped to SLVT
+     - ``FAIL: SLVT is 33.0% of cells, at most 32% allowed``
+   * - power ratios
+     - three power reports with idle at 20.0% of full load
+     - ``idle power is 20.00% of full load, over 18.0%``
+   * - power ratios
+     - three power reports within both limits, the partial-load one without
+       its leakage figure
+     - ``power ratio failed: .../partial/report.json lacks
+       leakage_power_mw``
+   * - power ratios
+     - three power reports within both limits, the idle one over half the
+       window of the others
+     - ``the three runs do not cover the same window: workload 63397.6 ns,
+       idle 31698.8 ns, partial 63397.6 ns``
+   * - floorplan check
+     - placed database with ``fe_valid[0]`` moved from the south edge to
+       the north edge
+     - ``FAIL pins: 599 ports on their edges, 1 misplaced {fe_valid[0]
+       (south, M5 at 61.92 157.326)}``, the only failure
+   * - clock at the port registers
+     - routed database with two ``HB4xp67`` cells in front of the clock pin
+       of the ``fe_valid[0]`` register, read with the route-3 parasitics
+     - ``FAIL clk SS: skew 151.5 ps from the mean at
+       u_rotator.fe_valid[0]$_SDFF_PP0_ (limit 44.6)``, the only failure
+
+For reference, each check was also run once by hand on its input without
+the fault, and each passed. The unchanged route-3 databases gave 99.4% of
+flops behind a clock gate, 9.3% SLVT, every floorplan item, and 35.9 ps of
+skew at SS with extracted parasitics. The unchanged RTL passed the
+four-state run, and the second set of power reports passed with its
+leakage figure put back. A run of the target with the source databases
+missing ended with ``3 of 7 checks failed as expected`` and failed, as it
+must. The power ratio script was given the window comparison after this
+review of its checks, since the specification asks for the three figures
+over the same window.
+
+The target covers only the SS corner of the clock report and only the RTL
+mode of the four-state run. Note that the bad RTL runs in the work folder
+of the four-state run (``build/checks/fourstate/rtl``), so the RTL result
+there must be regenerated after the target.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift NETLIST=...`` simulates the stitched netlist in
+Verilator, with cell models that Yosys writes from the kit's typical
+Liberty and a latch model of the integrated clock gate. Every flop starts
+from a random value. The testbench holds ``scan_en`` and ``scan_mode``
+high, flushes every chain, then shifts a walking one and pseudo-random bits
+into all eight chains at once. It finds each chain's length and polarity
+from ``scan_out``, checks every bit that comes out, and checks that the
+chains hold every scan flop of the netlist. The simulation is two-state and
+has no delays, so hold races and unknown values are left to timing
+sign-off and the four-state run.
+
+``make scan-shift-broken NETLIST=...`` reconnects the scan input of one
+flop in a copy of the netlist to the output of a flop far along another
+chain, and passes only if the check fails on that copy. On the routed
+netlist of run route-3 the check passed (seven chains of 1,081 flops and
+one of 313, all inverting, no bit wrong; 95 s to build and 2 s to shift),
+and on the broken copy it failed (chain 6 read as 582 flops with 3,752 of
+15,274 bits wrong, 7,381 flops in all against 7,880).

@@ -13,7 +13,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 4
 # the logs are written through tee, so a failing tool must still fail the target
 SHELL := /bin/bash
 
-.PHONY: fourstate gated-flops vt-mix power scan-shift
+.PHONY: fourstate gated-flops vt-mix power scan-shift scan-shift-broken
 
 # the RTL always, and the netlist unless NETLIST is given empty
 fourstate:
@@ -42,3 +42,87 @@ power:
 
 scan-shift:
 	scripts/scan_shift.sh $(NETLIST)
+
+# a copy of the netlist with one chain cut must fail, and fail in the testbench
+SCAN_BROKEN_OUT := $(CHECKS_OUT)/scan_shift_broken
+scan-shift-broken:
+	tests/scan/break_chain.sh $(NETLIST) $(SCAN_BROKEN_OUT)/broken.v
+	if CHECK_DIR=$(SCAN_BROKEN_OUT) scripts/scan_shift.sh $(SCAN_BROKEN_OUT)/broken.v; then \
+		echo "the broken copy passed the scan shift"; exit 1; \
+	fi
+	grep -qx 'SCAN FAIL' $(SCAN_BROKEN_OUT)/run.log
+	@echo "broken chain found"
+
+# each project check but the scan shift once on a bad input, which it must
+# fail for the right reason; the bad databases are edited copies of the
+# flow variant's own
+BAD := $(CHECKS_OUT)/bad
+BAD_SOURCE ?= build/flow/results/asap7/auklet_tbtx/$(VARIANT)
+BAD_CASES := fourstate gated_flops vt_mix power_idle power_leakage power_window floorplan clock_report
+OPENROAD_BAD = openroad -no_init -no_splash -exit -threads 2
+EXPECT_FAIL = tests/checks/expect_fail.sh
+
+.PHONY: checks-fail checks-fail-fourstate checks-fail-gated-flops checks-fail-vt-mix \
+	checks-fail-power-reports checks-fail-power-idle checks-fail-power-leakage checks-fail-power-window \
+	checks-fail-floorplan checks-fail-clock-report
+
+# The cases run one at a time, since each OpenROAD session holds the whole
+# design, and every case runs even after another one has failed.
+checks-fail:
+	@mkdir -p $(BAD)
+	@rm -f $(BAD)/*.result
+	-$(MAKE) -j1 -k checks-fail-fourstate checks-fail-gated-flops checks-fail-vt-mix \
+		checks-fail-power-idle checks-fail-power-leakage checks-fail-power-window checks-fail-floorplan checks-fail-clock-report
+	@expected=0; \
+	 for name in $(BAD_CASES); do \
+		if [ -f $(BAD)/$$name.result ]; then cat $(BAD)/$$name.result; else echo "$$name: no bad input"; fi; \
+		grep -q 'failed as expected' $(BAD)/$$name.result 2>/dev/null && expected=$$((expected + 1)); \
+	 done; \
+	 echo "$$expected of $(words $(BAD_CASES)) checks failed as expected on a bad input"; \
+	 test $$expected -eq $(words $(BAD_CASES))
+
+checks-fail-fourstate:
+	tests/checks/fourstate_rtl.sh $(BAD)/fourstate_rtl
+	$(EXPECT_FAIL) $(BAD)/fourstate.log '^UNKNOWN fe_first ' '^FOURSTATE FAIL: RTL ' -- \
+		env RTL_DIR=$(BAD)/fourstate_rtl scripts/fourstate.sh
+
+checks-fail-gated-flops:
+	SOURCE_ODB=$(BAD_SOURCE)/6_final.odb BAD_ODB=$(BAD)/ungated_flops.odb \
+		$(OPENROAD_BAD) tests/checks/ungated_flops.tcl
+	$(EXPECT_FAIL) $(BAD)/gated_flops.log '^FAIL: [0-9.]+% of own flops behind a clock gate' -- \
+		env ODB=$(BAD)/ungated_flops.odb $(OPENROAD_BAD) scripts/gated_flops.tcl
+
+checks-fail-vt-mix:
+	SOURCE_ODB=$(BAD_SOURCE)/6_final.odb BAD_ODB=$(BAD)/slvt_cells.odb \
+		$(OPENROAD_BAD) tests/checks/slvt_cells.tcl
+	$(EXPECT_FAIL) $(BAD)/vt_mix.log '^FAIL: SLVT is [0-9.]+% of cells' -- \
+		env ODB=$(BAD)/slvt_cells.odb $(OPENROAD_BAD) scripts/vt_mix.tcl
+
+checks-fail-power-reports:
+	python3 tests/checks/power_reports.py $(BAD)/power
+
+checks-fail-power-idle: checks-fail-power-reports
+	$(EXPECT_FAIL) $(BAD)/power_idle.log '^idle power is [0-9.]+% of full load' '^power ratio failed$$' -- \
+		python3 scripts/power_ratio.py $(BAD)/power/idle_over
+
+checks-fail-power-leakage: checks-fail-power-reports
+	$(EXPECT_FAIL) $(BAD)/power_leakage.log 'partial/report.json lacks leakage_power_mw' -- \
+		python3 scripts/power_ratio.py $(BAD)/power/no_leakage
+
+checks-fail-power-window: checks-fail-power-reports
+	$(EXPECT_FAIL) $(BAD)/power_window.log '^the three runs do not cover the same window' -- \
+		python3 scripts/power_ratio.py $(BAD)/power/short_window
+
+checks-fail-floorplan:
+	SOURCE_ODB=$(BAD_SOURCE)/3_place.odb BAD_ODB=$(BAD)/moved_pin.odb \
+		$(OPENROAD_BAD) tests/checks/moved_pin.tcl
+	$(EXPECT_FAIL) $(BAD)/floorplan.log '^FAIL pins: .* 1 misplaced .*fe_valid\[0\] \(south' '^floorplan check failed: 1$$' -- \
+		env PLACED_ODB=$(BAD)/moved_pin.odb FLOORPLAN_ODB=$(BAD_SOURCE)/2_floorplan.odb \
+		$(OPENROAD_BAD) scripts/check_floorplan.tcl
+
+checks-fail-clock-report:
+	SOURCE_ODB=$(BAD_SOURCE)/6_final.odb BAD_ODB=$(BAD)/delayed_clock.odb \
+		$(OPENROAD_BAD) tests/checks/delayed_clock.tcl
+	$(EXPECT_FAIL) $(BAD)/clock_report.log '^FAIL clk SS: skew .* at u_rotator\.fe_valid\[0\]' '^clock report failed: 1$$' -- \
+		env ODB=$(BAD)/delayed_clock.odb SPEF=$(BAD_SOURCE)/6_final.spef CORNER=SS \
+		$(OPENROAD_BAD) scripts/clock_report.tcl

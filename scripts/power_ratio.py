@@ -43,6 +43,12 @@ def main():
     print(f"FIGURE partial_ratio_pct {partial_pct:.2f}")
 
     failures = []
+    windows = {run: window for run, (_, _, window) in power.items()}
+    if any(window is None for window in windows.values()):
+        failures.append("a power run gives no workload window")
+    elif max(windows.values()) - min(windows.values()) > 0.01 * max(windows.values()):
+        failures.append("the three runs do not cover the same window: "
+                        + ", ".join(f"{run} {window} ns" for run, window in windows.items()))
     if idle_pct > IDLE_LIMIT_PCT:
         failures.append(f"idle power is {idle_pct:.2f}% of full load, over {IDLE_LIMIT_PCT}%")
     if partial_pct > PARTIAL_LIMIT_PCT:
