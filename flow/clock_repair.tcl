@@ -58,13 +58,23 @@ foreach entry $::sram_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# constraints with the tree built
+# the port budgets now count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
 # long clock leaves
 # With few sinks on the root net, the builder gave the free-running
-# registers one leaf across the whole die: a flop 143 um from its driver
-# saw a clock slew of 102 ps at TT. Sinks of a clock net that lie more than
-# 70 um from its driver are grouped within 30 um of the farthest one, and
-# each group gets a buffer of its own at its centre. The branch balancing
-# below then sees the new delay.
+# registers two leaves across the whole die: a flop 143 um from its driver
+# saw a clock slew of 102 ps at TT, and a group 60 um from the driver
+# 61 ps, where every other register stays under 47 ps. Sinks more than
+# 70 um from their leaf's driver are grouped within 30 um of each other,
+# and each group gets a buffer at its centre, fed from the net ahead of the
+# driver so that it adds no stage. A leaf that lost sinks so, or that gives
+# a register a slew over 55 ps at the slow corner, then has its driver
+# moved to the centre of the sinks it keeps. The branch balancing below
+# sees the new delays.
 proc instance_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -90,76 +100,132 @@ proc clock_tree_nets {net} {
   return $nets
 }
 
-# the SRAM pins were joined through odb, which the estimator must see
-# before the first insert_buffer (EST-0104)
-estimate_parasitics -placement
-set far_limit [ord::microns_to_dbu 70]
-set group_radius [ord::microns_to_dbu 30]
-set split 0
-foreach port {clk pclk} {
-  foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+proc centre_of {entries} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    incr sum_x [lindex $entry 0]
+    incr sum_y [lindex $entry 1]
+  }
+  return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+}
+
+# worst slew at the registers and SRAMs of a clock net
+proc register_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ($pin eq "clk" || ($pin eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]))} {
+      set worst [expr {max($worst, [get_property [get_pins "[$inst getName]/$pin"] slew_max])}]
     }
-    if {$driver eq ""} {
+  }
+  return $worst
+}
+
+# one leaf, with sinks beyond the given distance split off
+proc split_leaf {net driver far_limit} {
+  set block [ord::get_db_block]
+  lassign [instance_centre $driver] driver_x driver_y
+  set far {}
+  set kept {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
       continue
     }
-    lassign [instance_centre $driver] driver_x driver_y
-    # sinks beyond the limit, farthest first; the builder's dummy loads stay
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
-        continue
-      }
-      lassign [instance_centre [$iterm getInst]] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $far_limit} {
-        lappend far [list $distance $x $y $iterm]
+    lassign [instance_centre $inst] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_limit && ![string match clkload* [$inst getName]]} {
+      lappend far [list $x $y $iterm $distance]
+    } else {
+      lappend kept [list $x $y]
+    }
+  }
+
+  set feed [[$driver findITerm A] getNet]
+  set far [lsort -integer -decreasing -index 3 $far]
+  set groups 0
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $::group_radius} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
       }
     }
-    set far [lsort -integer -decreasing -index 0 $far]
-    while {[llength $far] > 0} {
-      lassign [lindex $far 0] -> seed_x seed_y
-      set group {}
-      set rest {}
-      foreach entry $far {
-        lassign $entry -> x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius} {
-          lappend group $entry
-        } else {
-          lappend rest $entry
+    set far $rest
+    set buffer [odb::dbInst_create $block $::split_master clock_split_$::split]
+    set leaf [odb::dbNet_create $block clock_split_$::split]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation {*}[centre_of $group]
+    $buffer setPlacementStatus PLACED
+    foreach entry $group {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr ::split
+    incr groups
+  }
+  if {[llength $kept] > 0} {
+    $driver setLocation {*}[centre_of $kept]
+  }
+  return $groups
+}
+
+set slew_limit [sta::time_sta_ui 55e-12]
+set ::group_radius [ord::microns_to_dbu 30]
+set ::split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::split 0
+foreach far_limit [list [ord::microns_to_dbu 70] [ord::microns_to_dbu 35]] {
+  estimate_parasitics -placement
+  foreach port {clk pclk} {
+    foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
         }
       }
-      set far $rest
-      set sum_x 0
-      set sum_y 0
-      set pins {}
-      foreach entry $group {
-        lassign $entry -> x y iterm
-        incr sum_x $x
-        incr sum_y $y
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
       }
-      set centre_x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
-      set centre_y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
-      insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L -location [list $centre_x $centre_y] \
-        -buffer_name clock_split_$split -net_name clock_split_$split
-      utl::info FLW 937 [format "%s: %d far sinks moved behind clock_split_%d at (%.1f, %.1f)" \
-        [$net getName] [llength $group] $split $centre_x $centre_y]
-      incr split
+      # the first pass takes every leaf's far sinks, the second only
+      # splits leaves that still give a register too much slew
+      set worst [register_slew $net]
+      if {$far_limit < [ord::microns_to_dbu 70] && $worst <= $slew_limit} {
+        continue
+      }
+      set groups [split_leaf $net $driver $far_limit]
+      if {$groups > 0 || $worst > $slew_limit} {
+        utl::info FLW 937 [format "%s: %.1f ps, %d groups split off within %.0f um, driver centred" \
+          [$net getName] [expr {1e12 * [sta::time_ui_sta $worst]}] $groups [ord::dbu_to_microns $far_limit]]
+      }
     }
   }
 }
-utl::info FLW 938 "$split clock buffers added for far sinks"
+utl::info FLW 938 "$::split clock buffers added for long leaves"
 
-# constraints with the tree built
-# the port budgets now count from the mean clock arrival at the registers
-set ::clock_tree_built 1
-source $::env(FLOW_CONSTRAINTS)
-set_propagated_clock [all_clocks]
+# leaves still over the limit
+estimate_parasitics -placement
+foreach port {clk pclk} {
+  foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+    set worst [register_slew $net]
+    if {$worst > $slew_limit} {
+      utl::warn FLW 940 [format "%s: clock slew %.1f ps at the slow corner" [$net getName] \
+        [expr {1e12 * [sta::time_ui_sta $worst]}]]
+    }
+  }
+}
 
 # register clock pins below a clock net, and the clock gates on the way
 proc clock_sinks {net gates_name registers_name} {

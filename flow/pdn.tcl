@@ -24,8 +24,12 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 3 
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs, with straps over their M4 supply bars
+# At a strap pitch of 4.8 um the 8.36 um training table had one VDD strap
+# and two M5-to-M8 stacks of three cuts, and its static drop was 7.1%.
+# The straps stand 0.6 um apart, so each SRAM reaches M8 through some seven
+# times as many stacks of the same, DRC-clean shape.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_256x32} \
   -orient {R0 MY MX R180} -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.28 -pitch 4.8 -offset 1.2
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.48 -pitch 1.2 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 3 -max_columns 3
