@@ -68,13 +68,13 @@ set_propagated_clock [all_clocks]
 # With few sinks on the root net, the builder gave the free-running
 # registers two leaves across the whole die: a flop 143 um from its driver
 # saw a clock slew of 102 ps at TT, and a group 60 um from the driver
-# 61 ps, where every other register stays under 47 ps. Sinks more than
-# 70 um from their leaf's driver are grouped within 30 um of each other,
-# and each group gets a buffer at its centre, fed from the net ahead of the
-# driver so that it adds no stage. A leaf that lost sinks so, or that gives
-# a register a slew over 55 ps at the slow corner, then has its driver
-# moved to the centre of the sinks it keeps. The branch balancing below
-# sees the new delays.
+# 61 ps, where every other register stays under 47 ps. Registers more
+# than 70 um from their leaf's driver are grouped within 30 um of each
+# other, and each group gets a buffer at its centre. A leaf that lost
+# registers so, or that gives one a slew over 55 ps at the slow corner,
+# then has its driver moved to the centre of the sinks it keeps, and a leaf
+# still over 55 ps loses its registers beyond 35 um the same way. The
+# branch balancing below sees the new delays.
 proc instance_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -110,21 +110,26 @@ proc centre_of {entries} {
   return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
 }
 
-# worst slew at the registers and SRAMs of a clock net
+# clock pins of registers and SRAMs, not of gates and buffers
+proc clock_register {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  return [expr {[$iterm isInputSignal] && ($pin eq "clk" ||
+    ($pin eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]))}]
+}
+
 proc register_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal] && ($pin eq "clk" || ($pin eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]))} {
-      set worst [expr {max($worst, [get_property [get_pins "[$inst getName]/$pin"] slew_max])}]
+    if {[clock_register $iterm]} {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
     }
   }
   return $worst
 }
 
 # one leaf, with sinks beyond the given distance split off
-proc split_leaf {net driver far_limit} {
+proc split_leaf {net driver far_limit feed} {
   set block [ord::get_db_block]
   lassign [instance_centre $driver] driver_x driver_y
   set far {}
@@ -136,14 +141,13 @@ proc split_leaf {net driver far_limit} {
     }
     lassign [instance_centre $inst] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $far_limit && ![string match clkload* [$inst getName]]} {
+    if {$distance > $far_limit && [clock_register $iterm]} {
       lappend far [list $x $y $iterm $distance]
     } else {
       lappend kept [list $x $y]
     }
   }
 
-  set feed [[$driver findITerm A] getNet]
   set far [lsort -integer -decreasing -index 3 $far]
   set groups 0
   while {[llength $far] > 0} {
@@ -205,7 +209,19 @@ foreach far_limit [list [ord::microns_to_dbu 70] [ord::microns_to_dbu 35]] {
       if {$far_limit < [ord::microns_to_dbu 70] && $worst <= $slew_limit} {
         continue
       }
-      set groups [split_leaf $net $driver $far_limit]
+      # Far sinks are fed from ahead of the buffer that drives the leaf's
+      # own feed where there is one, since their long wire takes about the
+      # delay of the stage that they skip.
+      set feed [[$driver findITerm A] getNet]
+      if {$far_limit == [ord::microns_to_dbu 70]} {
+        foreach iterm [$feed getITerms] {
+          set upper [$iterm getInst]
+          if {[$iterm isOutputSignal] && [string match BUF* [[$upper getMaster] getName]]} {
+            set feed [[$upper findITerm A] getNet]
+          }
+        }
+      }
+      set groups [split_leaf $net $driver $far_limit $feed]
       if {$groups > 0 || $worst > $slew_limit} {
         utl::info FLW 937 [format "%s: %.1f ps, %d groups split off within %.0f um, driver centred" \
           [$net getName] [expr {1e12 * [sta::time_ui_sta $worst]}] $groups [ord::dbu_to_microns $far_limit]]
