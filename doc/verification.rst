@@ -74,7 +74,9 @@ Runs
      - tables loaded, no PPDU, receive bus at full rate (valid one cycle in
        seven), a window of the workload's length
    * - ``test=partial``
-     - one stream on a 484-tone RU, two data symbols
+     - one stream on a 484-tone RU, two data symbols, with the workload's
+       training fields (4x LTF, N_LTF = 2), so that its power window has
+       the workload's length
    * - ``test=reset_clk``
      - ``rst_n`` alone during PPDUs at eight phases within a cycle, the
        receive bus at full rate and checked through, starts in the first

@@ -84,8 +84,10 @@ def workload_cases(stimulus):
 
 
 def partial_cases(stimulus):
+    # the workload's training fields, so that both PPDUs and their power
+    # windows have the same length
     ppdu = make_ppdu(stimulus, ru_code=4, ru_index=2, two_streams=0, ltf_four_times=1,
-                     ltf_field=1, constellation_code=6, symbol_field=2,
+                     ltf_field=2, constellation_code=6, symbol_field=2,
                      cfo_step=WORKLOAD_CFO, toffset=WORKLOAD_TOFFSET,
                      power0=UNIT_POWER, power1=UNIT_POWER)
     return [Case(ppdu, "partial load")]
