@@ -318,11 +318,24 @@ proc mean_latency {pins} {
 # buffer ahead of it for every 25 ps that it lies ahead of the latest branch
 # as built. The target stays fixed, because a branch that overshoots it
 # would otherwise raise it on every pass.
+# Buffers ahead of a clock gate toggle in every cycle, and on route-4 they
+# took 1.08 mW of the 3.11 mW of standard-cell power in the idle run. Below
+# the gate they only run with it, but they take the same time from the
+# gate's enable path, so a gated branch gets as many of its buffers below
+# the gate as the enable's setup slack covers with 50 ps to spare.
 set branches {}
 clock_branches [[$block findBTerm clk] getNet] branches
 
 set step 25.0
 set added 0
+set below {}
+estimate_parasitics -placement
+dict for {pin registers} $branches {
+  if {[regexp {^(.*)/CLK$} $pin -> gate] && [string match ICG* [[[$block findInst $gate] getMaster] getName]]} {
+    set slack [get_property [get_pins $gate/ENA] slack_max]
+    dict set below $pin [expr {max(0, int(floor(($slack - 50.0) / $step)))}]
+  }
+}
 for {set pass 0} {$pass < 12} {incr pass} {
   estimate_parasitics -placement
   set means {}
@@ -336,8 +349,21 @@ for {set pass 0} {$pass < 12} {incr pass} {
   dict for {pin mean} $means {
     set count [expr {round(($target - $mean) / $step)}]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4_ASAP7_75t_L \
-        -buffer_name clock_balance_$added -net_name clock_balance_$added
+      if {[dict exists $below $pin] && [dict get $below $pin] > 0} {
+        set gate [$block findInst [string range $pin 0 end-4]]
+        set loads {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+        insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+          -buffer_name clock_balance_$added -net_name clock_balance_$added
+        dict incr below $pin -1
+      } else {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4_ASAP7_75t_L \
+          -buffer_name clock_balance_$added -net_name clock_balance_$added
+      }
       incr added
       incr inserted
     }
