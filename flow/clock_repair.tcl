@@ -164,7 +164,9 @@ proc split_leaf {net driver far_limit feed} {
     }
     set far $rest
     set buffer [odb::dbInst_create $block $::split_master clock_split_$::split]
-    set leaf [odb::dbNet_create $block clock_split_$::split]
+    # the net must not share the buffer's name, or SPEF nodes of the net
+    # read as pins of the buffer (STA-1652)
+    set leaf [odb::dbNet_create $block clock_split_net_$::split]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $leaf

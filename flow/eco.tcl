@@ -5,6 +5,20 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# nets named like an instance
+# The netlist cannot declare a net and an instance of one name, and SPEF
+# then reads the net's nodes as pins of the instance, so such a net gets a
+# name of its own.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 956 "$renamed nets renamed apart from instances"
+
 # extracted parasitics at every corner
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
