@@ -203,7 +203,7 @@ for the level above.
    * - M5 over SRAMs
      - vertical
      - 0.12
-     - 4.8
+     - 1.2 (VDD and VSS 0.6 apart)
      - straps across the M4 supply bars of each SRAM
    * - M8
      - horizontal
@@ -222,7 +222,13 @@ runs parallel to the rails and would leave the rails below each M8 strap
 unconnected, and because the short rows in the pin channels lie between two
 M9 straps. The M5 straps take 4.4% of the M5 tracks. The stacks from M5 to
 M8 and the arrays between M8 and M9 use a cut pitch of 0.114 um, because the
-default arrays break the cut spacing rules of V6 and V8.
+default arrays break the cut spacing rules of V6 and V8. The stacks are
+held to three rows of cuts, because a taller M6 landing pad breaks M6's
+largest width, so each SRAM is fed through many narrow stacks rather than a
+few wide ones. Each SRAM draws about 4.3 mW, and at a strap pitch of 4.8 um
+the 8.36 um training table got a single VDD strap and a drop of 7.1%. At a
+pitch of 1.2 um the worst drop is 2.0% on VDD and 1.9% on VSS, both at
+standard cells (run route-5).
 
 Scan flops
 ----------

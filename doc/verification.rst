@@ -164,6 +164,12 @@ Known weaknesses
   makes the internal resets live in every run.
 * The layout of RUs below 242 tones is the block's own regular layout and
   was not compared with the standard's RU tables.
+* Idle power is 17.48% of full-load standard-cell power on route-5,
+  within half a point of its limit of 18%. Leakage at SS is the larger
+  part of it.
+* Power and IR drop rest on the SRAMs' Liberty power and the stated
+  1.2 mW a macro, so they are estimates.
+* The scan-shift simulation is two-state and has no delays.
 
 Project checks
 --------------
@@ -265,4 +271,6 @@ chain, and passes only if the check fails on that copy. On the routed
 netlist of run route-3 the check passed (seven chains of 1,081 flops and
 one of 313, all inverting, no bit wrong; 95 s to build and 2 s to shift),
 and on the broken copy it failed (chain 6 read as 582 flops with 3,752 of
-15,274 bits wrong, 7,381 flops in all against 7,880).
+15,274 bits wrong, 7,381 flops in all against 7,880). On the final netlist
+of run route-5 the check passed the same way, and the broken copy of the
+route-4 netlist failed the same way.

@@ -108,3 +108,23 @@ reports it. Runs before clock tree synthesis use ideal clocks.
      - 0 (sign-off drc pass)
      - 10,869 with fill and taps (59%)
      - route-second-pass.rst
+   * - route-4
+     - 2c3c691
+     - GDS, ECO, sign-off of timing, clocks, power and IR
+     - +5.1 (sign-off, func SS)
+     - 0
+     - +4.7 (FF, sign-off)
+     - 0
+     - 0 router violations (sign-off drc not run)
+     - 7,066 cells, 10,928 with fill and taps (59%)
+     - route-fourth-pass.rst
+   * - route-5
+     - 2c3c691
+     - GDS, ECO, full sign-off
+     - +18.0 (sign-off, func SS)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 0
+     - 0 (sign-off drc pass)
+     - 6,963 cells, 10,930 with fill and taps (59%)
+     - route-fifth-pass.rst
