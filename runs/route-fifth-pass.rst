@@ -71,6 +71,11 @@ rows were then removed::
    N/A   frozen rebuilt antenna levels faults record
    OPEN  goals        bench_fe_samples_per_kcycle: 571.4 (at least 572)
 
+The same command was run again on the same database with the pending list
+cut down to that goal, and wrote runs/signoff.csv (``--record``)::
+
+   SIGNOFF OPEN auklet_tbtx (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 .. list-table:: timing by mode and corner (no path fails, so TNS is 0)
    :header-rows: 1
 

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every flow run that decided something, newest last. Timing is at SS in the
+Every flow run that decided something, newest last. signoff.csv holds the
+main figures of the last full sign-off run, as ``signoff run --record``
+wrote them. Timing is at SS in the
 ``func`` mode with 5% derates and 27 ps setup uncertainty, as the flow
 reports it. Runs before clock tree synthesis use ideal clocks.
 

@@ -17,7 +17,8 @@ The picture is the routed design of run route-5 in the table of runs.
 ## Targets and results
 
 The design is not signed off: the sign-off command's verdict on route-5 is
-open on one goal, whose locked limit misstates the requirement (below).
+SIGNOFF OPEN, with 27 checks passed and one goal open, whose locked limit
+misstates the requirement (below).
 Each figure names its run in the table of runs (folder runs); timing is at
 SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty unless a corner
 is named.
