@@ -62,7 +62,7 @@ runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/base/%.png
 	convert $< -resize 400x -colors 64 $@
 
 # full sign-off from a clean checkout: the flow to GDS, the ECO on the routed
-# database, the sign-off command and the project's own checks
+# database, the sign-off command, the project's own checks and the views
 SIGNOFF_VARIANT ?= base
 SIGNOFF_LAYOUT = $(SIGNOFF_VARIANT)_eco
 
@@ -70,6 +70,7 @@ signoff:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
 	$(MAKE) signoff-run signoff-checks
+	$(MAKE) views
 
 signoff-run:
 	signoff run $(CONFIG) -j 8 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) --out $(BUILD)/signoff/$(TOP)

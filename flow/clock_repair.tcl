@@ -376,6 +376,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
     break
   }
 }
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # setup, then hold at every corner

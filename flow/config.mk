@@ -66,7 +66,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
 export FLOW_CONSTRAINTS = $(PROJECT_ROOT)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN = 15
+# On route-5, sign-off at FF read the hold slack of the endpoints that the
+# flow had repaired (under 20 ps after the tree) at most 7.1 ps below the
+# flow's own figure, and 1% of them more than 4.2 ps below. 10 ps covers
+# that, and the ECO stage repairs what routing takes beyond it.
+export HOLD_SLACK_MARGIN = 10
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
@@ -83,7 +87,7 @@ $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PROJECT_ROOT)/flow/scan_chains.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(PROJECT_ROOT)/flow/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PROJECT_ROOT)/flow/ports.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PROJECT_ROOT)/flow/repair.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/clock_repair.tcl \
+$(STAGE_RESULTS)/4_1_cts.odb: $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/clock_repair.tcl $(PROJECT_ROOT)/flow/scan_reorder.tcl \
   $(PROJECT_ROOT)/constraints/flow.sdc $(PROJECT_ROOT)/constraints/func.sdc
 $(STAGE_RESULTS)/5_1_grt.odb: $(PROJECT_ROOT)/flow/route_repair.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(PROJECT_ROOT)/flow/final_rc.tcl
