@@ -69,7 +69,7 @@ SIGNOFF_LAYOUT = $(SIGNOFF_VARIANT)_eco
 signoff:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
-	$(MAKE) signoff-run signoff-checks
+	$(MAKE) -k signoff-run signoff-checks
 	$(MAKE) views
 
 signoff-run:
