@@ -12,6 +12,7 @@ module tb_auklet_tbtx;
   localparam int FLUSH_ACK_DELAY = 6;
   localparam int FLUSH_ACK_HOLD = 3;
   localparam int MAX_ERRORS = 10;
+  localparam int LOAD_SLOWDOWN = 4;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -156,11 +157,15 @@ module tb_auklet_tbtx;
   real clk_high_ns;
   real clk_low_ns;
 
+  task automatic set_clk_period(input real period);
+    clk_high_ns = $floor(period * 500.0) / 1000.0;
+    clk_low_ns = period - clk_high_ns;
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8928;
-    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
-    clk_low_ns = period_ns - clk_high_ns;
+    set_clk_period(period_ns);
     forever begin
       #(clk_low_ns) clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
@@ -1903,7 +1908,16 @@ module tb_auklet_tbtx;
     if (errors > 0)
       finish_run();
     power_on();
+
+    // The clk side has nothing to do but answer load handshakes while the
+    // tables load, and it runs at a quarter of its rate until the last load is
+    // acknowledged. The apb run keeps the full rate to check the whole load at
+    // the stated clock ratio as well.
+    if (test_name != "apb")
+      set_clk_period(LOAD_SLOWDOWN * period_ns);
     load_tables(test_name == "reset_clk");
+    set_clk_period(period_ns);
+    repeat (2) @(posedge clk);
 
     case (test_name)
       "workload": run_workload();
