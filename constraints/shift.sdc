@@ -6,9 +6,9 @@ create_clock -name pclk -period $shift_period [get_ports pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
-# every scan flop shifts
+# every scan flop shifts, and the scan enable holds every clock gate open
 set_case_analysis 1 [get_ports scan_en]
-# test mode bypasses the reset synchronizers and holds the clock gates open
+# test mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads

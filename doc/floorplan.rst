@@ -270,10 +270,18 @@ of equal flop count. Within a band the southern half is taken in columns of
 east, so both ends of a chain lie towards the scan ports on the east edge.
 The first stage of every ``tbtx_sync`` synchronizer is placed in its chain
 directly ahead of its own second stage, so the first stage never feeds any
-other flop and no chain ends on it. Each chain ends on a flop with a
-synchronous reset where the band has one, so ``scan_out`` is known after a
-functional reset. ``scan_out`` is driven through a buffer of its own in place
-of the tie cell of the unstitched netlist.
+other flop and no chain ends on it. The last flop of each chain reaches
+``scan_out`` through an AND gate with ``scan_mode`` and a buffer of its own,
+so ``scan_out`` is low outside test mode and known from reset on.
+
+Once the clock tree is built, each chain is reordered
+(``flow/scan_reorder.tcl``). It keeps its flops and its ports, and its flops
+are grouped by clock gate and then by clock leaf, in the order in which the
+chain first met them. A link inside one leaf shares the whole clock path
+and needs no hold buffer, where a link between two gates' branches sees the
+skew between them with the derates on both. The reorder took the links
+across gates from 3,713 to 382 and the hold buffers from 7,406 to 2,345
+(runs/closure-pass.rst). The order of shift is the final netlist's.
 
 Clock tree
 ----------

@@ -1,68 +1,506 @@
-Integration notes
-=================
+Auklet-TBTX integration notes
+=============================
 
-``auklet_tbtx`` is delivered as a hardened block with its GDS, LEF abstract,
-Liberty timing views, netlist, SPEF and the constraints of both modes. This
-page lists what the level above must provide and what it can rely on.
+``auklet_tbtx`` assembles the station's uplink trigger-based PPDU for the
+shared IFFT engine and the front end, and carries the receive baseband's
+128-bit sample bus through its outline. It is hardened as one flat block in
+ASAP7 at 1.12 GHz and handed to the level above as the views below. What is
+seen at its ports and registers is specified in the Auklet-TBTX interface
+description, and its function in the Auklet-TBTX specification.
 
-Clocks and resets
------------------
+Figures measured on a layout come from run route-5 of the table of runs.
+Each stands in one table, and the table names the run.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views`` from the final
+database of the flow, which for route-5 is the ECO stage's.
 
 .. list-table::
    :header-rows: 1
 
-   * - signal
-     - requirement
-   * - ``clk``
-     - 1.12 GHz (892.8 ps), 3.5 times the 320 MHz sample clock, 10 ns in
-       scan shift
-   * - ``pclk``
-     - 100 MHz, asynchronous to ``clk``
-   * - ``rst_n``, ``presetn``
-     - asserted asynchronously, each with its clock running for at least
-       three cycles around its release
+   * - view
+     - files
+     - contents
+   * - layout
+     - ``auklet_tbtx.gds``
+     - the finished block, fill included
+   * - abstract
+     - ``auklet_tbtx.lef``
+     - pins as below, M1 to M9 blocked over the whole outline
+   * - netlist
+     - ``auklet_tbtx.v``
+     - flat gate-level netlist with the scan chains and the clock trees
+   * - parasitics
+     - ``auklet_tbtx.spef``
+     - extracted with the platform's rules
+   * - timing models
+     - ``auklet_tbtx_ss.lib``, ``auklet_tbtx_tt.lib``,
+       ``auklet_tbtx_ff.lib``
+     - one corner each, ``func`` mode, propagated clocks
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the block's two modes
 
-Either reset can be applied alone. The receive bus passes through a
-``clk`` reset unchanged, and a ``pclk`` reset does not disturb a running
-PPDU. The outcome of each reset is given in the interface description
-(Resets).
+The timing models hold the ``func`` mode only. The ``shift`` mode is timed
+at the level above from the netlist, the SPEF and ``shift.sdc``. Both SDC
+files take ``at_mean_arrival`` from the sign-off command's
+``/opt/signoff/sdc.tcl``, so they must be read where that command is
+installed.
+
+Outline and pins
+----------------
+
+Inside the block, signals are routed on M2 to M7 and the supply mesh uses M8
+and M9. Signal pins are on M4 on the west and east edges and on M5 on the
+north and south edges. The supply pins are the M9 straps (Power grid).
+
+.. list-table:: Outline, route-5
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - (0, 0) to (121.392, 157.41) um
+   * - core
+     - (1.08, 1.08) to (120.312, 156.33) um
+   * - signal pin
+     - 0.024 um wide and 0.084 um deep, on the die edge
+
+In the table of pins a position is measured along the edge from the die's
+south-west corner, in y on the west and east edges and in x on the north and
+south edges. The regions are those that ``flow/pins.tcl`` derives from the
+macro positions (Auklet-TBTX floorplan, Pins). The pin placer chooses the
+positions within a region, so they can move from run to run.
+
+.. list-table:: Pins, route-5
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - region (um)
+     - placed (um)
+   * - west
+     - M4
+     - ``clk``
+     - 101.9 to 157.4
+     - 155.724
+   * - west
+     - M4
+     - ``rst_n``, ``enc_*``
+     - 101.9 to 157.4
+     - 101.964 to 104.652
+   * - west
+     - M4
+     - ``pclk``
+     - 0 to 55.6
+     - 31.116
+   * - west
+     - M4
+     - ``presetn``, ``ppdu_*``, ``apb_*``
+     - 0 to 55.6
+     - 14.316 to 55.500
+   * - north
+     - M5
+     - ``ifft_tone_*``
+     - 41.4 to 71.4
+     - 50.700 to 71.340
+   * - north
+     - M5
+     - ``ifft_smp_*``, ``ifft_flush``, ``ifft_flush_ack``
+     - 71.4 to 101.4
+     - 71.436 to 78.060
+   * - north
+     - M5
+     - ``rx_out_data``, ``rx_out_valid``
+     - 101.4 to 121.4
+     - 108.300 to 120.588
+   * - south
+     - M5
+     - ``fe_*``
+     - 61.7 to 101.4
+     - 61.740 to 101.388
+   * - south
+     - M5
+     - ``rx_in_data``, ``rx_in_valid``
+     - 101.4 to 121.4
+     - 101.484 to 113.772
+   * - east
+     - M4
+     - ``scan_en``
+     - whole edge
+     - 2.316
+   * - east
+     - M4
+     - ``scan_mode``
+     - whole edge
+     - 24.492
+   * - east
+     - M4
+     - ``scan_in``, ``scan_out``
+     - whole edge
+     - 11.148 to 146.220 (each chain in the table of scan chains)
+
+The receive bus pins are in bit order on both edges, bit 0 at the west end
+and the valid at the east end, so the bus needs no reordering on either
+side of the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - uncertainty, setup and hold
+   * - ``clk``
+     - 892.8 ps (1.12 GHz, 3.5 times the 320 MHz sample clock)
+     - 10 ns
+     - 27 ps, 8 ps
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 27 ps, 8 ps
+
+The two clocks are asynchronous. Every crossing between them is a
+synchronized handshake inside the block, so the level above needs no
+relation between them.
+
+Port budgets count from the mean clock arrival at the block's registers.
+The level above balances its clock tree to that mean, so the clock must
+reach the block's clock pin earlier than the top's registers by the mean
+insertion below. Insertion is taken from the clock pin to each register's
+clock pin, midway between early and late arrival, over every register of the
+clock, with the SRAM clock pins left out. The last column gives how far the
+port registers lie from that mean (570 on ``clk`` and 80 on ``pclk``).
+
+.. list-table:: Clock arrival, route-5
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion (ps)
+     - port registers, furthest from the mean (ps)
+   * - ``clk``
+     - SS
+     - 346.6
+     - 16.8
+   * - ``clk``
+     - TT
+     - 258.4
+     - 12.5
+   * - ``clk``
+     - FF
+     - 209.8
+     - 10.1
+   * - ``pclk``
+     - SS
+     - 159.2
+     - 6.8
+   * - ``pclk``
+     - TT
+     - 116.6
+     - 5.4
+   * - ``pclk``
+     - FF
+     - 93.7
+     - 4.7
 
 Port timing
 -----------
 
-Budgets are external delays in the ``func`` mode, counted from the mean
-clock arrival at the block's port registers.
+Each budget is the maximum external delay of the ports, counted from the
+mean clock arrival of their clock. The minimum is 0 at every port, so hold
+is checked with no external delay. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF in both modes. In
+``shift`` every budget is 40% of the 10 ns period on the port's own clock.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
-     - input and output delay
-   * - ``enc_*``, ``ppdu_*``
-     - west
+   * - interface
+     - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - encoder link
+     - ``enc_valid``, ``enc_ready``, ``enc_data``
+     - ``clk``
      - 360 ps
-   * - ``apb_*``
-     - west
-     - 4.0 ns on ``pclk``
-   * - ``ifft_*``
-     - north
+     - 4.0 ns
+   * - PPDU control
+     - ``ppdu_start``, ``ppdu_busy``
+     - ``clk``
+     - 360 ps
+     - 4.0 ns
+   * - APB
+     - ``apb_*``
+     - ``pclk``
+     - 4.0 ns (40% of the period)
+     - 4.0 ns
+   * - IFFT tone link
+     - ``ifft_tone_*``
+     - ``clk``
      - 400 ps
-   * - ``fe_*``
-     - south
+     - 4.0 ns
+   * - IFFT sample link and flush
+     - ``ifft_smp_*``, ``ifft_flush``, ``ifft_flush_ack``
+     - ``clk``
+     - 400 ps
+     - 4.0 ns
+   * - front-end output
+     - ``fe_valid``, ``fe_first``, ``fe_data``
+     - ``clk``
      - 450 ps
-   * - ``rx_in_*``
-     - south, east end
+     - 4.0 ns
+   * - receive bus
+     - ``rx_in_*``, ``rx_out_*``
+     - ``clk``
      - 360 ps
-   * - ``rx_out_*``
-     - north, east end
-     - 360 ps
-   * - ``scan_*``
-     - east
-     - 4.0 ns in ``shift``
+     - 4.0 ns
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 357.1 ps (40% of the period)
+     - 4.0 ns
+   * - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - resets
+     - ``rst_n``, ``presetn``
+     - none
+     - at most 892.8 ps from the pin, no hold check
+     - at most 10 ns from the pin, no hold check
+   * - scan controls
+     - ``scan_en``, ``scan_mode``
+     - none
+     - held at 0
+     - held at 1
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF
-in both modes.
+The resets are asynchronous, so they are bounded by a maximum delay instead
+of a budget. In ``func`` every ``scan_out`` is held low by ``scan_mode`` and
+has no timed path.
+
+The next table gives the slack that the block leaves inside its share of
+the period, for the worst pin of each group. Hold is the same in both modes.
+
+.. list-table:: Worst slack of the port paths, route-5
+   :header-rows: 1
+
+   * - ports
+     - setup, ``func``, SS (ps)
+     - setup, ``shift``, SS (ps)
+     - hold, FF (ps)
+   * - encoder link, inputs
+     - 218.8
+     - 5,686.0
+     - 24.1
+   * - encoder link, outputs
+     - 133.5
+     - 5,600.8
+     - 87.8
+   * - PPDU control, input
+     - 295.4
+     - 5,762.6
+     - 15.2
+   * - PPDU control, output
+     - 195.6
+     - 5,662.8
+     - 59.3
+   * - APB, inputs
+     - 5,790.1
+     - 5,790.1
+     - 15.2
+   * - APB, outputs
+     - 5,701.2
+     - 5,731.8
+     - 51.3
+   * - IFFT tone link, inputs
+     - 18.0
+     - 5,525.2
+     - 18.5
+   * - IFFT tone link, outputs
+     - 186.1
+     - 5,693.3
+     - 53.1
+   * - IFFT sample link and flush, inputs
+     - 215.9
+     - 5,723.1
+     - 5.6
+   * - IFFT sample link and flush, outputs
+     - 164.3
+     - 5,671.5
+     - 90.4
+   * - front-end output
+     - 227.3
+     - 5,784.5
+     - 35.1
+   * - receive bus in
+     - 117.2
+     - 5,584.4
+     - 17.7
+   * - receive bus out
+     - 361.3
+     - 5,828.5
+     - 36.6
+   * - scan chains 0 to 6, inputs
+     - 259.9
+     - 5,724.2
+     - 19.2
+   * - scan chains 0 to 6, outputs
+     -
+     - 5,764.8
+     - 47.7
+   * - scan chain 7, input
+     - 5,823.8
+     - 5,823.8
+     - 16.7
+   * - scan chain 7, output
+     -
+     - 5,774.6
+     - 82.3
+   * - ``rst_n``, against its bound
+     - 826.5
+     - 9,305.2
+     -
+   * - ``presetn``, against its bound
+     - 855.4
+     - 9,561.7
+     -
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``. The block's grid has rails on M1
+and M2, straps on M5 and a mesh on M8 and M9 (Auklet-TBTX floorplan, Power
+grid). Its M9 straps are its supply pins. The abstract blocks M1 to M9 over
+the whole outline, so the level above reaches the supply only through these
+pins, with M9 straps of its own laid over them, and routes nothing else over
+the block.
+
+``flow/pdn.tcl`` centres the first strap of each layer 5.4 um from the
+core's lower-left corner, which lies 1.08 um inside the die, and leaves
+9.6 um between the VSS and the VDD strap of a pair. The pattern repeats every
+21.6 um with VSS first. Positions are strap centres in um from the die's
+south-west corner.
+
+.. list-table:: Supply straps, route-5
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - VSS centres
+     - VDD centres
+     - length
+     - block pins
+   * - M9
+     - vertical
+     - 1.2
+     - 21.6
+     - x = 6.48 + 21.6 n, n = 0 to 5
+     - x = 17.28 + 21.6 n, n = 0 to 4
+     - y = 1.071 to 156.339
+     - yes
+   * - M8
+     - horizontal
+     - 1.2
+     - 21.6
+     - y = 6.48 + 21.6 n, n = 0 to 6
+     - y = 17.28 + 21.6 n, n = 0 to 6
+     - across the core
+     - no
+
+The static IR drop is solved at SS with ideal sources on the M9 pins and the
+full-load power of the table under Power. The drops of the levels add, so
+the specification's limit of 3% per rail is shared, and the grid of the
+level above must keep its own drop to these pins within the last column.
+
+.. list-table:: Static IR drop, route-5
+   :header-rows: 1
+
+   * - rail
+     - supply current (mA)
+     - worst drop (mV)
+     - worst drop (% of 0.63 V)
+     - left for the level above (%)
+   * - ``VDD``
+     - 62.4
+     - 12.8
+     - 2.03
+     - 0.97
+   * - ``VSS``
+     - 62.4
+     - 12.0
+     - 1.91
+     - 1.09
+
+Resets
+------
+
+Either reset can be applied alone, and the other domain keeps running. The
+receive bus passes through a ``clk`` reset unchanged, and a ``pclk`` reset
+does not disturb a running PPDU. Each reset is asserted asynchronously and
+released through a two-flop synchronizer in its own domain. The registers
+take the reset at a clock edge, because the scan flops have no asynchronous
+reset, and every clock gate is held open meanwhile. The clock must
+therefore run while its reset is low, and the reset must stay low over at
+least two rising edges of its clock, since the reset nets are bounded only
+to one ``clk`` period from the pin. What each reset does at the ports is
+specified in the interface description (Resets).
+
+.. list-table:: ``clk`` domain
+   :header-rows: 1
+
+   * - step
+     - what follows
+   * - ``rst_n`` falls
+     - ``enc_ready`` and ``ifft_smp_ready`` fall and ``ppdu_busy`` rises at
+       once
+   * - next ``clk`` edge
+     - ``ifft_tone_valid``, ``fe_valid``, ``fe_first`` and ``ifft_flush``
+       clear, and a running PPDU is dropped with its active set
+   * - ``rst_n`` rises
+     - the internal reset falls at the second ``clk`` edge, or the third
+       if the release comes close to an edge
+   * - second cycle after that
+     - ``ifft_flush`` rises and stays high until ``ifft_flush_ack`` is seen
+       high
+   * - ``ifft_flush_ack`` seen high
+     - ``ifft_flush`` falls, and the block waits for ``ifft_flush_ack`` to be
+       seen low
+   * - ``ifft_flush_ack`` seen low
+     - ``ppdu_busy`` falls, pending table loads are written, and a start is
+       taken again if the set is armed
+
+.. list-table:: ``pclk`` domain
+   :header-rows: 1
+
+   * - step
+     - what follows
+   * - ``presetn`` falls
+     - ``apb_pready`` falls at once, and an access in progress ends without
+       completing
+   * - next ``pclk`` edge
+     - ``apb_prdata`` clears, and ARMED, COMMITTED, LOAD_PENDING,
+       ALL_WRITTEN and REFUSED clear, while the shadow and staging
+       registers keep their values
+   * - ``presetn`` rises
+     - the internal reset falls at the second ``pclk`` edge, and an access
+       whose setup phase is in the first ``pclk`` cycle after the rise
+       completes normally
+   * - before the next arm
+     - every shadow register must be written again
+
+With ``scan_mode`` high both synchronizers are bypassed, and each internal
+reset follows its port.
 
 IFFT engine
 -----------
@@ -70,12 +508,14 @@ IFFT engine
 The engine must:
 
 * take each stream's tones in blocks of exactly L tones and return exactly
-  L samples for each block, in block order;
-* return every sample of a stream before that stream's pacer slot needs it,
-  so each block's samples must start arriving within the replay time of the
-  block before (G samples at 3.5 cycles each, or 2,048 samples for the STF);
+  L samples for each block, in block order.
+* return every sample of a stream before that stream's pacer slot needs it.
+  Each block's samples must therefore start arriving within the replay time
+  of the block before (G samples at 3.5 cycles each, or 2,048 samples for
+  the STF), and the PPDU's first stream-1 sample must be taken no later
+  than the cycle after the first stream-0 sample.
 * answer ``ifft_flush`` by dropping every tone and sample of this block's
-  streams that it holds and raising ``ifft_flush_ack`` until the flush
+  streams that it holds, and keep ``ifft_flush_ack`` high until the flush
   request falls.
 
 The engine may take either stream's tones in any order, one stream's whole
@@ -85,15 +525,247 @@ Front end
 ---------
 
 The front end receives one sample per stream every 3.5 cycles with no
-backpressure. ``fe_first`` marks each stream's first sample of a PPDU, which
-comes exactly 11 cycles after the PPDU's first stream-0 sample on the IFFT
-sample link. A missing sample in a pacer slot means that the IFFT was late,
-and it is not made up.
+backpressure. ``fe_first[0]`` comes exactly 11 cycles after the stream-0
+handshake of the PPDU's first IFFT sample, and ``fe_first[1]`` one cycle
+later. A missing sample in a pacer slot means that the IFFT was late, and it
+is not made up.
+
+Receive bus
+-----------
+
+``rx_in_valid`` and ``rx_in_data`` appear on ``rx_out_valid`` and
+``rx_out_data`` exactly two cycles later. The data holds while the valid is
+low. The pipe has no reset, and its two stages sit in the east strip next to
+their pins.
 
 MAC
 ---
 
-The MAC loads the training and sine tables while TABLES_OPEN is high,
-writes the shadow set and arms it, and then pulses ``ppdu_start`` at the SIFS
-boundary. It can withdraw an armed set with DISARM. The register map and
-every error outcome are in the interface description (APB).
+After power-up both resets are released, in either order, and the MAC
+waits until ``ppdu_busy`` is low and TABLES_OPEN reads 1. It loads the
+training and sine tables while TABLES_OPEN is high, writes the shadow set
+and arms it, and then pulses ``ppdu_start`` at the SIFS boundary. A start
+is taken only while ``ppdu_busy`` is low and the set is armed, and any
+other start is refused and counted. The MAC can withdraw an armed set with
+DISARM. The block does not check that the starting stream index plus the
+number of streams is at most N_LTF, which the standard's training needs, so
+the MAC must keep to it. The register map and every error outcome are in
+the interface description (APB).
+
+Power
+-----
+
+Power is measured at SS on the routed netlist over one window in each of
+three testbench runs. A window runs from ``ppdu_start`` to the last
+front-end sample, after the tables are loaded, and the idle window has the
+same length. The shares are of standard-cell power, as the specification
+defines them. The totals add the SRAMs' power from their views and the
+specification's 1.2 mW a macro.
+
+.. list-table:: Power at SS, route-5
+   :header-rows: 1
+
+   * - run
+     - load
+     - window (ns)
+     - standard cells (mW)
+     - leakage (mW)
+     - total with SRAMs (mW)
+     - share of full load (%)
+     - specification's limit (%)
+   * - workload
+     - two streams, full-band RU, 4096-QAM, two data symbols
+     - 63,397.6
+     - 13.22
+     - 1.42
+     - 39.28
+     -
+     -
+   * - idle
+     - no PPDU, receive bus at full rate
+     - 63,481.6
+     - 2.31
+     - 1.57
+     - 28.36
+     - 17.48
+     - 18
+   * - partial
+     - one stream, 484-tone RU
+     - 63,019.9
+     - 5.45
+     - 1.47
+     - 31.52
+     - 41.24
+     - 55
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7
+on ``pclk``, and no chain crosses between the clocks. Every register is on a
+chain except the four flops of the two reset synchronizers.
+
+.. list-table:: Scan chains, route-5
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - ``scan_in`` at y (um)
+     - ``scan_out`` at y (um)
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 1,081
+     - 11.148
+     - 29.100
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 1,081
+     - 39.948
+     - 41.292
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 1,081
+     - 59.724
+     - 66.924
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 1,081
+     - 78.636
+     - 105.804
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 1,081
+     - 111.852
+     - 118.668
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 1,081
+     - 118.860
+     - 126.732
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 1,081
+     - 134.028
+     - 146.220
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 313
+     - 21.708
+     - 29.580
+
+Shift order
+~~~~~~~~~~~
+
+``scan_in[i]`` drives the SI pin of the chain's first flop. The QN output of
+each flop drives the SI pin of the next, in places through hold buffers, and
+the QN of the last flop reaches ``scan_out[i]`` through an AND gate with
+``scan_mode`` (``scan_out_<i>_gate``) and a buffer
+(``scan_out_<i>_buffer``). A shift is a rising edge of the chain's clock
+with ``scan_en`` high.
+
+``SDFHx1`` has only a QN output, so every link inverts. The first flop
+stores the bit at ``scan_in[i]`` as it is, and flop k of the chain holds it
+inverted k - 1 times. In a chain of N flops the bit reaches ``scan_out[i]``
+after shift edge N, inverted N times, which for the odd lengths above is its
+complement. Test patterns must be mapped through these inversions.
+
+The order of the flops along each chain is the one in the delivered netlist,
+traced from ``scan_in[i]`` through these SI and QN pins. It cannot be
+inferred from placement. The chains are stitched by location after the
+first global placement, which is the order of route-5. From the next run
+on, the flow reorders them after the clock tree so that the flops below one
+clock gate follow each other, leaf by leaf (``flow/scan_reorder.tcl``). The
+reorder keeps each chain's ports, clock and flops and changes only their
+order. The first stage of every synchronizer stays directly ahead of its
+second stage.
+
+Scan controls
+~~~~~~~~~~~~~
+
+In functional operation the level above holds ``scan_en`` and ``scan_mode``
+low. For shift both are high, and ``clk`` and ``pclk`` run at up to
+100 MHz.
+
+``scan_en`` is the scan enable of every scan flop and the test enable of
+every clock gate, so every gate is open while it is high. ``scan_mode``
+bypasses both reset synchronizers, so that ``rst_n`` and ``presetn`` act on
+their domains directly, and it opens the ``scan_out`` gates. While
+``scan_mode`` is low every ``scan_out`` is low, and so known from reset on.
+The shift constraints take both resets as inactive, so ``rst_n`` and
+``presetn`` must be held high while the chains shift.
+
+Each control enters through its own ``BUFx4`` port buffer and a buffer tree
+that is built for slew and load only. Both are constant in each timed mode,
+so the block's sign-off times no path from them. The level above therefore
+changes them only while both clocks are stopped, or times the change itself
+from the netlist and the SPEF. A capture cycle (``scan_en`` low,
+``scan_mode`` high) uses the functional paths, which meet 892.8 ps in
+``func``, and the direct reset paths, which ``shift`` bounds to 10 ns.
+
+Estimates
+---------
+
+The SRAM views are typical only, and their timing carries twice the usual
+derate at SS and FF. Every figure that rests on them is an estimate: the
+totals of the power table, the supply current and static IR drop, which
+carry the same SRAM power, and the slack of the paths into and out of the
+SRAMs below. No port path passes through an SRAM, so the port timing and
+the block's timing models do not rest on these views. The standard-cell
+power and its shares rest on them only through the loads and slews at the
+SRAM pins.
+
+.. list-table:: SRAM paths, route-5 (estimates)
+   :header-rows: 1
+
+   * - paths
+     - setup, ``func``, SS (ps)
+     - hold, FF (ps)
+   * - into the SRAMs
+     - 356.3
+     - 8.6
+   * - out of the SRAMs
+     - 505.4
+     - 155.6
+
+Known weaknesses
+----------------
+
+.. list-table:: Sign-off, route-5
+   :header-rows: 1
+
+   * - item
+     - result
+   * - verdict
+     - SIGNOFF OPEN, 27 checks passed
+   * - open goal
+     - 571.4 front-end samples per 1000 cycles, against at least 572 as
+       the goal was then locked (now at least 571)
+   * - DRC
+     - no violation in the judged rules, with the deck run on 42 of the
+       die's 208 windows, and 14,705 markers in 15 rules that stock blocks
+       break too
+
+* The block is not signed off (table above). The sign-off command has not
+  been run since the throughput goal was corrected.
+* The views are those of route-5. The scan reorder and the later changes to
+  the clock tree hook have not been run from the clock tree stage, so the
+  next run will change the chain order, the clock arrival and the power.
+* The idle share is within half a point of its limit (Power).
+* The IFFT link has the smallest port margins of the block, in setup on
+  ``ifft_tone_ready`` and in hold on ``ifft_flush_ack`` (Port timing).
+* The layout of RUs below 242 tones is the block's own regular layout. It
+  has not been compared with the standard's RU tables.
+* The DRC deck ran on part of the die, and the layout carries the markers
+  that stock blocks carry too (table above).
+* The scan-shift simulation is two-state and has no delays.
+* ``make signoff`` has not been run in one piece from a clean checkout.

@@ -2,10 +2,20 @@ Runs
 ====
 
 Every flow run that decided something, newest last. signoff.csv holds the
-main figures of the last full sign-off run, as ``signoff run --record``
-wrote them. Timing is at SS in the
-``func`` mode with 5% derates and 27 ps setup uncertainty, as the flow
-reports it. Runs before clock tree synthesis use ideal clocks.
+main figures of the last full sign-off run (route-5), as ``signoff run
+--record`` wrote them.
+
+Timing is in the ``func`` mode with 5% derates and the specification's
+clock uncertainty, setup at SS and hold at FF. Setup WNS and hold are the
+sign-off command's figures where it timed the run, and the flow's own
+report otherwise. TNS is the flow's. Runs before clock tree synthesis use
+ideal clocks. Router violations are those left after detailed routing, and
+DRC violations are the sign-off deck's in the rules that it judges. Cell
+area is the standard-cell area at the stage reached, without taps, fill
+and SRAMs. Design area adds the taps and SRAMs, and utilization is the
+design area over the core. The synth-lanes row gives the value of
+``LANES`` that was kept (1), and its record compares both. A cell is empty
+where the run's record gives no figure.
 
 .. list-table::
    :header-rows: 1
@@ -13,12 +23,17 @@ reports it. Runs before clock tree synthesis use ideal clocks.
    * - run
      - RTL commit
      - stage reached
-     - WNS (ps)
+     - sign-off checks run
+     - setup WNS (ps)
      - TNS (ps)
-     - hold (ps)
-     - overflow
-     - DRC
+     - hold WNS (ps)
+     - global-route overflow
+     - router violations
+     - DRC violations
+     - placed cells
      - cell area (um2)
+     - design area (um2)
+     - utilization (%)
      - record
    * - synth-lanes
      - 64829f3
@@ -28,13 +43,23 @@ reports it. Runs before clock tree synthesis use ideal clocks.
      -
      -
      -
-     - 9,250 (LANES = 1), 12,639 (LANES = 2)
+     -
+     -
+     -
+     -
+     - 9,250
+     -
      - synthesis-lanes.rst
    * - place-1
      - 64829f3
      - placement
+     -
      - -39.2
      - -141.4
+     -
+     - 0
+     -
+     -
      -
      -
      -
@@ -43,27 +68,42 @@ reports it. Runs before clock tree synthesis use ideal clocks.
    * - place-2
      - 64829f3
      - placement
+     -
      - -33.2
      - -147.8
      -
-     - 0 (trial global route)
+     -
+     -
+     -
+     -
+     -
      -
      -
      - placement-first.rst
    * - place-3
      - 64829f3
      - placement
+     - early
      - -30.7
      - -133.4
-     - -9.1 (FF, ideal clocks)
+     - -9.1
      -
      -
-     - 10,217 (55%)
+     -
+     -
+     -
+     -
+     -
      - placement-first.rst
    * - place-4
      - (working tree)
      - placement
-     - -26.2 (rotator)
+     -
+     -
+     -
+     -
+     -
+     -
      -
      -
      -
@@ -73,60 +113,90 @@ reports it. Runs before clock tree synthesis use ideal clocks.
    * - place-5
      - 526cbac
      - placement
+     -
      - +46.0
      - 0
      -
      -
      -
-     - 9,892 (53%)
+     -
+     -
+     -
+     - 9,892
+     - 53
      - placement-rtl-timing.rst
    * - route-1
      - 64829f3
      - GDS
+     - layout, timing and decks
      - -30.6
      - -171
-     - -3.9 (FF, sign-off)
+     - -3.9
      - 0
-     - 71 (M6.W.2)
-     - 11,289 (61%)
+     - 0
+     - 71
+     -
+     -
+     -
+     - 61
      - route-first-pass.rst
    * - route-2
      - 2c3c691
-     - GDS, sign-off
-     - +18.8 (sign-off, func SS)
-     - 0 (func)
-     - +0.9 (FF, sign-off)
+     - GDS
+     - all but coverage and mutants
+     - +18.8
      - 0
-     - 72 (M6.W.2)
-     - 6,903 cells, 10,869 with fill and taps (59%)
+     - +0.9
+     -
+     - 0
+     - 72
+     - 46,428
+     - 6,903
+     - 10,869
+     - 59
      - route-second-pass.rst
    * - route-3
      - 2c3c691
-     - GDS, DRC only
-     - +12.0 (flow report)
+     - GDS
+     - DRC
+     - +12.0
      - 0
      -
+     -
      - 0
-     - 0 (sign-off drc pass)
-     - 10,869 with fill and taps (59%)
+     - 0
+     -
+     -
+     -
+     -
      - route-second-pass.rst
    * - route-4
      - 2c3c691
-     - GDS, ECO, sign-off of timing, clocks, power and IR
-     - +5.1 (sign-off, func SS)
+     - ECO
+     - parasitics, slack, clocks, electrical, grid, power, IR
+     - +5.1
      - 0
-     - +4.7 (FF, sign-off)
+     - +4.7
      - 0
-     - 0 router violations (sign-off drc not run)
-     - 7,066 cells, 10,928 with fill and taps (59%)
+     - 0
+     -
+     -
+     -
+     -
+     - 59.0
      - route-fourth-pass.rst
    * - route-5
      - 2c3c691
-     - GDS, ECO, full sign-off
-     - +18.0 (sign-off, func SS)
+     - ECO
+     - all
+     - +18.0
      - 0
-     - +5.6 (FF, sign-off)
+     - +5.6
      - 0
-     - 0 (sign-off drc pass)
-     - 6,963 cells, 10,930 with fill and taps (59%)
+     - 0
+     - 0
+     - 47,005
+     - 6,963
+     -
+     - 59.0
      - route-fifth-pass.rst
