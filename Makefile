@@ -5,6 +5,7 @@ TOP        := auklet_tbtx
 CONFIG     := signoff/$(TOP).toml
 PYTHON     ?= python3
 BUILD      := build
+export FLOW_HOME ?= /opt/orfs/flow
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
 .PHONY: all cases model-check bench lint ci ci-signoff ci-flow signoff signoff-run signoff-checks views clean

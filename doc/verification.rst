@@ -179,8 +179,68 @@ project's own scripts in ``scripts/``: the four-state run
 (``fourstate.sh``), clock-gated flops (``gated_flops.tcl``), the Vt mix
 (``vt_mix.tcl``), the power ratios (``power_ratio.py``), the floorplan
 check (``check_floorplan.tcl``), the clock at the port registers
-(``clock_report.tcl``) and the scan shift. Their limits are the
-specification's.
+(``clock_report.tcl``), the scan shift and the hand-off views
+(``check_views.sh``). Their limits are the specification's.
+
+The views check (``make check-views VIEWS=...``, also the last step of
+``make views``) reads every view once. The LEF abstract and the GDS must
+show the die of 121.392 x 157.41 um and the netlist's ports, each with the
+same shape in both and on the edge, span and layer of the pin table in the
+floorplan description. The supply pins must be on M9, and every metal that
+the GDS draws on must be blocked in the abstract. The netlist and the SPEF
+are loaded together, and every driver with a load must be annotated (a
+driver without a load has no wire to extract). Both mode constraints must
+read without a warning. At each corner, in a session of its own, the
+Liberty view must load in OpenSTA with every port of the netlist and with
+the arcs that the flat timing of the netlist and SPEF calls for under the
+functional constraints, read without ``set_driving_cell`` as the views are
+written: setup and hold against the capture clock for an input,
+clock-to-output for an output, and none for a port that the functional
+mode holds constant or leaves unused. The view is then timed as
+a cell under the same constraints, and its figures are compared with the
+flat timing. These are the setup and hold time of each input and the
+latest and earliest arrival at each output, all counted from the clock edge
+at the clock port. They must agree within 5 ps, which covers the view
+lumping the wire from an output buffer to its pin into the pin's
+capacitance. The resets are bounded by ``set_max_delay`` alone, so their
+arcs are checked but not their figures.
+
+On the views of route-5 (``VIEW_VARIANT=route5_eco``) the layout, the
+ports, the parasitics, the constraints and the arcs pass at every corner,
+and the latest output arrivals agree within 3.7 ps. The other figures do
+not agree, so the check fails with three failures at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ports beyond 5 ps
+     - worst, view less flat, at SS, TT and FF
+     - cause
+   * - input setup time
+     - 278 of 278
+     - -34.5, -24.9 and -19.8 ps at ``ifft_tone_ready[0]``
+     - ``write_timing_model`` leaves out ``set_timing_derate``: the SS
+       view written with the derates removed is the same byte for byte,
+       so the 5% OCV on the capture clock and the input path is missing
+   * - input hold time
+     - 278 of 278
+     - -26.7, -19.3 and -15.1 ps at ``rx_in_data[73]``
+     - the same
+   * - output earliest arrival
+     - 305 of 305 (304 at FF)
+     - +151.4, +108.6 and +79.8 ps at ``ppdu_busy``
+     - the view has one clock-to-output table per arc, from the latest
+       path, so the earliest arrival is the latest one with the early
+       derate
+
+Each of these makes the view optimistic for the level above, at a setup or
+hold check on the block's inputs and at a hold check on a receiver of its
+outputs. The 661 drivers left without parasitics have no load: 651 clock
+tree load cells, 8 tie cells and ``apb_paddr[1:0]``. The Liberty views
+write ``VDD`` and ``VSS`` as plain inputs without arcs. With three threads,
+building the views took 168 to 229 s and the check 172 to 182 s, depending
+on the load of the machine.
 
 Checks on bad inputs
 ~~~~~~~~~~~~~~~~~~~~
@@ -250,6 +310,32 @@ The target covers only the SS corner of the clock report and only the RTL
 mode of the four-state run. Note that the bad RTL runs in the work folder
 of the four-state run (``build/checks/fourstate/rtl``), so the RTL result
 there must be regenerated after the target.
+
+``make check-views-fail VIEWS=...`` does the same for the views check, on
+two copies of the views in ``build/checks/bad/`` that link every file but
+the broken one (``tests/views/break_views.py``). Only the SS corner is
+timed on them. The views of route-5 fail the check by themselves, so the
+target passes only on the lines that name each fault. On those views both
+copies failed as expected, in 280 to 305 s together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - reported
+   * - hand-off views
+     - LEF abstract with ``fe_valid[0]`` moved from the south edge to the
+       north edge
+     - ``FAIL pins: 598 of 599 ports on their edge, span and layer, 1
+       misplaced {fe_valid[0] (south 61.7 to 101.4 on M5, found M5 at
+       61.92 157.326 61.944 157.41)}`` and ``FAIL pins: LEF and GDS
+       differ on 1 of 601 pins {fe_valid[0] ...}``
+   * - hand-off views
+     - SS Liberty view without the setup arc of ``enc_valid[0]``
+     - ``FAIL SS arcs: 279 of 280 inputs with setup and hold ... 1 wrong
+       {enc_valid[0] setup {}, flat {clk}}`` and ``FAIL SS input setup:
+       ... no figure in the view for {enc_valid[0]}``
 
 Scan shift
 ~~~~~~~~~~

@@ -103,15 +103,17 @@ eco: sources
 # VIEW_VARIANT picks the database, the ECO's once it has run
 VIEW_VARIANT ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_VARIANT),$(FLOW_VARIANT))
 VIEW_RESULTS = $(FLOW_WORK)/results/asap7/auklet_tbtx/$(VIEW_VARIANT)
-VIEWS = $(FLOW_ROOT)/build/views
+VIEWS ?= $(FLOW_ROOT)/build/views
+VIEW_THREADS ?= 4
 views:
 	@mkdir -p $(VIEWS)
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/auklet_tbtx.gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/auklet_tbtx.v
 	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(VIEWS)/
 	cd $(FLOW_ROOT) && ODB=$(VIEW_RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW=abstract \
-		$(OPENROAD) -threads 4 flow/views.tcl
+		$(OPENROAD) -threads $(VIEW_THREADS) flow/views.tcl
 	cd $(FLOW_ROOT) && for corner in SS TT FF; do \
 		ODB=$(VIEW_RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW=timing CORNER=$$corner \
-			$(OPENROAD) -threads 4 flow/views.tcl || exit 1; \
+			$(OPENROAD) -threads $(VIEW_THREADS) flow/views.tcl || exit 1; \
 	done
+	cd $(FLOW_ROOT) && scripts/check_views.sh $(VIEWS)

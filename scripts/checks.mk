@@ -13,7 +13,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 4
 # the logs are written through tee, so a failing tool must still fail the target
 SHELL := /bin/bash
 
-.PHONY: fourstate gated-flops vt-mix power scan-shift scan-shift-broken
+.PHONY: fourstate gated-flops vt-mix power scan-shift scan-shift-broken check-views check-views-fail
 
 # the RTL always, and the netlist unless NETLIST is given empty
 fourstate:
@@ -126,3 +126,41 @@ checks-fail-clock-report:
 	$(EXPECT_FAIL) $(BAD)/clock_report.log '^FAIL clk SS: skew .* at u_rotator\.fe_valid\[0\]' '^clock report failed: 1$$' -- \
 		env ODB=$(BAD)/delayed_clock.odb SPEF=$(BAD_SOURCE)/6_final.spef CORNER=SS \
 		$(OPENROAD_BAD) scripts/clock_report.tcl
+
+# hand-off views read back against each other, the floorplan and the flat
+# timing of their netlist and parasitics
+VIEWS ?= build/views
+check-views:
+	scripts/check_views.sh $(VIEWS)
+
+# two copies of the views, each with one fault, which the views check must
+# fail for the right reason; only the SS corner is timed on them
+VIEW_BAD_CASES := views_moved_pin views_dropped_arc
+
+.PHONY: check-views-fail-moved-pin check-views-fail-dropped-arc
+
+check-views-fail:
+	@mkdir -p $(BAD)
+	@rm -f $(foreach name,$(VIEW_BAD_CASES),$(BAD)/$(name).result)
+	-$(MAKE) -j1 -k check-views-fail-moved-pin check-views-fail-dropped-arc
+	@expected=0; \
+	 for name in $(VIEW_BAD_CASES); do \
+		if [ -f $(BAD)/$$name.result ]; then cat $(BAD)/$$name.result; else echo "$$name: no bad input"; fi; \
+		grep -q 'failed as expected' $(BAD)/$$name.result 2>/dev/null && expected=$$((expected + 1)); \
+	 done; \
+	 echo "$$expected of $(words $(VIEW_BAD_CASES)) bad views failed as expected"; \
+	 test $$expected -eq $(words $(VIEW_BAD_CASES))
+
+check-views-fail-moved-pin:
+	python3 tests/views/break_views.py moved_pin $(VIEWS) $(BAD)/views_moved_pin
+	$(EXPECT_FAIL) $(BAD)/views_moved_pin.log \
+		'^FAIL pins: [0-9]+ of [0-9]+ ports on their edge, span and layer, 1 misplaced \{fe_valid\[0\] \(south' \
+		'^FAIL pins: LEF and GDS differ on 1 of [0-9]+ pins \{fe_valid\[0\] ' -- \
+		env CORNERS=SS scripts/check_views.sh $(BAD)/views_moved_pin $(BAD)/views_moved_pin_check
+
+check-views-fail-dropped-arc:
+	python3 tests/views/break_views.py dropped_arc $(VIEWS) $(BAD)/views_dropped_arc
+	$(EXPECT_FAIL) $(BAD)/views_dropped_arc.log \
+		'^FAIL SS arcs: .* 1 wrong \{enc_valid\[0\] setup \{\}, flat \{clk\}\}' \
+		'^FAIL SS input setup: .*no figure in the view for \{enc_valid\[0\]\}' -- \
+		env CORNERS=SS scripts/check_views.sh $(BAD)/views_dropped_arc $(BAD)/views_dropped_arc_check

@@ -120,4 +120,5 @@ sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `make checks-fail`, `make scan-shift-broken NETLIST=...` | each project check run on a bad input, which it must fail |
 | `make signoff` | flow to GDS, ECO, the sign-off command and the project checks |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDCs |
+| `make check-views`, `make check-views-fail` | the views read back against each other, the floorplan and the flat timing (also run by `make views`), and the same check on two broken copies, which it must fail |
 | `signoff run signoff/auklet_tbtx.toml` | the whole sign-off of the routed design |
