@@ -60,13 +60,53 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 955 "$tied supply pins tied directly"
 
+# tie cells that drive nothing
+# The unstitched netlist drives each scan_out low through a buffer from a
+# tie cell, which the floorplan splits one per load. Stitching unhooks the
+# port, placement drops the buffer, and the tie cells are left without a
+# load. They go here, and their sites are filled again.
+set unloaded 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set loads 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+  }
+}
+utl::info FLW 957 "$unloaded tie cells without a load removed"
+
 set before [violations]
 utl::info FLW 951 "before the ECO: [format_violations $before]"
 set electrical [expr {[dict get $before slew] + [dict get $before capacitance]}]
 set timing [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0}]
 
 if {$electrical == 0 && !$timing} {
-  utl::info FLW 952 "nothing to repair, the routed database passes unchanged"
+  utl::info FLW 952 "nothing to repair"
+  if {$unloaded > 0} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+  }
 } else {
   # cells as routed
   set placed {}
