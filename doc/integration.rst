@@ -39,9 +39,23 @@ database of the flow, which for route-5 is the ECO stage's.
      - ``auklet_tbtx_ss.lib``, ``auklet_tbtx_tt.lib``,
        ``auklet_tbtx_ff.lib``
      - one corner each, ``func`` mode, propagated clocks
+   * - timing models for min analysis
+     - ``auklet_tbtx_ss_min.lib``, ``auklet_tbtx_tt_min.lib``,
+       ``auklet_tbtx_ff_min.lib``
+     - the same, with the earliest clock-to-output delays
    * - constraints
      - ``func.sdc``, ``shift.sdc``
      - the block's two modes
+
+Each corner has two Liberty files, the plain one with the latest
+clock-to-output delays and the ``_min`` one with the earliest, and they are
+read into one corner as ``read_liberty -max auklet_tbtx_ss.lib`` and
+``read_liberty -min auklet_tbtx_ss_min.lib``. Both carry the block's
+internal on-chip variation, because their setup, hold and clock-to-output
+figures are fitted to the flat, derated timing of the routed block under
+``func.sdc``. The clock-to-output tables are divided by the 5% derates of
+``func.sdc``, so the level above must put the same derates on the block's
+instance.
 
 The timing models hold the ``func`` mode only. The ``shift`` mode is timed
 at the level above from the netlist, the SPEF and ``shift.sdc``. Both SDC

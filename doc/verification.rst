@@ -190,57 +190,61 @@ floorplan description. The supply pins must be on M9, and every metal that
 the GDS draws on must be blocked in the abstract. The netlist and the SPEF
 are loaded together, and every driver with a load must be annotated (a
 driver without a load has no wire to extract). Both mode constraints must
-read without a warning. At each corner, in a session of its own, the
-Liberty view must load in OpenSTA with every port of the netlist and with
-the arcs that the flat timing of the netlist and SPEF calls for under the
-functional constraints, read without ``set_driving_cell`` as the views are
-written: setup and hold against the capture clock for an input,
-clock-to-output for an output, and none for a port that the functional
-mode holds constant or leaves unused. The view is then timed as
-a cell under the same constraints, and its figures are compared with the
-flat timing. These are the setup and hold time of each input and the
-latest and earliest arrival at each output, all counted from the clock edge
-at the clock port. They must agree within 5 ps, which covers the view
-lumping the wire from an output buffer to its pin into the pin's
-capacitance. The resets are bounded by ``set_max_delay`` alone, so their
-arcs are checked but not their figures.
+read without a warning. At each corner, in a session of its own, the Liberty
+view and its min view must load in OpenSTA without a warning, as
+``read_liberty -max`` and ``read_liberty -min``, with every port of the
+netlist and with the arcs that the flat timing of the netlist and SPEF calls
+for under the functional constraints, read without ``set_driving_cell`` as
+the views are written: setup and hold against the capture clock for an
+input, clock-to-output for an output, and none for a port that the
+functional mode holds constant or leaves unused. The view is then timed as a
+cell under the same constraints, and its figures are compared with the flat
+timing. These are the setup and hold time of each input and the latest and
+earliest arrival at each output, all counted from the clock edge at the
+clock port. They must agree within 5 ps, which covers the view lumping the
+wire from an output buffer to its pin into the pin's capacitance. The resets
+are bounded by ``set_max_delay`` alone, so their arcs are checked but not
+their figures.
 
-On the views of route-5 (``VIEW_VARIANT=route5_eco``) the layout, the
-ports, the parasitics, the constraints and the arcs pass at every corner,
-and the latest output arrivals agree within 3.7 ps. The other figures do
-not agree, so the check fails with three failures at each corner:
+``write_timing_model`` leaves ``set_timing_derate`` out of its setup and
+hold times (the SS view written with the derates removed is the same byte
+for byte), and it writes one clock-to-output table per arc, from the latest
+path. Its setup and hold times therefore miss the 5% on-chip variation, and
+its earliest output arrival is the latest one. ``flow/views.tcl`` corrects
+the model in a second session of each corner. The first session takes the
+flat figures of every port as the check does, before ``write_timing_model``,
+since figures taken after it were up to 16 ps off at SS. The second times
+the model as a cell under the same constraints, with and without the
+derates, and shifts every setup and hold table and every clock-to-output
+table by the difference to the flat figure. For a clock-to-output table the
+difference is divided by the derate that the constraints put on the model's
+arc. The plain view takes the latest arrivals and the ``_min`` view the
+earliest.
+
+On the views of route-5 (``VIEW_VARIANT=route5_eco``) every check passes at
+every corner, and every figure agrees with the flat timing within 0.1 ps.
+The largest table shifts were:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ports beyond 5 ps
-     - worst, view less flat, at SS, TT and FF
-     - cause
+     - largest shift at SS, TT and FF
    * - input setup time
-     - 278 of 278
-     - -34.5, -24.9 and -19.8 ps at ``ifft_tone_ready[0]``
-     - ``write_timing_model`` leaves out ``set_timing_derate``: the SS
-       view written with the derates removed is the same byte for byte,
-       so the 5% OCV on the capture clock and the input path is missing
+     - +34.5, +24.9 and +19.8 ps at ``ifft_tone_ready[0]``
    * - input hold time
-     - 278 of 278
-     - -26.7, -19.3 and -15.1 ps at ``rx_in_data[73]``
-     - the same
+     - +26.7, +19.3 and +15.1 ps at ``rx_in_data[73]``
+   * - output latest arrival
+     - -14.6, -9.5 and -6.6 ps at ``enc_ready[1]``
    * - output earliest arrival
-     - 305 of 305 (304 at FF)
-     - +151.4, +108.6 and +79.8 ps at ``ppdu_busy``
-     - the view has one clock-to-output table per arc, from the latest
-       path, so the earliest arrival is the latest one with the early
-       derate
+     - -174.4, -124.0 and -91.2 ps at ``ppdu_busy``
 
-Each of these makes the view optimistic for the level above, at a setup or
+Without them the view is optimistic for the level above, at a setup or
 hold check on the block's inputs and at a hold check on a receiver of its
 outputs. The 661 drivers left without parasitics have no load: 651 clock
 tree load cells, 8 tie cells and ``apb_paddr[1:0]``. The Liberty views
 write ``VDD`` and ``VSS`` as plain inputs without arcs. With three threads,
-building the views took 168 to 229 s and the check 172 to 182 s, depending
-on the load of the machine.
+building the views took 343 s and the check 163 s.
 
 Checks on bad inputs
 ~~~~~~~~~~~~~~~~~~~~
@@ -314,9 +318,11 @@ there must be regenerated after the target.
 ``make check-views-fail VIEWS=...`` does the same for the views check, on
 two copies of the views in ``build/checks/bad/`` that link every file but
 the broken one (``tests/views/break_views.py``). Only the SS corner is
-timed on them. The views of route-5 fail the check by themselves, so the
-target passes only on the lines that name each fault. On those views both
-copies failed as expected, in 280 to 305 s together:
+timed on them. The target passes only on the lines that name each fault.
+On the views of route-5 both copies failed as expected, in 309 s together.
+The copy without the setup arc also fails the Liberty line, because the SS
+min view still has the arc (``Warning 1111: ... timing group setup not
+found in cell auklet_tbtx_ss/auklet_tbtx``).
 
 .. list-table::
    :header-rows: 1

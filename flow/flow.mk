@@ -105,6 +105,7 @@ VIEW_VARIANT ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_VARIANT),$(FLO
 VIEW_RESULTS = $(FLOW_WORK)/results/asap7/auklet_tbtx/$(VIEW_VARIANT)
 VIEWS ?= $(FLOW_ROOT)/build/views
 VIEW_THREADS ?= 4
+STA = sta -no_init -no_splash -exit
 views:
 	@mkdir -p $(VIEWS)
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/auklet_tbtx.gds
@@ -115,5 +116,6 @@ views:
 	cd $(FLOW_ROOT) && for corner in SS TT FF; do \
 		ODB=$(VIEW_RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW=timing CORNER=$$corner \
 			$(OPENROAD) -threads $(VIEW_THREADS) flow/views.tcl || exit 1; \
+		VIEWS=$(VIEWS) VIEW=fit CORNER=$$corner $(STA) -threads $(VIEW_THREADS) flow/views.tcl || exit 1; \
 	done
 	cd $(FLOW_ROOT) && scripts/check_views.sh $(VIEWS)

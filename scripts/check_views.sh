@@ -31,7 +31,7 @@ session() {
 views=$(cd "${1:-}" 2> /dev/null && pwd) || { echo "FAIL views: no folder '${1:-}'"; echo "views check failed: 1"; exit 1; }
 files="auklet_tbtx.gds auklet_tbtx.lef auklet_tbtx.v auklet_tbtx.spef func.sdc shift.sdc"
 for corner in $corners; do
-  files="$files auklet_tbtx_${corner,,}.lib"
+  files="$files auklet_tbtx_${corner,,}.lib auklet_tbtx_${corner,,}_min.lib"
 done
 for file in $files; do
   [ -s "$views/$file" ] || fail "views: $views/$file is missing or empty"

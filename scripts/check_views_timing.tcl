@@ -227,17 +227,23 @@ if {$mode eq "flat"} {
 # the view at one corner
 set name auklet_tbtx_[string tolower $corner]
 set lib_file $views/$name.lib
-foreach file [list $lib_file $flat_file $views/func.sdc] {
+set min_file $views/${name}_min.lib
+foreach file [list $lib_file $min_file $flat_file $views/func.sdc] {
   if {![file readable $file]} {
     report 0 "inputs: $file is missing"
     finish
   }
 }
-lassign [quietly [list read_liberty $lib_file]] status complaints
+# the view for max analysis and the one with the earliest clock-to-output
+# figures for min analysis, read as the level above reads them
+lassign [quietly [list read_liberty -max $lib_file]] status complaints
+lassign [quietly [list read_liberty -min $min_file]] min_status min_complaints
+set complaints [concat $complaints $min_complaints]
 set cell [get_lib_cells -quiet $name/auklet_tbtx]
-report [expr {$status == 0 && [llength $complaints] == 0 && [llength $cell] == 1}] \
-  "liberty: $name.lib reads[expr {[llength $complaints] ? " with [first $complaints 2]" : ""}], [llength $cell] cell auklet_tbtx in library $name"
-if {[llength $cell] != 1} {
+set min_cell [get_lib_cells -quiet ${name}_min/auklet_tbtx]
+report [expr {$status == 0 && $min_status == 0 && [llength $complaints] == 0 && [llength $cell] == 1 && [llength $min_cell] == 1}] \
+  "liberty: $name.lib and ${name}_min.lib read[expr {[llength $complaints] ? " with [first $complaints 2]" : ""}], [llength $cell] cell auklet_tbtx in library $name and [llength $min_cell] in ${name}_min"
+if {[llength $cell] != 1 || [llength $min_cell] != 1} {
   finish
 }
 check_units
