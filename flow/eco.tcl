@@ -98,7 +98,10 @@ utl::info FLW 957 "$unloaded tie cells without a load removed"
 set before [violations]
 utl::info FLW 951 "before the ECO: [format_violations $before]"
 set electrical [expr {[dict get $before slew] + [dict get $before capacitance]}]
-set timing [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0}]
+# hold is repaired up to the stage's own margin, since sign-off's extraction
+# at FF reads up to 7 ps less hold slack than the flow's
+set hold_margin 5
+set timing [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_margin * 1e-12}]
 
 if {$electrical == 0 && !$timing} {
   utl::info FLW 952 "nothing to repair"
@@ -135,7 +138,7 @@ if {$electrical == 0 && !$timing} {
   # The flow's hold margin of 15 ps cost some 130 buffers on a database
   # whose hold already passed sign-off; the ECO keeps 5 ps over the
   # constraints' own 8 ps of uncertainty.
-  set ::env(HOLD_SLACK_MARGIN) 5
+  set ::env(HOLD_SLACK_MARGIN) $hold_margin
   repair_timing_helper -hold
 
   # only new and resized cells move
