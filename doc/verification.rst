@@ -106,7 +106,11 @@ Runs
        stream's block at a time; the front-end count of each stream never
        falls behind 2/7 sample a cycle
 
-Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. In
+Every run but ``test=apb`` loads the tables with ``clk`` at a quarter of
+its rate (3.57 ns), since the ``clk`` side only answers the load handshakes
+then, and returns to the stated period two cycles before its first test
+step. The ``apb`` run loads the whole 256-row sine table at the stated
+clock ratio. Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. In
 every run the testbench asserts that the first-sample latency is the same
 for every PPDU and at most 14 cycles, that ``rx_out`` equals ``rx_in`` two
 cycles earlier, and that the front-end cadence of the specification holds.
@@ -159,14 +163,16 @@ Known weaknesses
   The entry then captures the same registered value half a cycle early,
   which no port can show, because the credit counters never let a tone
   into a full FIFO.
-* The run time is over the aim mostly because of the table loads over APB
-  at 100 MHz (about a third of the cycles) and the scan-mode run, which
-  makes the internal resets live in every run.
+* The eleven runs took 37.6 s on an idle machine and 40.6 s in a sign-off
+  run beside two flow runs, against the 40 s that the sign-off command aims
+  at. About 90% of the time is Verilator evaluating the design's many gated
+  clocks, and the PPDUs are paced by the front end.
 * The layout of RUs below 242 tones is the block's own regular layout and
   was not compared with the standard's RU tables.
-* Idle power is 17.48% of full-load standard-cell power on route-5,
-  within half a point of its limit of 18%. Leakage at SS is the larger
-  part of it.
+* Idle power is 17.57% of full-load standard-cell power on route-6,
+  within half a point of its limit of 18%. Half of it is the free-running
+  top of the clock tree, with the tree builder's delay chains, and a third
+  is leakage (runs/closure-pass.rst).
 * Power and IR drop rest on the SRAMs' Liberty power and the stated
   1.2 mW a macro, so they are estimates.
 * The scan-shift simulation is two-state and has no delays.

@@ -200,3 +200,93 @@ where the run's record gives no figure.
      -
      - 59.0
      - route-fifth-pass.rst
+   * - tree-1
+     - 2c3c691
+     - clock tree
+     -
+     - +13.9
+     - 0
+     - +5.8
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure-pass.rst
+   * - tree-2
+     - 2c3c691
+     - clock tree
+     -
+     - -3.7
+     - -20.5
+     - +5.5
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure-pass.rst
+   * - tree-3
+     - 2c3c691
+     - clock tree
+     -
+     - +4.4
+     - 0
+     - +1.4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure-pass.rst
+   * - tree-4
+     - 2c3c691
+     - clock tree
+     -
+     - +4.4
+     - 0
+     - +0.7
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure-pass.rst
+   * - tree-5
+     - 2c3c691
+     - clock tree
+     -
+     - +4.1
+     - 0
+     - +2.4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure-pass.rst
+   * - route-6
+     - 2c3c691
+     - ECO
+     - all
+     - +12.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 0
+     - 41,866
+     - 6,589
+     - 10,556
+     - 57.0
+     - closure-pass.rst
