@@ -8,14 +8,14 @@ ASAP7 at 1.12 GHz and handed to the level above as the views below. What is
 seen at its ports and registers is specified in the Auklet-TBTX interface
 description, and its function in the Auklet-TBTX specification.
 
-Figures measured on a layout come from run route-5 of the table of runs.
+Figures measured on a layout come from run route-7 of the table of runs.
 Each stands in one table, and the table names the run.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/views`` from the final
-database of the flow, which for route-5 is the ECO stage's.
+database of the flow, which for route-7 is the ECO stage's.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ Inside the block, signals are routed on M2 to M7 and the supply mesh uses M8
 and M9. Signal pins are on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the M9 straps (Power grid).
 
-.. list-table:: Outline, route-5
+.. list-table:: Outline, route-7
    :header-rows: 1
 
    * - item
@@ -88,7 +88,7 @@ south edges. The regions are those that ``flow/pins.tcl`` derives from the
 macro positions (Auklet-TBTX floorplan, Pins). The pin placer chooses the
 positions within a region, so they can move from run to run.
 
-.. list-table:: Pins, route-5
+.. list-table:: Pins, route-7
    :header-rows: 1
 
    * - edge
@@ -192,7 +192,7 @@ clock pin, midway between early and late arrival, over every register of the
 clock, with the SRAM clock pins left out. The last column gives how far the
 port registers lie from that mean (570 on ``clk`` and 80 on ``pclk``).
 
-.. list-table:: Clock arrival, route-5
+.. list-table:: Clock arrival, route-7
    :header-rows: 1
 
    * - clock
@@ -201,28 +201,28 @@ port registers lie from that mean (570 on ``clk`` and 80 on ``pclk``).
      - port registers, furthest from the mean (ps)
    * - ``clk``
      - SS
-     - 346.6
-     - 16.8
+     - 349.7
+     - 15.6
    * - ``clk``
      - TT
-     - 258.4
-     - 12.5
+     - 261.1
+     - 11.1
    * - ``clk``
      - FF
-     - 209.8
-     - 10.1
+     - 212.1
+     - 9.3
    * - ``pclk``
      - SS
-     - 159.2
-     - 6.8
+     - 161.5
+     - 7.5
    * - ``pclk``
      - TT
-     - 116.6
-     - 5.4
+     - 118.1
+     - 5.9
    * - ``pclk``
      - FF
-     - 93.7
-     - 4.7
+     - 94.8
+     - 5.1
 
 Port timing
 -----------
@@ -304,7 +304,7 @@ has no timed path.
 The next table gives the slack that the block leaves inside its share of
 the period, for the worst pin of each group. Hold is the same in both modes.
 
-.. list-table:: Worst slack of the port paths, route-5
+.. list-table:: Worst slack of the port paths, route-7
    :header-rows: 1
 
    * - ports
@@ -312,80 +312,80 @@ the period, for the worst pin of each group. Hold is the same in both modes.
      - setup, ``shift``, SS (ps)
      - hold, FF (ps)
    * - encoder link, inputs
-     - 218.8
-     - 5,686.0
-     - 24.1
+     - 260.9
+     - 5,728.1
+     - 13.2
    * - encoder link, outputs
-     - 133.5
-     - 5,600.8
-     - 87.8
+     - 156.8
+     - 5,615.2
+     - 86.6
    * - PPDU control, input
-     - 295.4
-     - 5,762.6
-     - 15.2
+     - 294.7
+     - 5,761.9
+     - 16.0
    * - PPDU control, output
-     - 195.6
-     - 5,662.8
-     - 59.3
+     - 196.2
+     - 5,654.6
+     - 59.5
    * - APB, inputs
-     - 5,790.1
-     - 5,790.1
-     - 15.2
+     - 5,805.3
+     - 5,805.3
+     - 9.7
    * - APB, outputs
-     - 5,701.2
-     - 5,731.8
-     - 51.3
+     - 5,700.5
+     - 5,729.6
+     - 51.9
    * - IFFT tone link, inputs
-     - 18.0
-     - 5,525.2
-     - 18.5
+     - 12.1
+     - 5,519.3
+     - 14.1
    * - IFFT tone link, outputs
-     - 186.1
-     - 5,693.3
-     - 53.1
+     - 214.7
+     - 5,721.9
+     - 52.7
    * - IFFT sample link and flush, inputs
-     - 215.9
-     - 5,723.1
-     - 5.6
+     - 220.1
+     - 5,727.3
+     - 3.7
    * - IFFT sample link and flush, outputs
-     - 164.3
-     - 5,671.5
-     - 90.4
+     - 156.7
+     - 5,655.0
+     - 93.6
    * - front-end output
-     - 227.3
-     - 5,784.5
-     - 35.1
+     - 217.6
+     - 5,774.8
+     - 35.2
    * - receive bus in
-     - 117.2
-     - 5,584.4
-     - 17.7
+     - 121.8
+     - 5,589.0
+     - 14.2
    * - receive bus out
-     - 361.3
-     - 5,828.5
-     - 36.6
+     - 367.2
+     - 5,834.4
+     - 36.0
    * - scan chains 0 to 6, inputs
-     - 259.9
-     - 5,724.2
-     - 19.2
+     - 278.0
+     - 5,742.3
+     - 13.6
    * - scan chains 0 to 6, outputs
      -
-     - 5,764.8
-     - 47.7
+     - 5,787.5
+     - 46.0
    * - scan chain 7, input
-     - 5,823.8
-     - 5,823.8
-     - 16.7
+     - 5,822.9
+     - 5,822.9
+     - 16.8
    * - scan chain 7, output
      -
-     - 5,774.6
-     - 82.3
+     - 5,798.4
+     - 70.9
    * - ``rst_n``, against its bound
-     - 826.5
-     - 9,305.2
+     - 824.1
+     - 9,299.2
      -
    * - ``presetn``, against its bound
-     - 855.4
-     - 9,561.7
+     - 856.0
+     - 9,553.2
      -
 
 Power grid
@@ -404,7 +404,7 @@ core's lower-left corner, which lies 1.08 um inside the die, and leaves
 21.6 um with VSS first. Positions are strap centres in um from the die's
 south-west corner.
 
-.. list-table:: Supply straps, route-5
+.. list-table:: Supply straps, route-7
    :header-rows: 1
 
    * - layer
@@ -437,7 +437,7 @@ full-load power of the table under Power. The drops of the levels add, so
 the specification's limit of 3% per rail is shared, and the grid of the
 level above must keep its own drop to these pins within the last column.
 
-.. list-table:: Static IR drop, route-5
+.. list-table:: Static IR drop, route-7
    :header-rows: 1
 
    * - rail
@@ -446,15 +446,15 @@ level above must keep its own drop to these pins within the last column.
      - worst drop (% of 0.63 V)
      - left for the level above (%)
    * - ``VDD``
-     - 62.4
-     - 12.8
-     - 2.03
-     - 0.97
+     - 62.2
+     - 12.5
+     - 1.99
+     - 1.01
    * - ``VSS``
-     - 62.4
-     - 12.0
-     - 1.91
-     - 1.09
+     - 62.2
+     - 11.4
+     - 1.81
+     - 1.19
 
 Resets
 ------
@@ -576,7 +576,7 @@ same length. The shares are of standard-cell power, as the specification
 defines them. The totals add the SRAMs' power from their views and the
 specification's 1.2 mW a macro.
 
-.. list-table:: Power at SS, route-5
+.. list-table:: Power at SS, route-7
    :header-rows: 1
 
    * - run
@@ -590,26 +590,26 @@ specification's 1.2 mW a macro.
    * - workload
      - two streams, full-band RU, 4096-QAM, two data symbols
      - 63,397.6
-     - 13.22
-     - 1.42
-     - 39.28
+     - 13.09
+     - 1.41
+     - 39.16
      -
      -
    * - idle
      - no PPDU, receive bus at full rate
      - 63,481.6
-     - 2.31
-     - 1.57
-     - 28.36
-     - 17.48
+     - 2.30
+     - 1.56
+     - 28.35
+     - 17.57
      - 18
    * - partial
      - one stream, 484-tone RU
      - 63,019.9
-     - 5.45
-     - 1.47
-     - 31.52
-     - 41.24
+     - 5.41
+     - 1.46
+     - 31.48
+     - 41.35
      - 55
 
 Scan
@@ -619,7 +619,7 @@ The block has eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7
 on ``pclk``, and no chain crosses between the clocks. Every register is on a
 chain except the four flops of the two reset synchronizers.
 
-.. list-table:: Scan chains, route-5
+.. list-table:: Scan chains, route-7
    :header-rows: 1
 
    * - chain
@@ -696,12 +696,12 @@ complement. Test patterns must be mapped through these inversions.
 The order of the flops along each chain is the one in the delivered netlist,
 traced from ``scan_in[i]`` through these SI and QN pins. It cannot be
 inferred from placement. The chains are stitched by location after the
-first global placement, which is the order of route-5. From the next run
-on, the flow reorders them after the clock tree so that the flops below one
-clock gate follow each other, leaf by leaf (``flow/scan_reorder.tcl``). The
-reorder keeps each chain's ports, clock and flops and changes only their
-order. The first stage of every synchronizer stays directly ahead of its
-second stage.
+first global placement, and the flow reorders them after the clock tree so
+that the flops below one clock gate follow each other, leaf by leaf
+(``flow/scan_reorder.tcl``). The netlist of route-7 carries the reordered
+chains. The reorder keeps each chain's ports, clock and flops and changes
+only their order. The first stage of every synchronizer stays directly
+ahead of its second stage.
 
 Scan controls
 ~~~~~~~~~~~~~
@@ -738,48 +738,50 @@ the block's timing models do not rest on these views. The standard-cell
 power and its shares rest on them only through the loads and slews at the
 SRAM pins.
 
-.. list-table:: SRAM paths, route-5 (estimates)
+.. list-table:: SRAM paths, route-7 (estimates)
    :header-rows: 1
 
    * - paths
      - setup, ``func``, SS (ps)
      - hold, FF (ps)
    * - into the SRAMs
-     - 356.3
-     - 8.6
+     - 371.6
+     - 5.3
    * - out of the SRAMs
-     - 505.4
-     - 155.6
+     - 506.2
+     - 157.1
 
 Known weaknesses
 ----------------
 
-.. list-table:: Sign-off, route-5
+.. list-table:: Sign-off, route-7
    :header-rows: 1
 
    * - item
      - result
    * - verdict
-     - SIGNOFF OPEN, 27 checks passed
-   * - open goal
-     - 571.4 front-end samples per 1000 cycles, against at least 572 as
-       the goal was then locked (now at least 571)
+     - SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen,
+       antenna, rebuilt, levels, faults)
+   * - release run
+     - ``signoff run --release`` on the same database: SIGNOFF PASS,
+       nothing open
+   * - goals
+     - all met, with 571.4 front-end samples per 1000 cycles against at
+       least 571
+   * - project checks
+     - four-state outputs, clock gating (99.4% of flops), Vt mix (10.2%
+       SLVT), scan shift, power shares, clock report, floorplan and views
+       checks passed
    * - DRC
      - no violation in the judged rules, with the deck run on 42 of the
-       die's 208 windows, and 14,705 markers in 15 rules that stock blocks
+       die's 208 windows, and 14,475 markers in 16 rules that stock blocks
        break too
 
-* The block is not signed off (table above). The sign-off command has not
-  been run since the throughput goal was corrected.
-* The views are those of route-5. The scan reorder and the later changes to
-  the clock tree hook have not been run from the clock tree stage, so the
-  next run will change the chain order, the clock arrival and the power.
 * The idle share is within half a point of its limit (Power).
 * The IFFT link has the smallest port margins of the block, in setup on
-  ``ifft_tone_ready`` and in hold on ``ifft_flush_ack`` (Port timing).
+  ``ifft_tone_ready`` and in hold on ``ifft_smp_data`` (Port timing).
 * The layout of RUs below 242 tones is the block's own regular layout. It
   has not been compared with the standard's RU tables.
 * The DRC deck ran on part of the die, and the layout carries the markers
   that stock blocks carry too (table above).
 * The scan-shift simulation is two-state and has no delays.
-* ``make signoff`` has not been run in one piece from a clean checkout.

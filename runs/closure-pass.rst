@@ -3,11 +3,13 @@ Closure pass
 
 Run ``route-6`` is one ``make signoff`` from a clean checkout of commit
 961141b, with build/ empty: synthesis to GDS, the ECO stage, the whole
-sign-off command, the project's own checks and the views. Against route-5
-it has the scan chains reordered after the clock tree and a hold margin of
-10 ps in place of 15, and it is the first pass whose clock tree stage ran
-the hook's own net naming. Three trials at the clock tree stage, on
-route-5's placement, came before it (``tree-1`` to ``tree-3``).
+sign-off command and the project's own checks. Against route-5 it has the
+scan chains reordered after the clock tree and a hold margin of 10 ps in
+place of 15, and it is the first pass whose clock tree stage ran the
+hook's own net naming. Run ``route-7``, the release database, repeats it
+from a later commit as a new user would, and gave SIGNOFF PASS. Five
+trials at the clock tree stage, on route-5's placement, came before and
+beside them (``tree-1`` to ``tree-5``).
 
 Hold buffers
 ------------
@@ -308,7 +310,15 @@ buffers of BUFx12 in place of 47 of BUFx16f, and 0.115 mW less clock power
 above the gates, about 0.7 points of idle share. Its latest branch still
 came 22 ps later, with 9.5 ps less setup slack after the stage, and it was
 not taken into the closure pass, whose database had to be signed off in
-one run. It is the next change to try for the idle share. Tree-5, with
+one run. It was then taken on through routing and finish beside the release run
+(eight threads less, no ECO stage): setup +15.7 ps in the flow's final
+report against route-7's +7.5 ps at the same point, 0 router violations,
+and in the sign-off power check 12.59 mW of standard cells in the
+workload and 2.16 mW in the idle run, 17.13% against route-7's 17.57%.
+The smaller tree lowered the workload's clock power (4.18 mW against
+4.67 mW) more than the idle run's (1.30 mW against 1.44 mW), so the share
+gained only 0.44 points. It is the next change to try, and it was not
+signed off. Tree-5, with
 BUFx6f, needed 72 delay buffers and 103 balance buffers ahead of the gates.
 Trials 3 to 5 ran with the 10 ps hold margin, trials 1 and 2 with 15 ps.
 
@@ -413,7 +423,282 @@ the machine. Coverage after the change is 98.9% of lines (1,038 of 1,050)
 and 97.5% of branches (469 of 481), as before, and every mutant is caught
 (30 of 30, 20 of 20 in control logic). The ``reset_clk`` run did not get
 shorter, and the cause was not looked into. Route-6's own sign-off ran the
-testbench of its commit, before this change.
+testbench of its commit, before this change. Route-7's sign-off read the
+eleven runs at 37.8 s, and the record run beside two flow runs at 40.6 s.
+
+Route-6: one make signoff
+-------------------------
+
+``make signoff`` ran from 05:08 to 07:18 in a fresh clone of 961141b with
+build/ empty, at eight threads beside the clock tree trials: synthesis
+3 min 18 s, floorplan 2 min 44 s, placement 12 min 34 s, clock tree
+6 min 15 s, global and detailed route 40 min 7 s, finish 6 min 5 s, the
+ECO stage 1 min 15 s before its final report, the sign-off command about
+half an hour and the project's checks about 14 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - 2,345 hold buffers, 382 scan links across gates; setup +13.9 ps,
+       hold +2.7 ps (placement parasitics)
+   * - global route
+     - 0 overflow, 17.6% of the tracks
+   * - detailed route
+     - 0 violations, 243,445 um of wire
+   * - ECO stage
+     - ``before the ECO: setup 7.5 ps, hold 0.9 ps, 0 slew and 0
+       capacitance violations``, nothing repaired
+   * - sign-off command
+     - ``SIGNOFF FAIL auklet_tbtx (not signed off): 28 passed; failed:
+       record``
+   * - project checks
+     - four-state (RTL and netlist), clock-gated flops, Vt mix, scan
+       shift, power ratios (idle 17.57%, partial 41.35%), clock report and
+       floorplan check passed
+
+Every check of the sign-off command passed but ``record``, which compares
+the main figures with runs/signoff.csv, then route-5's:
+
+::
+
+  fail cell_area_um2: 6589.3, recorded as 6963.3 (within 139)
+  fail wire_length_um: 2.4345e+05, recorded as 2.33e+05 (within 4.66e+03)
+
+Both moved with the reorder, as intended. The figures were recorded from
+route-6's database with ``signoff run --record`` at commit 64ec328, whose
+testbench loads the tables at a quarter of the clock rate (below), so the
+recorded power window starts later. That run gave ``SIGNOFF PASS``, with
+``record`` not compared. The hand-off views were not built for route-6,
+because ``make signoff`` stops after the failed sign-off step once the
+project's checks have run. Hold at FF was +0.9 ps, within 5 ps of zero
+but unrepaired, since the ECO stage then repaired hold only below zero.
+
+Flow change after route-5
+-------------------------
+
+Route-6 is the first pass whose clock tree stage ran the hook's naming of
+its split nets (``clock_split_net_0`` and ``clock_split_net_1``). Its ECO
+stage reported ``0 nets renamed apart from instances``, its netlist was
+read by Icarus (four-state run) and Verilator (scan shift), and its SPEF by
+the sign-off command with every pin annotated. Nothing else in the flow of
+route-6 went unrun: its database was built by one ``make signoff`` from
+synthesis on.
+
+Route-7: the release run
+------------------------
+
+Route-7 is ``make signoff`` in a new clone of 9170582 with build/ as a
+plain folder inside it, run as a new user would: ``env -i
+HOME=<empty folder> TERM=xterm bash -lc 'make signoff'``, so with no
+``FLOW_HOME`` and only the installed tools on the path. Against route-6 it
+has the ECO stage's removal of the unloaded tie cells, its hold repair
+below 5 ps, the testbench of 8a9485c, the fitted timing views with their
+check, and ``FLOW_HOME`` defaulted in the Makefile. Before its sign-off
+step, at 07:31, the clone was moved to 64ec328, which changes only
+runs/signoff.csv (the record of route-6's figures above), since a clean
+run can only pass ``record`` against figures recorded after the change
+that moved them.
+
+The flow reproduced route-6 to the routed database (same cell count, same
+slack at the ECO stage's start). The ECO stage removed the 8 tie cells,
+repaired 7 hold endpoints with 8 buffers and rerouted 267 nets (251 only
+for their place beside a changed cell), with 0 router violations:
+
+::
+
+  [INFO FLW-0951] before the ECO: setup 7.5 ps, hold 0.9 ps, 0 slew and 0 capacitance violations
+  [INFO FLW-0954] after the ECO: setup 7.5 ps, hold 5.2 ps, 0 slew and 0 capacitance violations
+
+and the sign-off command gave:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS auklet_tbtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks then ran in the same ``make signoff``: four-state
+runs on the RTL and the netlist, clock-gated flops (99.4%), Vt mix (SLVT
+10.2%), scan shift (7 x 1,081 and 313 flops, no bit wrong), the three power
+runs (workload 13.09 mW of standard cells, idle 2.30 mW or 17.57%, partial
+5.41 mW or 41.35%), the clock report (port registers within 17.8 ps of
+their mean at SS and 10.5 ps at FF) and the floorplan check, all passing.
+The views were built and read back at SS, TT and FF with every figure
+within 5 ps of the flat timing (``views check passed``). The whole run took
+2 h 35 min. Flow stages: synthesis 2 min 58 s, floorplan 2 min 42 s,
+placement 13 min 46 s, clock tree 6 min 13 s, global and detailed route
+42 min 40 s, finish 5 min 53 s, and the ECO stage with its routing and
+final report 16 min 9 s.
+
+``signoff run signoff/auklet_tbtx.toml --release`` on route-7's database
+gave ``SIGNOFF PASS auklet_tbtx: 29 passed`` with nothing open, and
+``signoff run --record`` on it wrote
+runs/signoff.csv, which now holds route-7's figures.
+
+Worst paths of route-7
+----------------------
+
+From the sign-off command's timing reports of route-7, the release
+database (setup at SS, hold at FF; the ``path delay`` group holds the
+bounded crossings between ``clk`` and ``pclk``). The shift mode's worst
+paths are the same as the functional ones, or shift paths with
+nanoseconds to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check, group
+     - slack (ps)
+     - path
+     - what limits it
+     - what would be tried next
+   * - func setup clk
+     - +12.1
+     - ``ifft_tone_ready[1]`` to ``u_precorr.g_link[1].held_tone[24]``
+     - the IFFT link's input budget of 400 ps from the mean register
+       clock, two hold buffers on the port (75 ps at SS, kept for the
+       port's zero minimum input delay) and an enable that fans out to 42
+       loads
+     - split the enable's fanout, or take the hold delay into the port
+       register's clock
+   * - func setup path delay
+     - +261.7
+     - ``u_ctrl.cnt_data[1]`` to ``u_apb.refused[12]``
+     - the one-period bound on the counter crossing into ``pclk``, 16 cells
+       of the counter's compare
+     - nothing needed
+   * - func setup pclk
+     - +5,700.5
+     - ``u_rst_pclk.release_n`` to ``apb_pready``
+     - the APB port budget
+     - nothing needed
+   * - func and shift hold clk
+     - +3.7
+     - ``ifft_smp_data[6]`` to ``u_seq.g_stream[0].u_stream.u_skid.port_data[6]``
+     - the zero minimum input delay, counted from the mean register clock,
+       against a port register clocked later than the mean; two hold
+       buffers on the port
+     - nothing needed within the block; the level above holds its
+       minimum delay
+   * - func and shift hold pclk
+     - +9.7
+     - ``apb_pwdata[31]`` to ``u_apb.pwdata_q[31]``
+     - the same, on the APB port
+     - nothing needed
+   * - shift setup clk
+     - +5,519.3
+     - ``ifft_tone_ready[1]`` to ``held_tone[24]``
+     - the 10 ns shift period
+     - nothing needed
+
+On route-6, before the ECO stage's hold repair, the worst hold path was
++0.9 ps from ``u_seq.g_stream[0].u_stream.request_bank`` to an SRAM's
+``ce_in``, where the SRAM clock runs through seven balance buffers below
+its leaf.
+
+Testbench time
+--------------
+
+The eleven runs took 45.1 s together against the 40 s that design.json
+gives the sign-off command. The build is not counted. About 90% of the
+run time is Verilator evaluating the design itself, mostly the trigger
+checks of the many gated clocks, at about 7 us of host time for each
+``clk`` edge, busy or idle. The testbench's own checking is 2 to 3%, and
+reading the case files about 3%. Every run first loads the sine table and
+its training rows over APB, 49 to 83 us of simulated time at four
+``pclk`` cycles an access, during which the ``clk`` side only answers the
+load handshakes at 1.12 GHz: 690 of the 2,452 us simulated in all. The
+PPDUs themselves are paced by the front end and cannot be shortened
+without dropping content.
+
+The testbench now runs ``clk`` at a quarter of its rate (3.57 ns, still
+faster than ``pclk``) until the last load is acknowledged, and then at the
+stated period for two cycles before any test step. The ``apb`` run keeps
+the full rate through its load, so a whole 256-row load is still checked
+at the stated clock ratio. At the quarter rate about 167 staging writes a
+run meet LOAD_PENDING and are repeated by the testbench's existing retry.
+No check, run or comparison was dropped, and the power windows keep their
+lengths (workload 63,397.6 ns, idle 63,481.6 ns, partial 63,019.9 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - after (s)
+     - ``clk`` cycles before
+     - after
+   * - workload
+     - 2.63
+     - 1.76
+     - 153,826
+     - 94,504
+   * - idle
+     - 1.94
+     - 1.48
+     - 126,458
+     - 87,268
+   * - partial
+     - 2.08
+     - 1.35
+     - 129,884
+     - 88,175
+   * - reset_clk
+     - 2.18
+     - 2.18
+     - 158,899
+     - 107,809
+   * - reset_apb
+     - 1.94
+     - 1.56
+     - 145,058
+     - 93,797
+   * - reset_ready
+     - 3.10
+     - 2.32
+     - 170,937
+     - 124,956
+   * - apb
+     - 4.56
+     - 4.90
+     - 311,519
+     - 311,530
+   * - stalls
+     - 3.26
+     - 2.32
+     - 187,824
+     - 136,575
+   * - training
+     - 13.66
+     - 12.21
+     - 823,501
+     - 756,151
+   * - constellations
+     - 6.70
+     - 6.05
+     - 367,757
+     - 316,507
+   * - ltf_stall
+     - 3.06
+     - 1.56
+     - 170,164
+     - 118,915
+   * - total
+     - 45.1
+     - 37.6
+     - 2.75 M
+     - 2.24 M
+
+The margin is 2.4 s, and the run times vary by about 10% with the load on
+the machine. Coverage after the change is 98.9% of lines (1,038 of 1,050)
+and 97.5% of branches (469 of 481), as before, and every mutant is caught
+(30 of 30, 20 of 20 in control logic). The ``reset_clk`` run did not get
+shorter, and the cause was not looked into. Route-6's own sign-off ran the
+testbench of its commit, before this change. Route-7's sign-off read the
+eleven runs at 37.8 s, and the record run beside two flow runs at 40.6 s.
 
 Route-6: one make signoff
 -------------------------

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every flow run that decided something, newest last. signoff.csv holds the
-main figures of the last full sign-off run (route-5), as ``signoff run
---record`` wrote them.
+main figures of the release run (route-7), as ``signoff run --record``
+wrote them.
 
 Timing is in the ``func`` mode with 5% derates and the specification's
 clock uncertainty, setup at SS and hold at FF. Setup WNS and hold are the
@@ -260,6 +260,21 @@ where the run's record gives no figure.
      -
      -
      - closure-pass.rst
+   * - tree-4, routed
+     - 2c3c691
+     - finish
+     - power
+     - +15.7
+     - 0
+     -
+     - 0
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - closure-pass.rst
    * - tree-5
      - 2c3c691
      - clock tree
@@ -287,6 +302,21 @@ where the run's record gives no figure.
      - 0
      - 41,866
      - 6,589
+     - 10,556
+     - 57.0
+     - closure-pass.rst
+   * - route-7
+     - 2c3c691
+     - ECO
+     - all, and --release
+     - +12.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 0
+     - 41,866
+     - 6,590
      - 10,556
      - 57.0
      - closure-pass.rst

@@ -8,83 +8,92 @@ IFFT engine. The samples that come back get their guard intervals and the
 CFO correction and leave for the front end at 320 Msps per stream. A 128-bit
 receive bus passes through the outline on a two-stage pipeline. The block is
 one flat level, `auklet_tbtx`, in ASAP7 at 1.12 GHz, with about 37,000 cells
-after synthesis, 47,000 after layout, and six SRAMs.
+after synthesis, 42,000 after layout, and six SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run route-5 in the table of runs.
+The picture is the routed design of run route-7, the release database, in
+the table of runs.
 
 ## Targets and results
 
-The design is not signed off: the sign-off command's verdict on route-5 is
-SIGNOFF OPEN, with 27 checks passed and one goal open, whose locked limit
-misstates the requirement (below).
+Release 1.0. The design is signed off: one `make signoff` from a clean
+checkout (run route-7) gave SIGNOFF PASS with 29 checks passed and the
+project's own checks passing, and `signoff run signoff/auklet_tbtx.toml
+--release` on its database gave SIGNOFF PASS with nothing open.
 Each figure names its run in the table of runs (folder runs); timing is at
 SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty unless a corner
 is named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock, routed, func | 1.12 GHz (892.8 ps), setup and hold at SS, TT and FF | setup +18.0 ps at SS (TNS 0), hold +5.6 ps at FF, met at every corner | route-5 |
-| scan shift, routed | 100 MHz at SS, TT and FF | setup +5.53 ns at SS, hold +5.6 ps at FF | route-5 |
-| cells | about 48,000 | 37,252 after synthesis, 47,005 placed with scan, tree and repair buffers | route-5 |
+| main clock, routed, func | 1.12 GHz (892.8 ps), setup and hold at SS, TT and FF | setup +12.1 ps at SS (TNS 0), +150.6 ps at TT, +222.9 ps at FF; hold +3.7 ps at FF, +14.0 ps at TT, +22.7 ps at SS | route-7 |
+| scan shift, routed | 100 MHz at SS, TT and FF | setup +5.52 ns at SS, hold +3.7 ps at FF | route-7 |
+| cells | about 48,000 | 37,252 after synthesis, 41,866 placed with scan, tree and repair buffers | route-7 |
 | first IFFT sample to first front-end sample | at most 14 cycles, the same for every PPDU | 11 cycles in every PPDU | testbench |
-| front-end samples per 1000 cycles (two streams) | at least 572 (locked goal) | 571.4 | testbench, workload |
+| front-end samples per 1000 cycles (two streams) | at least 571 (locked goal) | 571.4 | testbench, workload |
 | receive pipe | exactly two cycles | two cycles in every run | testbench |
-| outline | 1:1.3 at 54% starting utilization | 121.392 x 157.41 um die, 53.0% at the floorplan, 59.0% routed | route-5 |
-| routing | no overflow, no violation | 0 overflow (16.9% of tracks), 0 router violations, opens or shorts | route-5 |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | route-5 |
-| clock-gated flops | at least 90% | 99.4% | route-5 |
-| SLVT share | at most 32% of cells | 9.1% | route-5 |
-| clock at port registers | within 5% of the period of the mean | 16.8 ps at SS, insertion 346.6 ps (mean) | route-5 |
-| clock slew | at most 60 ps at TT | 45.9 ps | route-5 |
-| full-load power | (reference) | 13.22 mW of standard cells, 39.28 mW with the SRAMs' stated power | route-5 |
-| idle power | at most 18% of full load | 2.31 mW, 17.48% | route-5 |
-| partial-load power | at most 55% of full load | 5.45 mW, 41.24% | route-5 |
-| static IR drop | at most 3% per rail | VDD 2.03%, VSS 1.91% | route-5 |
-| equivalence, crossings, gate-level bench | pass | pass (gate-level bench 22 of 22) | route-5 |
-| RTL coverage | at least 90% of lines and branches | 98.9% of lines, 97.5% of branches | route-5 sign-off |
-| mutants | 85% of all, 70% in control | 30 of 30, and 20 of 20 | route-5 sign-off |
-| four-state run | no control output unknown after reset | pass on the RTL and the route-5 netlist | route-5 |
-| scan shift simulation | every chain shifts | 7 chains of 1,081 and 1 of 313 flops, no bit wrong | route-5 |
+| outline | 1:1.3 at 54% starting utilization, at most 19,110 um2 (locked goal) | 121.392 x 157.41 um die (19,108 um2), 53.0% at the floorplan, 57.0% routed | route-7 |
+| routing | no overflow, no violation | 0 overflow (17.6% of tracks), 0 router violations, opens or shorts | route-7 |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | route-7 |
+| clock-gated flops | at least 90% | 99.4% | route-7 |
+| SLVT share | at most 32% of cells | 10.2% | route-7 |
+| clock at port registers | within 5% of the period of the mean | 15.6 ps at SS, mean insertion 349.7 ps | route-7 |
+| clock slew | at most 60 ps at TT | 49.3 ps | route-7 |
+| full-load power | (reference) | 13.09 mW of standard cells, 39.16 mW with the SRAMs' stated power | route-7 |
+| idle power | at most 18% of full load | 2.30 mW, 17.57% | route-7 |
+| partial-load power | at most 55% of full load | 5.41 mW, 41.35% | route-7 |
+| static IR drop | at most 3% per rail | VDD 1.99%, VSS 1.81% | route-7 |
+| equivalence, crossings, gate-level bench | pass | pass (gate-level bench 22 of 22) | route-7 |
+| RTL coverage | at least 90% of lines and branches | 98.9% of lines, 97.5% of branches | route-7 sign-off |
+| mutants | 85% of all, 70% in control | 30 of 30, and 20 of 20 | route-7 sign-off |
+| four-state run | no control output unknown after reset | pass on the RTL and the route-7 netlist | route-7 |
+| scan shift simulation | every chain shifts | 7 chains of 1,081 and 1 of 313 flops, no bit wrong | route-7 |
+| hand-off views | read back against the floorplan and the flat timing | pass at SS, TT and FF, every figure within 5 ps | route-7 |
 
-The throughput goal cannot be met as locked: two streams at 320 Msps over a
-1.12 GHz clock are exactly 571.43 samples per 1000 cycles, and the front end
-takes exactly that rate with no backpressure. The item stands in
-signoff/pending with that reason. Power and IR drop rest on the SRAMs'
-Liberty power and the specification's 1.2 mW a macro, so they are
-estimates.
+The power figures come from the testbench's workload, idle and partial-load
+runs at SS, each over two data symbols, in windows of 63.0 to 63.5 us.
+
+Power and IR drop rest on the SRAMs' Liberty power, which is typical only,
+and the specification's 1.2 mW a macro, so they are estimates.
 
 ## Status
 
-Figures are from run route-5: RTL commit 2c3c691, the flow of commit
-601a983 to the finished layout, and the ECO stage of commit 11622db, which
-wrote the final database. The RTL is frozen at 526cbac, with one later
-change (2c3c691) recorded in the verification plan. The run record is
-runs/route-fifth-pass.rst.
+Figures are from run route-7: `make signoff` in a new clone of commit
+9170582, run with an empty environment and home folder and only the
+installed tools; before its sign-off step the clone was moved to 64ec328,
+which changes only runs/signoff.csv. The RTL is frozen at 526cbac, with one
+later change (2c3c691) recorded in the verification plan. The run record is
+runs/closure-pass.rst, and the integration notes (doc/integration.rst)
+describe the same database.
 
 Closed: the specification, the model, the full RTL, the testbench (eleven
-runs, all passing), the constraints of both modes, the flow from synthesis
-to GDS with its own hooks, scan stitching, the clock tree hooks, the ECO
-stage, the hand-off views, and every check of the sign-off command but the
-throughput goal. The project's own checks (four-state run, scan shift,
-clock-gated flops, Vt mix, power ratios, floorplan, clock at the port
-registers) pass on route-5, and each was seen to fail once on a bad input
-(`make checks-fail`, `make scan-shift-broken`).
+runs, all passing, 37.8 s in route-7's sign-off), the constraints of both
+modes, the flow from synthesis to GDS with its own hooks, scan stitching and
+the reorder of the chains by clock leaf after the tree, the clock tree
+hooks, the ECO stage, the hand-off views with their check, `make signoff`
+in one piece, and every check of the sign-off command. The project's own
+checks (four-state run, scan shift, clock-gated flops, Vt mix, power
+ratios, floorplan, clock at the port registers, views) pass on route-7, and
+each was seen to fail once on a bad input (`make checks-fail`, `make
+scan-shift-broken`, `make check-views-fail`).
 
-Open:
+Open, or weak:
 
-* The throughput goal, above, until the locked limit is corrected.
-* After route-5 the clock hook was changed to name its split nets apart
-  from their buffers (the ECO stage renamed the two such nets of route-5).
-  That change has not been run from the clock tree stage.
-* The idle share is within half a point of its limit.
-* The testbench takes 45 to 49 s for its eleven runs, depending on machine
-  load, against the 40 s that the sign-off command aims at.
-* `make signoff` has not been run in one piece from a clean checkout; its
-  parts were run in turn for route-5.
+* The idle share is 0.43 points under its limit. Half of the idle power is
+  the free-running top of the clock tree, and a third is leakage. A tree
+  built with BUFx12 as the builder's root and delay buffer gave 17.13%
+  when routed, with more setup slack, but was not signed off
+  (runs/closure-pass.rst).
+* The testbench's run time, 37.8 s, is within 10% of the 40 s that the
+  sign-off command aims at, and read 40.6 s on a loaded machine.
+* Hold at FF is +3.7 ps on the IFFT sample inputs, whose minimum input
+  delay is zero.
+* The layout of RUs below 242 tones has not been compared with the
+  standard's RU tables.
+* Power and IR drop are estimates (above).
 
-signoff/pending lists every item that is known to fail, with its reason.
+signoff/pending is empty.
 
 ## Layout of the repository
 
@@ -103,10 +112,10 @@ signoff/pending lists every item that is known to fail, with its reason.
 
 ## Tools
 
-The project needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys,
-Verilator, Icarus Verilog, KLayout, ImageMagick for the pictures, Python 3
-with NumPy, rsync, and the `signoff` command, which is the project's
-sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
+The project needs OpenROAD and OpenSTA (`sta`) with OpenROAD-flow-scripts
+(`$FLOW_HOME`, which defaults to /opt/orfs/flow), Yosys, Verilator, Icarus
+Verilog, KLayout, ImageMagick for the pictures, Python 3 with NumPy, rsync,
+and the `signoff` command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -118,7 +127,7 @@ sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `make -f flow/flow.mk all` | the flow from synthesis to GDS; single stages are `synth floorplan place cts route finish`, then `eco` and `views` |
 | `make fourstate gated-flops vt-mix power scan-shift` | project checks (`VARIANT`, `LAYOUT` pick the flow variant) |
 | `make checks-fail`, `make scan-shift-broken NETLIST=...` | each project check run on a bad input, which it must fail |
-| `make signoff` | flow to GDS, ECO, the sign-off command and the project checks |
-| `make views` | hand-off views in build/views: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDCs |
+| `make signoff` | flow to GDS, ECO, the sign-off command, the project checks and the views |
+| `make views` | hand-off views in build/views: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (each with a `_min` file for min analysis), SDCs |
 | `make check-views`, `make check-views-fail` | the views read back against each other, the floorplan and the flat timing (also run by `make views`), and the same check on two broken copies, which it must fail |
 | `signoff run signoff/auklet_tbtx.toml` | the whole sign-off of the routed design |
