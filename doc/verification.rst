@@ -227,8 +227,18 @@ difference is divided by the derate that the constraints put on the model's
 arc. The plain view takes the latest arrivals and the ``_min`` view the
 earliest.
 
+The fit and the check take the flat figures with the same definitions,
+in code that the two scripts repeat, so the close agreement is partly by
+construction. What the check adds is that OpenROAD on the database and
+OpenSTA on the netlist and SPEF give the same flat figures, that the plain
+and ``_min`` files are read as an integrator reads them, and everything
+about pins, layers, arcs and parasitics. An error in the figures'
+definition would be shared by both and not found.
+
 On the views of route-5 (``VIEW_VARIANT=route5_eco``) every check passes at
 every corner, and every figure agrees with the flat timing within 0.1 ps.
+On route-7's views, built by its ``make signoff``, every check passed at
+every corner as well.
 The largest table shifts were:
 
 .. list-table::
@@ -247,8 +257,9 @@ The largest table shifts were:
 
 Without them the view is optimistic for the level above, at a setup or
 hold check on the block's inputs and at a hold check on a receiver of its
-outputs. The 661 drivers left without parasitics have no load: 651 clock
-tree load cells, 8 tie cells and ``apb_paddr[1:0]``. The Liberty views
+outputs. On route-5 the 661 drivers left without parasitics had no load: 651 clock
+tree load cells, 8 tie cells and ``apb_paddr[1:0]``. The ECO stage has
+removed the 8 tie cells since. The Liberty views
 write ``VDD`` and ``VSS`` as plain inputs without arcs. With three threads,
 building the views took 343 s and the check 163 s.
 
