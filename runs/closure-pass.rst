@@ -599,168 +599,6 @@ On route-6, before the ECO stage's hold repair, the worst hold path was
 ``ce_in``, where the SRAM clock runs through seven balance buffers below
 its leaf.
 
-Testbench time
---------------
-
-The eleven runs took 45.1 s together against the 40 s that design.json
-gives the sign-off command. The build is not counted. About 90% of the
-run time is Verilator evaluating the design itself, mostly the trigger
-checks of the many gated clocks, at about 7 us of host time for each
-``clk`` edge, busy or idle. The testbench's own checking is 2 to 3%, and
-reading the case files about 3%. Every run first loads the sine table and
-its training rows over APB, 49 to 83 us of simulated time at four
-``pclk`` cycles an access, during which the ``clk`` side only answers the
-load handshakes at 1.12 GHz: 690 of the 2,452 us simulated in all. The
-PPDUs themselves are paced by the front end and cannot be shortened
-without dropping content.
-
-The testbench now runs ``clk`` at a quarter of its rate (3.57 ns, still
-faster than ``pclk``) until the last load is acknowledged, and then at the
-stated period for two cycles before any test step. The ``apb`` run keeps
-the full rate through its load, so a whole 256-row load is still checked
-at the stated clock ratio. At the quarter rate about 167 staging writes a
-run meet LOAD_PENDING and are repeated by the testbench's existing retry.
-No check, run or comparison was dropped, and the power windows keep their
-lengths (workload 63,397.6 ns, idle 63,481.6 ns, partial 63,019.9 ns).
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - before (s)
-     - after (s)
-     - ``clk`` cycles before
-     - after
-   * - workload
-     - 2.63
-     - 1.76
-     - 153,826
-     - 94,504
-   * - idle
-     - 1.94
-     - 1.48
-     - 126,458
-     - 87,268
-   * - partial
-     - 2.08
-     - 1.35
-     - 129,884
-     - 88,175
-   * - reset_clk
-     - 2.18
-     - 2.18
-     - 158,899
-     - 107,809
-   * - reset_apb
-     - 1.94
-     - 1.56
-     - 145,058
-     - 93,797
-   * - reset_ready
-     - 3.10
-     - 2.32
-     - 170,937
-     - 124,956
-   * - apb
-     - 4.56
-     - 4.90
-     - 311,519
-     - 311,530
-   * - stalls
-     - 3.26
-     - 2.32
-     - 187,824
-     - 136,575
-   * - training
-     - 13.66
-     - 12.21
-     - 823,501
-     - 756,151
-   * - constellations
-     - 6.70
-     - 6.05
-     - 367,757
-     - 316,507
-   * - ltf_stall
-     - 3.06
-     - 1.56
-     - 170,164
-     - 118,915
-   * - total
-     - 45.1
-     - 37.6
-     - 2.75 M
-     - 2.24 M
-
-The margin is 2.4 s, and the run times vary by about 10% with the load on
-the machine. Coverage after the change is 98.9% of lines (1,038 of 1,050)
-and 97.5% of branches (469 of 481), as before, and every mutant is caught
-(30 of 30, 20 of 20 in control logic). The ``reset_clk`` run did not get
-shorter, and the cause was not looked into. Route-6's own sign-off ran the
-testbench of its commit, before this change. Route-7's sign-off read the
-eleven runs at 37.8 s, and the record run beside two flow runs at 40.6 s.
-
-Route-6: one make signoff
--------------------------
-
-``make signoff`` ran from 05:08 to 07:18 in a fresh clone of 961141b with
-build/ empty, at eight threads beside the clock tree trials: synthesis
-3 min 18 s, floorplan 2 min 44 s, placement 12 min 34 s, clock tree
-6 min 15 s, global and detailed route 40 min 7 s, finish 6 min 5 s, the
-ECO stage 1 min 15 s before its final report, the sign-off command about
-half an hour and the project's checks about 14 minutes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - result
-   * - clock tree
-     - 2,345 hold buffers, 382 scan links across gates; setup +13.9 ps,
-       hold +2.7 ps (placement parasitics)
-   * - global route
-     - 0 overflow, 17.6% of the tracks
-   * - detailed route
-     - 0 violations, 243,445 um of wire
-   * - ECO stage
-     - ``before the ECO: setup 7.5 ps, hold 0.9 ps, 0 slew and 0
-       capacitance violations``, nothing repaired
-   * - sign-off command
-     - ``SIGNOFF FAIL auklet_tbtx (not signed off): 28 passed; failed:
-       record``
-   * - project checks
-     - four-state (RTL and netlist), clock-gated flops, Vt mix, scan
-       shift, power ratios (idle 17.57%, partial 41.35%), clock report and
-       floorplan check passed
-
-Every check of the sign-off command passed but ``record``, which compares
-the main figures with runs/signoff.csv, then route-5's:
-
-::
-
-  fail cell_area_um2: 6589.3, recorded as 6963.3 (within 139)
-  fail wire_length_um: 2.4345e+05, recorded as 2.33e+05 (within 4.66e+03)
-
-Both moved with the reorder, as intended. The figures were recorded from
-route-6's database with ``signoff run --record`` at commit 64ec328, whose
-testbench loads the tables at a quarter of the clock rate (below), so the
-recorded power window starts later. That run gave ``SIGNOFF PASS``, with
-``record`` not compared. The hand-off views were not built for route-6,
-because ``make signoff`` stops after the failed sign-off step once the
-project's checks have run. Hold at FF was +0.9 ps, within 5 ps of zero
-but unrepaired, since the ECO stage then repaired hold only below zero.
-
-Flow change after route-5
--------------------------
-
-Route-6 is the first pass whose clock tree stage ran the hook's naming of
-its split nets (``clock_split_net_0`` and ``clock_split_net_1``). Its ECO
-stage reported ``0 nets renamed apart from instances``, its netlist was
-read by Icarus (four-state run) and Verilator (scan shift), and its SPEF by
-the sign-off command with every pin annotated. Nothing else in the flow of
-route-6 went unrun: its database was built by one ``make signoff`` from
-synthesis on.
-
 Worst paths of route-6
 ----------------------
 
