@@ -173,3 +173,80 @@ Second review
        it when the PPDU has ended.
      - ``apb``: TBL_GO at every ``pclk`` phase around ``ppdu_start``, the
        load never lost and the PPDU bit-exact
+
+Third review: transmit clock gate
+---------------------------------
+
+The transmit gate (``u_cg_tx``, specification section Power) changed the
+clock architecture after the RTL freeze, so the specification and the
+interface description were reviewed again on the same terms. Cases 18 and 19
+are faults of the older text that the review of the new gate found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - A ``clk`` reset in mid-PPDU holds the data gates open, so
+       ``fe_data``, ``ifft_tone_data`` and ``ifft_tone_last`` can change
+       while their valids are low, against the rule that they hold. The
+       same was claimed for ``rx_out_data``.
+     - medium
+     - The interface description states that these three outputs may change
+       during a ``clk`` reset and hold again from the first cycle after it.
+       The receive pipe's data gates follow valid alone, so ``rx_out_data``
+       holds (no fault there).
+     - ``reset_clk``: valids low through the reset and the next PPDU
+       bit-exact; no run checks the data outputs during a reset, where they
+       are now free
+   * - 19
+     - A ``clk`` reset while a batch of refusals crosses to ``pclk`` would
+       clear the request and reload ``cnt_data``.
+     - low
+     - No fault in the design: the request and ``cnt_data`` have no reset
+       and their gate opens only for a new batch outside reset, as the
+       interface description states.
+     - no run places a reset inside a batch transfer (listed as a weakness
+       in the verification plan)
+   * - 20
+     - The plan did not say at which edge the start term opens the gate. Read
+       as following ``go`` one cycle later, the units never see ``go`` and
+       the PPDU hangs.
+     - medium
+     - ``tx_clock_on`` is set at the edge that raises ``go``, from the same
+       condition that takes the start. A refused start does not open it.
+     - every run: first-sample latency of 11 cycles asserted in every PPDU;
+       ``tx-gate`` check (a unit gate enabled while the transmit gate is
+       closed fails it)
+   * - 21
+     - With the reset ORed into its enable, the gate near the root sees an
+       enable that changes at any phase and arrives late through the reset
+       tree, so a short clock edge can reach every transmit register.
+     - low
+     - The gate's enable is ``tx_clock_on`` alone. It is set by the reset and
+       opens the gate from the reset's second edge.
+     - four-state run, ``reset_clk`` (reset at eight phases within a cycle),
+       the sign-off timing of the gate's enable
+   * - 22
+     - The clock-gated share counts every transmit flop as gated through
+       ``u_cg_tx``, so stage gates tied on would still pass 90%.
+     - low
+     - The gated-flop check counts a flop that the transmit gate alone gates
+       as ungated, and reports the share with it counted as well.
+     - ``make checks-fail``: the rotator's gates bypassed below the
+       transmit gate must fail the check
+   * - 23
+     - The plan hung the SRAM clock pins on the register tree without
+       saying that it lies below the transmit gate, and counted three
+       outputs with logic after their flop where it lists four.
+     - low
+     - Both passages corrected. Each SRAM clock pin joins a leaf of its own
+       clock net, which in the netlist is the transmit gate's output.
+     - sign-off ``power`` idle run (an SRAM on the free-running tree would
+       show as clock power in idle); the clock-tree stage log lists each
+       SRAM's leaf

@@ -529,7 +529,11 @@ Resets
 
 When ``rst_n`` falls, ``enc_ready``, ``ifft_smp_ready`` fall and
 ``ppdu_busy`` rises at once. At the next ``clk`` edge ``ifft_tone_valid``,
-``fe_valid``, ``fe_first`` and ``ifft_flush`` are cleared and held low. A
+``fe_valid``, ``fe_first`` and ``ifft_flush`` are cleared and held low.
+While the reset is asserted, ``ifft_tone_data``, ``ifft_tone_last`` and
+``fe_data`` may change with their valids low, because the gates of their
+registers are held open in reset. They hold again from the first cycle
+after the reset. ``rx_out_data`` is not affected. A
 running PPDU is dropped: tones and samples inside the block are lost, the
 phase accumulators and counters clear, and the active set is lost. The
 receive pipe keeps running and delivers every beat two cycles later.

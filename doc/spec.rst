@@ -64,9 +64,11 @@ so that a gated register sees the reset. The shadow-set and table-staging
 registers are the exception. They have no reset, and their gates open only
 for an accepted APB write, never during ``presetn``, so an APB reset cannot
 change a set that the ``clk`` side may be copying. The receive pipe has no
-reset either, since it flushes itself in two cycles.
+reset either, since it flushes itself in two cycles, and its data gates
+follow valid alone. The transmit gate ``u_cg_tx`` (see Power) opens from the
+second edge of a ``clk`` reset.
 
-Only three outputs have logic after their flop, and each takes the
+Four functional outputs have logic after their flop, and each takes the
 domain's asynchronously asserted internal reset:
 
 * ``enc_ready`` and ``ifft_smp_ready`` are ANDed with the inverted ``clk``
@@ -74,6 +76,9 @@ domain's asynchronously asserted internal reset:
   reset, so that no port accepts a transfer once its logic is in reset.
 * ``ppdu_busy`` is ORed with the ``clk`` internal reset, so that it is high
   from the moment ``rst_n`` falls.
+
+Each ``scan_out`` port also passes an AND gate, with ``scan_mode``, which the
+flow adds when it stitches the chains.
 
 Data formats
 ------------
@@ -699,6 +704,35 @@ multiplier stages. In idle, only the receive pipe's valid flops, the
 synchronizers and the start logic run, and the receive data stages are
 gated by valid.
 
+The transmit units (tone mapper, training generator, pre-corrector,
+sequencer and rotator, with their SRAMs) take their clock from one more
+gate, ``u_cg_tx``, whose output ``gclk_tx`` feeds every unit gate and SRAM
+clock below it. Between PPDUs this gate stops the whole transmit side of the
+clock tree, which would otherwise run in every cycle only to reach closed
+unit gates. Its enable is the register ``tx_clock_on`` in ``tbtx_ctrl``,
+which is high:
+
+* from the first edge at which the ``clk`` internal reset is asserted, so
+  that the units see the reset from the second edge on,
+* from the edge that raises ``go``, set from the same condition that takes
+  the start, and while ``ppdu_busy`` is high after it, up to the PPDU's last
+  front-end sample or the end of the IFFT flush after a reset (a refused
+  start does not open the gate),
+* while a table row is requested from the ``pclk`` side, up to the
+  acknowledge of its write,
+* and for eight cycles after the last of these, so that every pipeline
+  stage behind the gate has emptied and closed its own gate first.
+
+``tx_clock_on`` drives the gate's enable alone, with no logic after the
+register, because the gate sits near the root of the tree and its enable
+loses the tree's insertion delay from its setup time. For the same reason
+the gate does not take the reset directly: the reset would reach it late and
+at any phase of the clock. The gate changes no output: a unit
+gate or SRAM below it never has its enable asserted while it is closed.
+Because ``tx_clock_on`` rises with ``go``, the first taken start after idle
+reaches the units in the same cycle as before, so the latency of the first
+front-end sample is unchanged.
+
 Power is measured at SS 100 C on the routed netlist over one window in each
 of three runs: from ``ppdu_start`` to the last front-end sample, after the
 tables are loaded. The idle run has no PPDU and the receive bus at full rate
@@ -754,4 +788,4 @@ the rails and a direct stack from M9 would leave the rails under M8 and the
 short rows between the SRAMs unconnected. M5 straps also cross each SRAM's
 M4 supply pins. Static IR drop is at
 most 3% per rail with 1.2 mW per SRAM. SRAM clock pins hang on the register
-tree.
+tree below the transmit gate.

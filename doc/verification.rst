@@ -153,16 +153,53 @@ Coverage and mutants are part of CI from this commit on.
        about 540 ps of insertion, from the delay buffers that padded every
        other branch to the depth of the nested gates
 
+A second change adds the transmit clock gate (specification section
+Power): ``u_cg_tx`` and its enable register ``tx_clock_on`` in
+``tbtx_ctrl``. Its reason is the idle power breakdown of route-5 in the
+closure pass record, where half of the idle standard-cell power was the
+free-running top of the clock tree that feeds the unit gates. The change
+was reviewed (design review, third review), and on it the sign-off command
+gave, with the testbench and its vectors unchanged (``--only
+lock,design,bench``, then ``--only coverage,mutants`` and ``--only
+faults``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - all eleven runs pass; first-sample latency 11 cycles in every PPDU;
+       571.4 front-end samples per 1000 cycles in the workload
+   * - coverage
+     - 98.9% of lines and 97.5% of branches, every new line and branch
+       covered
+   * - mutants
+     - 30 of 30 over all modules and 19 of 20 in control logic (survivor
+       below); none of the draw falls on the new enable
+   * - faults (``--only faults``)
+     - the nine faults of the transmit gate's enable below, each failing
+       ``make tx-gate``
+
 The bench passes unchanged on 2c3c691, and CI runs coverage and mutants on
 every landing.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* One mutant survives: the clock of one tone FIFO entry's gate inverted.
+* In the draw on the freeze commit one mutant survived: the clock of one
+  tone FIFO entry's gate inverted.
   The entry then captures the same registered value half a cycle early,
   which no port can show, because the credit counters never let a tone
   into a full FIFO.
+* With the transmit gate in the RTL the draw of control mutants moved, and
+  one survives there: the reset term of a tone FIFO entry's gate enable
+  stuck at 0 (``tbtx_fifo_tone.v``, entry 1 of stream 1). The entry has no
+  reset and is read only after a write, so the reset's edges through that
+  gate change nothing that a port shows. The locked testbench cannot be
+  extended for it, and no other bench was written.
+* No run places a ``clk`` reset inside a transfer of refusal counts to
+  ``pclk`` (design review case 19).
 * The eleven runs took 37.6 s on an idle machine and 40.6 s in a sign-off
   run beside two flow runs, against the 40 s that the sign-off command aims
   at. About 90% of the time is Verilator evaluating the design's many gated
@@ -262,6 +299,33 @@ tree load cells, 8 tie cells and ``apb_paddr[1:0]``. The ECO stage has
 removed the 8 tie cells since. The Liberty views
 write ``VDD`` and ``VSS`` as plain inputs without arcs. With three threads,
 building the views took 343 s and the check 163 s.
+
+Transmit gate
+~~~~~~~~~~~~~
+
+The testbench sees only the ports, and a transmit gate that opens late,
+closes early or never closes changes none of them in the eleven runs, so
+``make tx-gate`` (``scripts/tx_gate.sh``) runs every testbench run again
+with a monitor bound into the RTL (``tests/gating/``). The monitor compares
+the gate's enable in every ``clk`` cycle from the first reset on with the
+rule of the specification's Power section, computed from the reset, the
+taken start, ``busy`` and the table handshake in ``tbtx_ctrl``. It also
+checks, at every clock gate and SRAM below ``u_cg_tx``, that no enable is
+asserted at an edge that the closed gate holds back, apart from the first
+edge of a reset. Every run must also print ``BENCH PASS`` and close the gate
+at least once. A directed Icarus run (``tx_gate_scan_tb.v``) holds the block
+idle after a reset and checks that ``gclk_tx`` stops, follows ``clk`` in
+every cycle while ``scan_en`` is high and stops again after it falls.
+
+Nine faults of the new enable (``tests/faults/tx_gate_*.patch``) are
+planted by the sign-off command's faults check, each of which
+``make tx-gate`` must fail. They leave out, in turn, the reset, the taken
+start, ``busy``, the table request, its acknowledge, the drain and the test
+enable, or hold the gate open. The testbench alone passes with every one
+of them, since the block's outputs do not change. Without the drain or the
+acknowledge term, no gate or SRAM below is enabled at a held edge in any
+run, so for these two faults the comparison with the rule is the only
+sign. The drain is therefore a margin that the runs never use.
 
 Checks on bad inputs
 ~~~~~~~~~~~~~~~~~~~~

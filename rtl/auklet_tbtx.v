@@ -124,6 +124,7 @@ module auklet_tbtx #(
 
   wire        link_hold;
   wire        fe_last;
+  wire        tx_clock_on;
 
   tbtx_apb #(
     .LANES (LANES)
@@ -218,7 +219,22 @@ module auklet_tbtx #(
     .tbl_we_sine    (tbl_we_sine),
     .tbl_wrow       (tbl_wrow),
     .tbl_wdata      (tbl_wdata),
+    .tx_clock_on    (tx_clock_on),
     .fe_last        (fe_last)
+  );
+
+  // transmit clock
+  // Every unit from the tone mapper to the rotator runs on this branch,
+  // with its own gates below it. The enable is the register alone, which
+  // opens from the second edge of a reset, because the reset would reach
+  // this gate near the root late and at any phase.
+  wire gclk_tx;
+
+  tbtx_clock_gate u_cg_tx (
+    .clk     (clk),
+    .en      (tx_clock_on),
+    .test_en (scan_en),
+    .gclk    (gclk_tx)
   );
 
   // tone side
@@ -234,7 +250,7 @@ module auklet_tbtx #(
   wire [1:0]  tone_pop;
 
   tbtx_tone_map u_tone_map (
-    .clk          (clk),
+    .clk          (gclk_tx),
     .rst          (rst),
     .scan_en      (scan_en),
     .enc_valid    (enc_valid),
@@ -270,7 +286,7 @@ module auklet_tbtx #(
   wire [2:0]  tr_pphase;
 
   tbtx_train u_train (
-    .clk          (clk),
+    .clk          (gclk_tx),
     .rst          (rst),
     .scan_en      (scan_en),
     .tm_valid     (tm_valid),
@@ -301,7 +317,7 @@ module auklet_tbtx #(
   tbtx_precorr #(
     .LANES (LANES)
   ) u_precorr (
-    .clk             (clk),
+    .clk             (gclk_tx),
     .rst             (rst),
     .scan_en         (scan_en),
     .tr_valid        (tr_valid),
@@ -333,7 +349,7 @@ module auklet_tbtx #(
   wire [31:0] sq_data;
 
   tbtx_seq u_seq (
-    .clk            (clk),
+    .clk            (gclk_tx),
     .rst            (rst),
     .scan_en        (scan_en),
     .ifft_smp_valid (ifft_smp_valid),
@@ -356,7 +372,7 @@ module auklet_tbtx #(
   tbtx_rotator #(
     .LANES (LANES)
   ) u_rotator (
-    .clk         (clk),
+    .clk         (gclk_tx),
     .rst         (rst),
     .scan_en     (scan_en),
     .sq_valid    (sq_valid),

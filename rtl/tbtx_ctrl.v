@@ -55,6 +55,7 @@ module tbtx_ctrl (
   output reg  [1:0]  tbl_we_sine,
   output reg  [7:0]  tbl_wrow,
   output reg  [63:0] tbl_wdata,
+  output reg         tx_clock_on,
 
   input  wire        fe_last
 );
@@ -278,6 +279,26 @@ module tbtx_ctrl (
     tbl_wrow <= tbl_row;
     tbl_wdata <= tbl_data;
   end
+
+  // transmit clock
+  // The transmit units' clock stops between PPDUs. It runs in reset, from
+  // a taken start to the last front-end sample, and while a table row is
+  // requested, and then for TX_DRAIN more cycles, so that every stage
+  // behind it has emptied and closed its own gate before the clock stops.
+  localparam [3:0] TX_DRAIN = 4'd8;
+
+  wire tx_work = rst | take | busy | tbl_req_seen | tbl_ack;
+  reg [3:0] tx_drain;
+
+  always @(posedge clk) begin
+    if (tx_work)
+      tx_drain <= TX_DRAIN;
+    else if (tx_drain != 4'd0)
+      tx_drain <= tx_drain - 4'd1;
+  end
+
+  always @(posedge clk)
+    tx_clock_on <= tx_work | (tx_drain != 4'd0);
 
   // refused starts
   reg  [15:0] refused_pending;

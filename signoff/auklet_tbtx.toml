@@ -76,3 +76,51 @@ output_pct = [0.0, 40.0]
 [[timing.offset]]
 name = ["u_rst_clk.*", "u_rst_pclk.*"]
 reason = "the reset synchronizers take rst_n and presetn, which are asynchronous and bounded by a maximum delay, so their clock arrival sets no port budget"
+
+# transmit gate enable faults, each caught by the transmit gate check,
+# since the testbench's ports show none of them
+
+[[fault]]
+patch = "tests/faults/tx_gate_always_on.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_no_ack.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_no_busy.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_no_drain.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_no_request.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_no_reset.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_no_table.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_no_take.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_no_test_enable.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
