@@ -8,7 +8,7 @@ BUILD      := build
 export FLOW_HOME ?= /opt/orfs/flow
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
-.PHONY: all cases model-check bench lint ci ci-signoff ci-flow signoff signoff-run signoff-checks views clean
+.PHONY: all cases model-check bench lint ci ci-signoff ci-flow signoff signoff-run signoff-checks views views-checked clean
 
 all: bench
 
@@ -67,19 +67,25 @@ runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/base/%.png
 SIGNOFF_VARIANT ?= base
 SIGNOFF_LAYOUT = $(SIGNOFF_VARIANT)_eco
 
+# The sign-off command, the project's checks and the views only read the
+# final database, so they run side by side (16 threads at their peak).
 signoff:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
-	$(MAKE) -k signoff-run signoff-checks
-	$(MAKE) views
+	$(MAKE) -k -j3 signoff-run signoff-checks views-checked
 
 signoff-run:
 	signoff run $(CONFIG) -j 8 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) --out $(BUILD)/signoff/$(TOP)
 
 signoff-checks:
-	$(MAKE) fourstate gated-flops vt-mix scan-shift power VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT)
+	$(MAKE) fourstate tx-gate gated-flops vt-mix scan-shift power VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT)
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_LAYOUT) clock-report
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) check-floorplan
 
 views:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) views
+
+# the views, then the views check on two broken copies of them
+views-checked:
+	$(MAKE) views
+	$(MAKE) check-views-fail

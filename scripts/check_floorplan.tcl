@@ -87,6 +87,33 @@ foreach {name box} [list die $die core $core] {
       [microns [$box dx]] [microns [$box dy]] $ratio $aspect_target]
 }
 
+# first clock gate or port above a clock net, through buffers
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return undriven
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return "cell $master"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
+
 # macros
 set cells {}
 set macros {}
@@ -118,6 +145,8 @@ foreach inst $macros {
     }
   }
   report [expr {$intruders == 0}] "macros: $name keeps its $halo um halo free ($intruders cells in it)"
+  set source [clock_source [[$inst findITerm clk] getNet]]
+  report [expr {$source eq "u_cg_tx.u_icg"}] "macros: $name clock from $source (u_cg_tx.u_icg required)"
 
   if {$master eq "fakeram7_256x32"} {
     lappend tables [list $left $inst]

@@ -13,12 +13,17 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 4
 # the logs are written through tee, so a failing tool must still fail the target
 SHELL := /bin/bash
 
-.PHONY: fourstate gated-flops vt-mix power scan-shift scan-shift-broken check-views check-views-fail
+.PHONY: fourstate tx-gate gated-flops vt-mix power power-groups scan-shift scan-shift-broken check-views check-views-fail
 
 # the RTL always, and the netlist unless NETLIST is given empty
 fourstate:
 	scripts/fourstate.sh
 	$(if $(NETLIST),scripts/fourstate.sh $(NETLIST))
+
+# every testbench run with the transmit gate's monitor bound in
+tx-gate:
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; scripts/tx_gate.sh 2>&1 | tee $(CHECKS_OUT)/tx_gate.log
 
 gated-flops:
 	@mkdir -p $(CHECKS_OUT)
@@ -40,6 +45,12 @@ power:
 	done
 	python3 scripts/power_ratio.py $(POWER_OUT)
 
+# standard-cell power of the three runs by part of the design, for the run records
+power-groups:
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; ODB=$(ODB) POWER_DIRS="$(foreach run,workload idle partial,$(POWER_OUT)/$(run))" \
+		$(OPENROAD_CHECK) scripts/power_groups.tcl 2>&1 | grep -v 'ORD-2011' | tee $(CHECKS_OUT)/power_groups.log
+
 scan-shift:
 	scripts/scan_shift.sh $(NETLIST)
 
@@ -58,7 +69,7 @@ scan-shift-broken:
 # flow variant's own
 BAD := $(CHECKS_OUT)/bad
 BAD_SOURCE ?= build/flow/results/asap7/auklet_tbtx/$(VARIANT)
-BAD_CASES := fourstate gated_flops vt_mix power_idle power_leakage power_window floorplan clock_report
+BAD_CASES := fourstate gated_flops vt_mix power_idle power_leakage power_window floorplan floorplan_sram_clock clock_report
 OPENROAD_BAD = openroad -no_init -no_splash -exit -threads 2
 EXPECT_FAIL = tests/checks/expect_fail.sh
 
@@ -118,6 +129,11 @@ checks-fail-floorplan:
 		$(OPENROAD_BAD) tests/checks/moved_pin.tcl
 	$(EXPECT_FAIL) $(BAD)/floorplan.log '^FAIL pins: .* 1 misplaced .*fe_valid\[0\] \(south' '^floorplan check failed: 1$$' -- \
 		env PLACED_ODB=$(BAD)/moved_pin.odb FLOORPLAN_ODB=$(BAD_SOURCE)/2_floorplan.odb \
+		$(OPENROAD_BAD) scripts/check_floorplan.tcl
+	SOURCE_ODB=$(BAD_SOURCE)/3_place.odb BAD_ODB=$(BAD)/free_sram_clock.odb \
+		$(OPENROAD_BAD) tests/checks/free_sram_clock.tcl
+	$(EXPECT_FAIL) $(BAD)/floorplan_sram_clock.log '^FAIL macros: .* clock from port clk ' '^floorplan check failed: 1$$' -- \
+		env PLACED_ODB=$(BAD)/free_sram_clock.odb FLOORPLAN_ODB=$(BAD_SOURCE)/2_floorplan.odb \
 		$(OPENROAD_BAD) scripts/check_floorplan.tcl
 
 checks-fail-clock-report:

@@ -24,7 +24,12 @@ proc clock_origin {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    # The transmit gate stops whole units between PPDUs and says nothing of
+    # the gating by stage, so a flop that it alone gates counts as ungated.
     if {[regexp {^ICGx} $master]} {
+      if {[regexp {^u_cg_tx[./]} [$inst getName]]} {
+        return "the transmit gate alone"
+      }
       return "gate"
     }
     if {![regexp {^(BUF|INV|CKINV|HB[0-9])} $master]} {
@@ -80,6 +85,10 @@ foreach name $synchronizers {
 }
 puts "latches (not counted): $latches"
 puts "own flops: $flops, behind a clock gate: $gated"
+if {[info exists ungated(the transmit gate alone)]} {
+  set with_transmit [expr {$gated + [llength $ungated(the transmit gate alone)]}]
+  puts [format "with the transmit gate alone counted too: %.1f%%" [expr {100.0 * $with_transmit / max($flops, 1)}]]
+}
 foreach origin [lsort [array names ungated]] {
   set names $ungated($origin)
   puts [format "  not gated, clock from %s: %d (e.g. %s)" $origin [llength $names] [lrange $names 0 2]]
