@@ -287,8 +287,10 @@ Clock tree
 ----------
 
 Both clocks get their trees from the stock tree builder
-(``clock_tree_synthesis``) with ``BUFx12`` leaves and a ``BUFx16f`` root, in
-LVT. The builder's wire estimate is set to the RC of M5, which the clock
+(``clock_tree_synthesis``) with ``BUFx12`` leaves and a ``BUFx12`` root, in
+LVT. The builder also balances with its root cell, and ``BUFx16f`` there
+spent 0.42 mW of the idle run in delay chains that only served the few
+free-running registers. The builder's wire estimate is set to the RC of M5, which the clock
 nets are routed on, in place of the platform's value of 51 ohm/um.
 
 The SRAM clock pins are taken off their nets before the tree is built,
@@ -308,7 +310,8 @@ few picoseconds of each other. After the tree is built the flow measures
 the mean arrival of the registers in every branch of the root tree, where
 a branch is a clock gate with everything below it (nested gates included),
 a subtree of buffers that holds registers and no gate, or a single register
-or SRAM. It puts ``BUFx4`` buffers ahead of each early branch, one for
+or SRAM. The transmit gate ``u_cg_tx`` holds the unit gates, so the branches
+below it are found the same way from its output. It puts ``BUFx4`` buffers ahead of each early branch, one for
 every 25 ps that it lies ahead of the latest branch. On the first placement
 this brought the register branches within 25 ps of each other and the SRAM
 clocks within 30 ps of them, with about 170 buffers.
@@ -318,7 +321,7 @@ tree marked as built, so that every port budget counts from the mean clock
 arrival at the registers. That file takes the functional constraints and
 releases the case analysis of ``scan_en``, so that hold is repaired on the
 shift paths as well. Setup is then repaired at both corners, and hold with
-a margin of 15 ps above the clock uncertainty of 8 ps.
+a margin of 10 ps above the clock uncertainty of 8 ps.
 
 Routing
 -------

@@ -271,7 +271,8 @@ proc clock_sinks {net gates_name registers_name} {
 
 # branches of the root tree, each by the pin ahead of it
 # a branch is a clock gate with everything below it, a subtree of buffers
-# that holds registers and no gate, or a single register or SRAM
+# that holds registers and no gate, or a single register or SRAM. The
+# transmit gate holds the unit gates, so its branches are found below it.
 proc clock_branches {net branches_name} {
   upvar $branches_name branches
   foreach iterm [$net getITerms] {
@@ -296,7 +297,9 @@ proc clock_branches {net branches_name} {
       }
     } elseif {[string match ICG* $master]} {
       clock_sinks [[$inst findITerm GCLK] getNet] gates registers
-      if {[llength $registers] > 0} {
+      if {[llength $gates] > 0} {
+        clock_branches [[$inst findITerm GCLK] getNet] branches
+      } elseif {[llength $registers] > 0} {
         dict set branches $pin $registers
       }
     } elseif {[[$iterm getMTerm] getName] eq "CLK" || [[$inst getMaster] isBlock]} {

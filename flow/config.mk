@@ -61,8 +61,11 @@ export MAX_ROUTING_LAYER = M7
 # timing repair runs in the flow's own hook, after the constraints are read
 # again with the tree built
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+# The builder balances with its root buffer. BUFx16f there took 0.42 mW of
+# the idle run in delay chains (route-5), and BUFx12 gave 0.115 mW less
+# clock power above the gates in the tree-4 trial.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
 export FLOW_CONSTRAINTS = $(PROJECT_ROOT)/constraints/flow.sdc
