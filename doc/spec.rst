@@ -723,6 +723,10 @@ which is high:
 * and for eight cycles after the last of these, so that every pipeline
   stage behind the gate has emptied and closed its own gate first.
 
+``tx_clock_on`` and the four-bit drain counter take their clock from a gate
+of their own (``u_cg_drain``), open while any of the conditions above holds
+or ``tx_clock_on`` is high. The counter is never left nonzero with
+``tx_clock_on`` low, so both registers stop in idle with the transmit gate.
 ``tx_clock_on`` drives the gate's enable alone, with no logic after the
 register, because the gate sits near the root of the tree and its enable
 loses the tree's insertion delay from its setup time. For the same reason

@@ -289,15 +289,25 @@ module tbtx_ctrl (
 
   wire tx_work = rst | take | busy | tbl_req_seen | tbl_ack;
   reg [3:0] tx_drain;
+  wire gclk_drain;
 
-  always @(posedge clk) begin
+  // The drain is never nonzero with tx_clock_on low, so both registers can
+  // stop once the transmit gate has closed.
+  tbtx_clock_gate u_cg_drain (
+    .clk     (clk),
+    .en      (tx_work | tx_clock_on),
+    .test_en (scan_en),
+    .gclk    (gclk_drain)
+  );
+
+  always @(posedge gclk_drain) begin
     if (tx_work)
       tx_drain <= TX_DRAIN;
     else if (tx_drain != 4'd0)
       tx_drain <= tx_drain - 4'd1;
   end
 
-  always @(posedge clk)
+  always @(posedge gclk_drain)
     tx_clock_on <= tx_work | (tx_drain != 4'd0);
 
   // refused starts

@@ -124,3 +124,13 @@ says = "TXGATE FAIL"
 patch = "tests/faults/tx_gate_no_test_enable.patch"
 command = "make tx-gate"
 says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_drain_no_hold.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_drain_no_work.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"
