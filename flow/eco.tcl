@@ -95,15 +95,54 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 957 "$unloaded tie cells without a load removed"
 
+# loads of scan_mode far from its port buffer
+# scan_mode is held in both modes and reaches the scan_out gates all over
+# the die. Its routed wire broke the slew limit at SS (334 ps against 320
+# in r8), where repair_design, on the placement estimate, saw no violation.
+# Each load more than 50 um from the port buffer gets a buffer of its own
+# halfway to it.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set scan_mode_buffer ""
+foreach iterm [$scan_mode_net getITerms] {
+  if {[$iterm isInputSignal] && [string match scan_mode_input* [[$iterm getInst] getName]]} {
+    set scan_mode_buffer [$iterm getInst]
+  }
+}
+set far_loads {}
+if {$scan_mode_buffer ne ""} {
+  set driven [[$scan_mode_buffer findITerm Y] getNet]
+  set box [$scan_mode_buffer getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$driven getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 50.0]} {
+      lappend far_loads [list $iterm [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+    }
+  }
+}
+utl::info FLW 958 "[llength $far_loads] loads of scan_mode farther than 50 um from its port buffer"
+
 set before [violations]
 utl::info FLW 951 "before the ECO: [format_violations $before]"
 set electrical [expr {[dict get $before slew] + [dict get $before capacitance]}]
 # hold is repaired up to the stage's own margin, since sign-off's extraction
 # at FF reads up to 7 ps less hold slack than the flow's
 set hold_margin 5
-set timing [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_margin * 1e-12}]
+# This session loads both corners, so the port budgets count from the one
+# register nearest the mean arrival at both, and sign-off, with one corner
+# loaded, read r8's input paths 9.7 ps later (+9.4 ps against +19.0).
+# Setup is therefore repaired up to 25 ps here, for +10 ps at sign-off
+# with a few picoseconds to spare.
+set setup_margin 25
+set timing [expr {[dict get $before setup] < $setup_margin * 1e-12 || [dict get $before hold] < $hold_margin * 1e-12}]
 
-if {$electrical == 0 && !$timing} {
+if {$electrical == 0 && !$timing && [llength $far_loads] == 0} {
   utl::info FLW 952 "nothing to repair"
   if {$unloaded > 0} {
     filler_placement $::env(FILL_CELLS)
@@ -129,15 +168,34 @@ if {$electrical == 0 && !$timing} {
     read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
   }
 
+  set index 0
+  foreach load $far_loads {
+    lassign $load iterm x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name scan_mode_repeater_$index -net_name scan_mode_repeated_$index
+    incr index
+  }
+
+  # The scan control port buffers are dont_touch from the floorplan on,
+  # which keeps repair_design off their nets, and scan_mode reaches the
+  # scan_out gates all over the die (334 ps of slew at SS in r8, against
+  # 320). They are released for the repair only.
   if {$electrical > 0} {
+    set port_buffers [get_cells {scan_en_input* scan_mode_input*}]
+    unset_dont_touch $port_buffers
     repair_design_helper
+    set_dont_touch $port_buffers
   }
   # rebuffering on a routed database crashes the resizer in
   # getPinGridPositions, so setup is repaired by sizing and threshold swaps
+  set ::env(SETUP_SLACK_MARGIN) $setup_margin
   repair_timing_helper -setup -skip_buffering
   # The flow's hold margin of 15 ps cost some 130 buffers on a database
   # whose hold already passed sign-off; the ECO keeps 5 ps over the
   # constraints' own 8 ps of uncertainty.
+  unset ::env(SETUP_SLACK_MARGIN)
   set ::env(HOLD_SLACK_MARGIN) $hold_margin
   repair_timing_helper -hold
 
