@@ -157,8 +157,11 @@ A second change adds the transmit clock gate (specification section
 Power): ``u_cg_tx`` and its enable register ``tx_clock_on`` in
 ``tbtx_ctrl``. Its reason is the idle power breakdown of route-5 in the
 closure pass record, where half of the idle standard-cell power was the
-free-running top of the clock tree that feeds the unit gates. The change
-was reviewed (design review, third review), and on it the sign-off command
+free-running top of the clock tree that feeds the unit gates. In route-8
+the enable register and its drain counter ran on the free-running clock,
+and the share of gated flops fell from 99.39% to 99.33%, so they got a
+gate of their own, ``u_cg_drain``. The change was reviewed (design review,
+third review), and on the RTL with both gates the sign-off command
 gave, with the testbench and its vectors unchanged (``--only
 lock,design,bench``, then ``--only coverage,mutants`` and ``--only
 faults``):
@@ -175,10 +178,10 @@ faults``):
      - 98.9% of lines and 97.5% of branches, every new line and branch
        covered
    * - mutants
-     - 30 of 30 over all modules and 19 of 20 in control logic (survivor
-       below); none of the draw falls on the new enable
+     - 29 of 30 over all modules and 19 of 20 in control logic (survivors
+       below); one mutant of the draw falls on the new drain counter
    * - faults (``--only faults``)
-     - the nine faults of the transmit gate's enable below, each failing
+     - the faults of the transmit gate's enables below, each failing
        ``make tx-gate``
 
 The bench passes unchanged on 2c3c691, and CI runs coverage and mutants on
@@ -196,8 +199,16 @@ Known weaknesses
   one survives there: the reset term of a tone FIFO entry's gate enable
   stuck at 0 (``tbtx_fifo_tone.v``, entry 1 of stream 1). The entry has no
   reset and is read only after a write, so the reset's edges through that
-  gate change nothing that a port shows. The locked testbench cannot be
-  extended for it, and no other bench was written.
+  gate change nothing that a port shows, and no test was found that could
+  catch it.
+* The draw with the drain counter's gate (``u_cg_drain``) puts one mutant on
+  the transmit gate's enable, bit 2 of ``tx_drain`` read inverted, and it
+  survives. The drain then lasts a different number of cycles, which
+  changes only when the transmit clock stops, so no port shows it. The
+  transmit gate check catches the same change, planted as a fault, but the
+  sign-off command's mutants check runs only the testbench, and an extra
+  bench with the monitor cannot be built there, because the mutated design
+  is flattened and the monitor names the gate's instance.
 * No run places a ``clk`` reset inside a transfer of refusal counts to
   ``pclk`` (design review case 19).
 * The eleven runs took 37.6 s on an idle machine and 40.6 s in a sign-off
@@ -317,11 +328,13 @@ at least once. A directed Icarus run (``tx_gate_scan_tb.v``) holds the block
 idle after a reset and checks that ``gclk_tx`` stops, follows ``clk`` in
 every cycle while ``scan_en`` is high and stops again after it falls.
 
-Nine faults of the new enable (``tests/faults/tx_gate_*.patch``) are
+Twelve faults of the new enables (``tests/faults/tx_gate_*.patch``) are
 planted by the sign-off command's faults check, each of which
 ``make tx-gate`` must fail. They leave out, in turn, the reset, the taken
 start, ``busy``, the table request, its acknowledge, the drain and the test
-enable, or hold the gate open. The testbench alone passes with every one
+enable, or hold the gate open. Two leave a term out of the drain counter's
+own gate, and one reads a bit of the counter inverted, the change of the
+surviving mutant below. The testbench alone passes with every one
 of them, since the block's outputs do not change. Without the drain or the
 acknowledge term, no gate or SRAM below is enabled at a held edge in any
 run, so for these two faults the comparison with the rule is the only

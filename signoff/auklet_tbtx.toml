@@ -134,3 +134,8 @@ says = "TXGATE FAIL"
 patch = "tests/faults/tx_gate_drain_no_work.patch"
 command = "make tx-gate"
 says = "TXGATE FAIL"
+
+[[fault]]
+patch = "tests/faults/tx_gate_drain_bit.patch"
+command = "make tx-gate"
+says = "TXGATE FAIL"

@@ -72,6 +72,8 @@ module txgate_probe #(
       txgate_state::last_enable_path <= path;
       if (!(u_cg_tx.en | u_cg_tx.test_en) && !(u_rst_clk.rst && !txgate_state::rst_before)) begin
         txgate_state::blocked++;
+        if (txgate_state::blocked == 1)
+          $error("TXGATE FAIL: an edge was held back while a gate or SRAM below u_cg_tx was enabled");
         if (txgate_state::blocked <= 10)
           $display("TXGATE BLOCKED at %0.3f ns, clk edge %0d: %s %s is enabled while u_cg_tx is closed",
                    $realtime, txgate_state::edge_count, RAM ? "SRAM" : "gate", path);
@@ -131,6 +133,8 @@ module txgate_monitor (
       work = u_ctrl.rst | u_ctrl.take | u_ctrl.busy | u_ctrl.tbl_req_seen | u_ctrl.tbl_ack;
       if (filled >= 9 && u_cg_tx.en !== |work_before) begin
         mismatches++;
+        if (mismatches == 1)
+          $error("TXGATE FAIL: the transmit gate's enable differs from the specification's");
         if (mismatches <= 10)
           $display("TXGATE ENABLE at %0.3f ns, clk edge %0d: u_cg_tx.en is %b, the specification gives %b",
                    $realtime, txgate_state::edge_count, u_cg_tx.en, |work_before);
@@ -146,6 +150,8 @@ module txgate_monitor (
   end
 
   final begin
+    if (closed_edges == 0)
+      $error("TXGATE FAIL: the transmit gate never closed");
     foreach (txgate_state::units[i])
       $display("TXGATE WATCHED %s gates %0d SRAMs %0d", txgate_state::units[i], txgate_state::gates[i],
                txgate_state::rams[i]);
