@@ -85,8 +85,9 @@ foreach name $synchronizers {
 }
 puts "latches (not counted): $latches"
 puts "own flops: $flops, behind a clock gate: $gated"
-if {[info exists ungated(the transmit gate alone)]} {
-  set with_transmit [expr {$gated + [llength $ungated(the transmit gate alone)]}]
+set transmit_alone "the transmit gate alone"
+if {[info exists ungated($transmit_alone)]} {
+  set with_transmit [expr {$gated + [llength $ungated($transmit_alone)]}]
   puts [format "with the transmit gate alone counted too: %.1f%%" [expr {100.0 * $with_transmit / max($flops, 1)}]]
 }
 foreach origin [lsort [array names ungated]] {
