@@ -134,11 +134,12 @@ set electrical [expr {[dict get $before slew] + [dict get $before capacitance]}]
 # hold is repaired up to the stage's own margin, since sign-off's extraction
 # at FF reads up to 7 ps less hold slack than the flow's
 set hold_margin 5
-# This session loads both corners, so the port budgets count from the one
-# register nearest the mean arrival at both, and sign-off, with one corner
-# loaded, read r8's input paths 9.7 ps later (+9.4 ps against +19.0).
-# Setup is therefore repaired up to 25 ps here, for +10 ps at sign-off
-# with a few picoseconds to spare.
+# The constraints written after the clock tree keep the reference register
+# of each port budget that was nearest the mean arrival then, and sign-off
+# picks its own on the final layout. On r8 that read the input paths 9.7 ps
+# later than this session (+9.4 ps against +19.0). Setup is therefore
+# repaired up to 25 ps here, for +10 ps at sign-off with a few picoseconds
+# to spare.
 set setup_margin 25
 set timing [expr {[dict get $before setup] < $setup_margin * 1e-12 || [dict get $before hold] < $hold_margin * 1e-12}]
 
