@@ -2,8 +2,8 @@ Runs
 ====
 
 Every flow run that decided something, newest last. signoff.csv holds the
-main figures of the release run (route-7), as ``signoff run --record``
-wrote them.
+main figures of route-9, as ``signoff run --record`` wrote them, which the
+release run of release 1.1 reproduces from the same flow inputs.
 
 Timing is in the ``func`` mode with 5% derates and the specification's
 clock uncertainty, setup at SS and hold at FF. Setup WNS and hold are the
