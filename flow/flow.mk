@@ -32,7 +32,7 @@ TIMED = /usr/bin/time -f '%E elapsed, %M kB peak' -o $(FLOW_WORK)/$@_$(FLOW_VARI
 OPENROAD = openroad -no_init -no_splash -exit
 IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_ROOT)/flow/image.tcl
 
-.PHONY: all sources synth floorplan global-place detail-place place cts route finish eco views elapsed \
+.PHONY: all sources synth floorplan global-place detail-place place cts route finish eco leakage views elapsed \
 	place-image route-image check-floorplan clock-report
 
 all:
@@ -98,6 +98,16 @@ eco: sources
 	$(TIMED) $(MAKE) $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT) run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_SOURCE=$(FLOW_RESULTS)
 	$(MAKE) $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds elapsed
+
+# leakage recovery on the ECO's database, as a variant of its own
+# Threshold swaps keep every footprint, so the stage routes nothing.
+LEAKAGE_VARIANT = $(ECO_VARIANT)_leak
+LEAKAGE_RESULTS = $(FLOW_WORK)/results/asap7/auklet_tbtx/$(LEAKAGE_VARIANT)
+leakage: sources
+	@mkdir -p $(LEAKAGE_RESULTS)
+	$(TIMED) $(MAKE) $(ORFS_ARGS) FLOW_VARIANT=$(LEAKAGE_VARIANT) run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/leakage_run.tcl RUN_LOG_NAME_STEM=8_leakage LEAKAGE_SOURCE=$(ECO_RESULTS)
+	$(MAKE) $(ORFS_ARGS) FLOW_VARIANT=$(LEAKAGE_VARIANT) do-6_report do-gds elapsed
 
 # hand-off views
 # VIEW_VARIANT picks the database, the ECO's once it has run
