@@ -339,10 +339,19 @@ ECO and hand-off views
 ----------------------
 
 The ECO stage (``flow/eco.tcl``) starts from the routed database and its
-extracted parasitics at both corners. If no setup, hold, slew, capacitance
-or fanout violation is left, the database passes unchanged. Otherwise the
-filler cells are removed, the violations are repaired, and only new and
-resized cells are legalized while every other cell is held in place. The
+extracted parasitics at both corners. If setup slack is at least 25 ps,
+hold slack at least 5 ps, no slew, capacitance or fanout violation is left
+and every load of ``scan_mode`` lies within 50 um of its port buffer, the
+database passes unchanged. Otherwise the filler cells are removed, each
+far load of ``scan_mode`` gets a buffer halfway to it, the violations are
+repaired by sizing and threshold swaps, and only new and resized cells are
+legalized while every other cell is held in place. The setup margin of
+25 ps covers the port budgets: the constraints written after the clock
+tree keep the reference register that was nearest the mean clock arrival
+then, and sign-off picks its own on the final layout, which read the
+input paths of route-8 9.7 ps later. ``scan_mode`` runs from its port to
+the scan_out gates on every edge, and its routed wire broke the slew limit
+at SS in route-8, where the repair's placement estimate saw no violation. The
 nets whose pins changed or moved lose their wires and are routed again,
 globally and then in detail, and the rows are filled again. The result is
 the fill stage of its own flow variant (``base_eco`` after ``base``), from
@@ -368,6 +377,10 @@ port's driving cell would otherwise be counted into every arc.
      - one stage, restarted from the last saved database
    * - ``eco``
      - the ECO stage and its GDS
+   * - ``leakage``
+     - threshold swaps on the ECO's database where slack allows
+       (``flow/leakage.tcl``), as the variant ``base_eco_leak``; not part
+       of ``make signoff``
    * - ``views``
      - the hand-off views
    * - ``check-floorplan``, ``clock-report``

@@ -393,6 +393,15 @@ of the power ratios was added afterwards and run on its own:
      - ``FAIL clk SS: skew 151.5 ps from the mean at
        u_rotator.fe_valid[0]$_SDFF_PP0_ (limit 44.6)``, the only failure
 
+With the transmit gate the target gained a case: the training table's
+SRAM clocked from the ``clk`` port instead of ``gclk_tx``, on which the
+floorplan check reports ``FAIL macros: u_train.u_table.u_ram clock from
+port clk (u_cg_tx.u_icg required)``. The clock-gated flop case now fails
+because the rotator's flops are gated by the transmit gate alone, which
+the check counts as ungated. On route-9's databases (``VARIANT=base``)
+every one of the nine cases failed as expected, with the lines above
+(162.1 ps of skew in the clock report case).
+
 For reference, each check was also run once by hand on its input without
 the fault, and each passed. The unchanged route-3 databases gave 99.4% of
 flops behind a clock gate, 9.3% SLVT, every floorplan item, and 35.9 ps of

@@ -320,3 +320,63 @@ where the run's record gives no figure.
      - 10,556
      - 57.0
      - closure-pass.rst
+   * - route-8
+     - 4b79043
+     - ECO
+     - timing, power
+     - +9.4
+     - 0
+     - +2.4
+     -
+     - 0
+     -
+     -
+     -
+     - 10,497
+     - 57.0
+     - release-1.1.rst
+   * - route-8, ECO again
+     - 4b79043
+     - ECO
+     - timing
+     - +13.8
+     - 0
+     - +2.4
+     -
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - release-1.1.rst
+   * - route-7, built again
+     - 2c3c691
+     - ECO
+     - power
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     -
+     - 10,556
+     - 57.0
+     - release-1.1.rst
+   * - route-9
+     - add2adf
+     - ECO
+     - timing, power, record
+     - +22.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     -
+     - 42,273
+     - 6,543
+     - 10,510
+     - 57.0
+     - release-1.1.rst
