@@ -250,3 +250,14 @@ are faults of the older text that the review of the new gate found.
      - sign-off ``power`` idle run (an SRAM on the free-running tree would
        show as clock power in idle); the clock-tree stage log lists each
        SRAM's leaf
+   * - 24
+     - With the transmit clock stopped, after power-up or between PPDUs, a
+       ``clk`` reset reaches the transmit units one edge later, so
+       ``ifft_tone_valid``, ``fe_valid`` and ``fe_first`` are cleared at
+       the second edge and not the first, as the interface description
+       said.
+     - low
+     - The interface description (Resets) gives both cases. Between PPDUs
+       these outputs are already low.
+     - four-state run: no control output unknown after the reset, on the
+       RTL and the netlist

@@ -8,14 +8,15 @@ ASAP7 at 1.12 GHz and handed to the level above as the views below. What is
 seen at its ports and registers is specified in the Auklet-TBTX interface
 description, and its function in the Auklet-TBTX specification.
 
-Figures measured on a layout come from run route-7 of the table of runs.
-Each stands in one table, and the table names the run.
+Figures measured on a layout come from run route-10 of the table of runs,
+the release run of release 1.1. Each stands in one table, and the table
+names the run.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/views`` from the final
-database of the flow, which for route-7 is the ECO stage's.
+database of the flow, which for route-10 is the ECO stage's.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,7 @@ Inside the block, signals are routed on M2 to M7 and the supply mesh uses M8
 and M9. Signal pins are on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the M9 straps (Power grid).
 
-.. list-table:: Outline, route-7
+.. list-table:: Outline, route-10
    :header-rows: 1
 
    * - item
@@ -82,13 +83,19 @@ north and south edges. The supply pins are the M9 straps (Power grid).
    * - signal pin
      - 0.024 um wide and 0.084 um deep, on the die edge
 
+The outline, the pin layers and sizes and the pin regions are the same as in
+release 1.0 (route-7). The abstract and the GDS of route-10 give the outline
+above, and every signal pin lies on its edge, layer and region.
+
 In the table of pins a position is measured along the edge from the die's
 south-west corner, in y on the west and east edges and in x on the north and
 south edges. The regions are those that ``flow/pins.tcl`` derives from the
 macro positions (Auklet-TBTX floorplan, Pins). The pin placer chooses the
-positions within a region, so they can move from run to run.
+positions within a region, so they can move from run to run. Compared with
+route-7, ``clk``, ``pclk``, the scan pins and the low ends of the APB group
+and the IFFT tone group have moved, each within its region.
 
-.. list-table:: Pins, route-7
+.. list-table:: Pins, route-10
    :header-rows: 1
 
    * - edge
@@ -100,7 +107,7 @@ positions within a region, so they can move from run to run.
      - M4
      - ``clk``
      - 101.9 to 157.4
-     - 155.724
+     - 137.388
    * - west
      - M4
      - ``rst_n``, ``enc_*``
@@ -110,17 +117,17 @@ positions within a region, so they can move from run to run.
      - M4
      - ``pclk``
      - 0 to 55.6
-     - 31.116
+     - 36.204
    * - west
      - M4
      - ``presetn``, ``ppdu_*``, ``apb_*``
      - 0 to 55.6
-     - 14.316 to 55.500
+     - 14.892 to 55.500
    * - north
      - M5
      - ``ifft_tone_*``
      - 41.4 to 71.4
-     - 50.700 to 71.340
+     - 41.484 to 71.340
    * - north
      - M5
      - ``ifft_smp_*``, ``ifft_flush``, ``ifft_flush_ack``
@@ -145,17 +152,17 @@ positions within a region, so they can move from run to run.
      - M4
      - ``scan_en``
      - whole edge
-     - 2.316
+     - 1.836
    * - east
      - M4
      - ``scan_mode``
      - whole edge
-     - 24.492
+     - 24.588
    * - east
      - M4
      - ``scan_in``, ``scan_out``
      - whole edge
-     - 11.148 to 146.220 (each chain in the table of scan chains)
+     - 18.348 to 147.180 (each chain in the table of scan chains)
 
 The receive bus pins are in bit order on both edges, bit 0 at the west end
 and the valid at the east end, so the bus needs no reordering on either
@@ -190,9 +197,10 @@ reach the block's clock pin earlier than the top's registers by the mean
 insertion below. Insertion is taken from the clock pin to each register's
 clock pin, midway between early and late arrival, over every register of the
 clock, with the SRAM clock pins left out. The last column gives how far the
-port registers lie from that mean (570 on ``clk`` and 80 on ``pclk``).
+port registers lie from that mean (571 on ``clk`` and 80 on ``pclk`` in
+``func``).
 
-.. list-table:: Clock arrival, route-7
+.. list-table:: Clock arrival, route-10
    :header-rows: 1
 
    * - clock
@@ -201,28 +209,52 @@ port registers lie from that mean (570 on ``clk`` and 80 on ``pclk``).
      - port registers, furthest from the mean (ps)
    * - ``clk``
      - SS
-     - 349.7
-     - 15.6
+     - 462.6
+     - 21.3
    * - ``clk``
      - TT
-     - 261.1
-     - 11.1
+     - 341.5
+     - 13.5
    * - ``clk``
      - FF
-     - 212.1
-     - 9.3
+     - 273.5
+     - 10.3
    * - ``pclk``
      - SS
-     - 161.5
-     - 7.5
+     - 168.6
+     - 8.7
    * - ``pclk``
      - TT
-     - 118.1
-     - 5.9
+     - 123.3
+     - 6.4
    * - ``pclk``
      - FF
-     - 94.8
-     - 5.1
+     - 98.5
+     - 5.2
+
+The mean insertion of ``clk`` at SS is 112.9 ps longer than in release 1.0
+(route-7), so a clock tree of the level above that was balanced to release
+1.0 must be balanced again.
+
+Transmit clock gate
+~~~~~~~~~~~~~~~~~~~
+
+The transmit units (tone mapper, training generator, pre-corrector,
+sequencer and rotator, with their SRAMs) take ``clk`` through one more
+clock gate, ``u_cg_tx``, near the root of the tree (Auklet-TBTX
+specification, Power). The gate is open during a reset, from a taken start
+to the PPDU's last front-end sample or the end of the IFFT flush, while a
+table row written over APB is stored, and for eight cycles after the last
+of these. Between PPDUs the clock of the transmit units therefore stops,
+and only the control, the APB side and the receive pipe's valid flops and
+gates run.
+
+Nothing changes at the ports. Every output keeps its function and budget,
+and a start after idle is taken in the same cycle as with the gate open, so
+the latency of the first front-end sample is unchanged (Front end). The
+level above has nothing to set or wait for. The gate's test enable is
+``scan_en``, as for every other clock gate, so the chains shift through
+every flop behind it (Scan controls).
 
 Port timing
 -----------
@@ -302,9 +334,13 @@ of a budget. In ``func`` every ``scan_out`` is held low by ``scan_mode`` and
 has no timed path.
 
 The next table gives the slack that the block leaves inside its share of
-the period, for the worst pin of each group. Hold is the same in both modes.
+the period, for the worst pin of each group. Each figure is read from the
+sign-off timing of route-10, as the worst slack among the endpoints whose
+worst path starts at an input of the group or ends at one of its outputs.
+Hold is the same in both modes, and the scan outputs have their hold
+figure from ``shift``.
 
-.. list-table:: Worst slack of the port paths, route-7
+.. list-table:: Worst slack of the port paths, route-10
    :header-rows: 1
 
    * - ports
@@ -312,81 +348,87 @@ the period, for the worst pin of each group. Hold is the same in both modes.
      - setup, ``shift``, SS (ps)
      - hold, FF (ps)
    * - encoder link, inputs
-     - 260.9
-     - 5,728.1
-     - 13.2
+     - 213.3
+     - 5,680.5
+     - 18.7
    * - encoder link, outputs
-     - 156.8
-     - 5,615.2
-     - 86.6
+     - 172.3
+     - 5,708.3
+     - 63.4
    * - PPDU control, input
-     - 294.7
-     - 5,761.9
-     - 16.0
+     - 277.1
+     - 5,744.3
+     - 13.5
    * - PPDU control, output
-     - 196.2
-     - 5,654.6
-     - 59.5
+     - 158.2
+     - 5,694.2
+     - 76.7
    * - APB, inputs
-     - 5,805.3
-     - 5,805.3
-     - 9.7
+     - 5,809.7
+     - 5,809.7
+     - 8.0
    * - APB, outputs
-     - 5,700.5
-     - 5,729.6
-     - 51.9
+     - 5,736.2
+     - 5,766.4
+     - 50.1
    * - IFFT tone link, inputs
-     - 12.1
-     - 5,519.3
-     - 14.1
+     - 22.1
+     - 5,529.3
+     - 21.9
    * - IFFT tone link, outputs
-     - 214.7
-     - 5,721.9
-     - 52.7
+     - 218.1
+     - 5,725.3
+     - 41.1
    * - IFFT sample link and flush, inputs
-     - 220.1
-     - 5,727.3
-     - 3.7
+     - 201.7
+     - 5,708.9
+     - 9.7
    * - IFFT sample link and flush, outputs
-     - 156.7
-     - 5,655.0
-     - 93.6
+     - 91.4
+     - 5,659.0
+     - 102.1
    * - front-end output
-     - 217.6
-     - 5,774.8
-     - 35.2
+     - 199.8
+     - 5,757.0
+     - 34.8
    * - receive bus in
-     - 121.8
-     - 5,589.0
-     - 14.2
+     - 138.5
+     - 5,605.7
+     - 15.5
    * - receive bus out
-     - 367.2
-     - 5,834.4
-     - 36.0
+     - 347.5
+     - 5,814.7
+     - 43.0
    * - scan chains 0 to 6, inputs
-     - 278.0
-     - 5,742.3
-     - 13.6
+     - 259.6
+     - 5,723.9
+     - 15.7
    * - scan chains 0 to 6, outputs
      -
-     - 5,787.5
-     - 46.0
+     - 5,778.3
+     - 52.5
    * - scan chain 7, input
-     - 5,822.9
-     - 5,822.9
-     - 16.8
+     - 5,817.2
+     - 5,817.2
+     - 20.6
    * - scan chain 7, output
      -
-     - 5,798.4
-     - 70.9
+     - 5,801.7
+     - 74.3
    * - ``rst_n``, against its bound
-     - 824.1
-     - 9,299.2
+     - 856.7
+     - 5,667.4
      -
    * - ``presetn``, against its bound
      - 856.0
-     - 9,553.2
+     - 5,766.4
      -
+
+The bound of each reset is one ``clk`` period in ``func`` and 10 ns in
+``shift``. In ``shift`` the worst endpoints of ``rst_n`` and ``presetn``
+are outputs that they gate (``ifft_smp_ready[1]`` and ``apb_pready``), so
+the output budget of 4.0 ns counts as well. In ``func`` a path from a reset
+pin to an output that it gates has at least the slack of that output's row.
 
 Power grid
 ----------
@@ -402,9 +444,9 @@ the block.
 core's lower-left corner, which lies 1.08 um inside the die, and leaves
 9.6 um between the VSS and the VDD strap of a pair. The pattern repeats every
 21.6 um with VSS first. Positions are strap centres in um from the die's
-south-west corner.
+south-west corner. The straps of route-10 are those of release 1.0.
 
-.. list-table:: Supply straps, route-7
+.. list-table:: Supply straps, route-10
    :header-rows: 1
 
    * - layer
@@ -429,7 +471,7 @@ south-west corner.
      - 21.6
      - y = 6.48 + 21.6 n, n = 0 to 6
      - y = 17.28 + 21.6 n, n = 0 to 6
-     - across the core
+     - inside the core
      - no
 
 The static IR drop is solved at SS with ideal sources on the M9 pins and the
@@ -437,7 +479,7 @@ full-load power of the table under Power. The drops of the levels add, so
 the specification's limit of 3% per rail is shared, and the grid of the
 level above must keep its own drop to these pins within the last column.
 
-.. list-table:: Static IR drop, route-7
+.. list-table:: Static IR drop, route-10
    :header-rows: 1
 
    * - rail
@@ -446,12 +488,12 @@ level above must keep its own drop to these pins within the last column.
      - worst drop (% of 0.63 V)
      - left for the level above (%)
    * - ``VDD``
-     - 62.2
-     - 12.5
-     - 1.99
-     - 1.01
+     - 61.5
+     - 12.1
+     - 1.93
+     - 1.07
    * - ``VSS``
-     - 62.2
+     - 61.5
      - 11.4
      - 1.81
      - 1.19
@@ -493,6 +535,13 @@ specified in the interface description (Resets).
    * - ``ifft_flush_ack`` seen low
      - ``ppdu_busy`` falls, pending table loads are written, and a start is
        taken again if the set is armed
+
+The transmit gate is closed when ``rst_n`` falls between PPDUs, and its
+state after power-up is not known. It then opens at the first ``clk`` edge
+of the reset, and the transmit units take the reset at the second, which
+the two-edge minimum covers. Their outputs are low between PPDUs, so only
+after power-up can ``ifft_tone_valid``, ``fe_valid`` and ``fe_first``
+clear one edge later than the table shows.
 
 .. list-table:: ``pclk`` domain
    :header-rows: 1
@@ -574,43 +623,47 @@ three testbench runs. A window runs from ``ppdu_start`` to the last
 front-end sample, after the tables are loaded, and the idle window has the
 same length. The shares are of standard-cell power, as the specification
 defines them. The totals add the SRAMs' power from their views and the
-specification's 1.2 mW a macro.
+specification's 1.2 mW a macro, and the leakage column holds the SRAMs'
+leakage as well.
 
-.. list-table:: Power at SS, route-7
+.. list-table:: Power at SS, route-10
    :header-rows: 1
 
    * - run
      - load
      - window (ns)
      - standard cells (mW)
-     - leakage (mW)
+     - leakage, SRAMs included (mW)
      - total with SRAMs (mW)
      - share of full load (%)
      - specification's limit (%)
    * - workload
      - two streams, full-band RU, 4096-QAM, two data symbols
      - 63,397.6
-     - 13.09
-     - 1.41
-     - 39.16
+     - 12.70
+     - 1.37
+     - 38.76
      -
      -
    * - idle
      - no PPDU, receive bus at full rate
      - 63,481.6
-     - 2.30
-     - 1.56
-     - 28.35
-     - 17.57
+     - 1.38
+     - 1.52
+     - 9.36
+     - 10.88
      - 18
    * - partial
      - one stream, 484-tone RU
      - 63,019.9
-     - 5.41
-     - 1.46
-     - 31.48
-     - 41.35
+     - 5.28
+     - 1.42
+     - 31.34
+     - 41.58
      - 55
+
+The SRAMs add far less to the idle total than to the others, because
+their clocks stop with the transmit gate between PPDUs.
 
 Scan
 ----
@@ -619,7 +672,7 @@ The block has eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7
 on ``pclk``, and no chain crosses between the clocks. Every register is on a
 chain except the four flops of the two reset synchronizers.
 
-.. list-table:: Scan chains, route-7
+.. list-table:: Scan chains, route-10
    :header-rows: 1
 
    * - chain
@@ -631,51 +684,51 @@ chain except the four flops of the two reset synchronizers.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 1,081
-     - 11.148
-     - 29.100
+     - 1,082
+     - 18.348
+     - 24.492
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 1,081
-     - 39.948
-     - 41.292
+     - 1,082
+     - 40.716
+     - 41.388
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 1,081
-     - 59.724
-     - 66.924
+     - 1,082
+     - 60.684
+     - 63.948
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
      - 1,081
-     - 78.636
-     - 105.804
+     - 87.564
+     - 100.620
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 1,081
+     - 1,082
      - 111.852
-     - 118.668
+     - 113.580
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 1,081
-     - 118.860
-     - 126.732
+     - 1,082
+     - 119.820
+     - 126.252
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
      - 1,081
-     - 134.028
-     - 146.220
+     - 134.316
+     - 147.180
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
      - 313
-     - 21.708
-     - 29.580
+     - 23.724
+     - 33.132
 
 Shift order
 ~~~~~~~~~~~
@@ -690,15 +743,17 @@ with ``scan_en`` high.
 ``SDFHx1`` has only a QN output, so every link inverts. The first flop
 stores the bit at ``scan_in[i]`` as it is, and flop k of the chain holds it
 inverted k - 1 times. In a chain of N flops the bit reaches ``scan_out[i]``
-after shift edge N, inverted N times, which for the odd lengths above is its
-complement. Test patterns must be mapped through these inversions.
+after shift edge N, inverted N times. It therefore leaves chains 0, 1, 2, 4
+and 5 (1,082 flops) as it entered and chains 3, 6 and 7 (1,081 and 313
+flops) as its complement. Test patterns must be mapped through these
+inversions.
 
 The order of the flops along each chain is the one in the delivered netlist,
 traced from ``scan_in[i]`` through these SI and QN pins. It cannot be
 inferred from placement. The chains are stitched by location after the
 first global placement, and the flow reorders them after the clock tree so
 that the flops below one clock gate follow each other, leaf by leaf
-(``flow/scan_reorder.tcl``). The netlist of route-7 carries the reordered
+(``flow/scan_reorder.tcl``). The netlist of route-10 carries the reordered
 chains. The reorder keeps each chain's ports, clock and flops and changes
 only their order. The first stage of every synchronizer stays directly
 ahead of its second stage.
@@ -711,20 +766,29 @@ low. For shift both are high, and ``clk`` and ``pclk`` run at up to
 100 MHz.
 
 ``scan_en`` is the scan enable of every scan flop and the test enable of
-every clock gate, so every gate is open while it is high. ``scan_mode``
-bypasses both reset synchronizers, so that ``rst_n`` and ``presetn`` act on
-their domains directly, and it opens the ``scan_out`` gates. While
-``scan_mode`` is low every ``scan_out`` is low, and so known from reset on.
-The shift constraints take both resets as inactive, so ``rst_n`` and
-``presetn`` must be held high while the chains shift.
+every clock gate, the transmit gate ``u_cg_tx`` and the gate of its enable
+register (``u_cg_drain``) included. Every gate is therefore open while it
+is high, and every flop of the chains shifts, also while the transmit units
+are idle. ``scan_mode`` bypasses both reset synchronizers, so that
+``rst_n`` and ``presetn`` act on their domains directly, and it opens the
+``scan_out`` gates. While ``scan_mode`` is low every ``scan_out`` is low,
+and so known from reset on. The shift constraints take both resets as
+inactive, so ``rst_n`` and ``presetn`` must be held high while the chains
+shift.
 
 Each control enters through its own ``BUFx4`` port buffer and a buffer tree
 that is built for slew and load only. Both are constant in each timed mode,
 so the block's sign-off times no path from them. The level above therefore
 changes them only while both clocks are stopped, or times the change itself
-from the netlist and the SPEF. A capture cycle (``scan_en`` low,
-``scan_mode`` high) uses the functional paths, which meet 892.8 ps in
-``func``, and the direct reset paths, which ``shift`` bounds to 10 ns.
+from the netlist and the SPEF. ``scan_mode`` also has a buffer halfway to
+each load that lies more than 50 um from its port buffer, which in route-10
+are seven of the ``scan_out`` gates and one other cell.
+
+A capture cycle (``scan_en`` low, ``scan_mode`` high) uses the functional
+paths, which meet 892.8 ps in ``func``, and the direct reset paths, which
+``shift`` bounds to 10 ns. In a capture cycle the transmit gate, like every
+unit gate, follows its functional enable, so the transmit units capture
+only if the pattern has loaded ``tx_clock_on`` high.
 
 Estimates
 ---------
@@ -738,50 +802,58 @@ the block's timing models do not rest on these views. The standard-cell
 power and its shares rest on them only through the loads and slews at the
 SRAM pins.
 
-.. list-table:: SRAM paths, route-7 (estimates)
+.. list-table:: SRAM paths, route-10 (estimates)
    :header-rows: 1
 
    * - paths
      - setup, ``func``, SS (ps)
      - hold, FF (ps)
    * - into the SRAMs
-     - 371.6
-     - 5.3
+     - 366.8
+     - 5.0
    * - out of the SRAMs
-     - 506.2
-     - 157.1
+     - 529.6
+     - 93.5
 
 Known weaknesses
 ----------------
 
-.. list-table:: Sign-off, route-7
+.. list-table:: Sign-off, route-10
    :header-rows: 1
 
    * - item
      - result
    * - verdict
-     - SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen,
-       antenna, rebuilt, levels, faults)
+     - SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen,
+       antenna, rebuilt, levels)
    * - release run
-     - ``signoff run --release`` on the same database: SIGNOFF PASS,
-       nothing open
+     - ``signoff run --release`` was not run on route-10
    * - goals
      - all met, with 571.4 front-end samples per 1000 cycles against at
        least 571
+   * - faults
+     - each of the twelve planted faults of the transmit gate's enables
+       failed the transmit gate check
    * - project checks
-     - four-state outputs, clock gating (99.4% of flops), Vt mix (10.2%
-       SLVT), scan shift, power shares, clock report, floorplan and views
-       checks passed
+     - four-state outputs, transmit gate, clock gating (99.4% of flops),
+       Vt mix (9.4% SLVT), scan shift, power shares, clock report,
+       floorplan and views checks passed, and both broken copies of the
+       views failed the views check
    * - DRC
      - no violation in the judged rules, with the deck run on 42 of the
-       die's 208 windows, and 14,475 markers in 16 rules that stock blocks
+       die's 208 windows, and 14,428 markers in 17 rules that stock blocks
        break too
 
-* The idle share is within half a point of its limit (Power).
-* The IFFT link has the smallest port margins of the block, in setup on
-  ``ifft_tone_ready`` and in hold on ``ifft_smp_data`` (Port timing).
+* The smallest port margins are in setup on ``ifft_tone_ready`` and in
+  hold on ``apb_pwdata`` and ``ifft_smp_data`` (Port timing).
+* The worst hold slack inside the block is 3.8 ps at FF, from
+  ``u_train.t2_value[2]`` to ``u_train.tr_value[2]``.
 * The layout of RUs below 242 tones is the block's own regular layout. It
   has not been compared with the standard's RU tables.
 * The DRC deck ran on part of the die, and the layout carries the markers
   that stock blocks carry too (table above).
 * The scan-shift simulation is two-state and has no delays.
+* One mutant of the transmit gate's drain counter survives the sign-off
+  mutants check. It changes only when the transmit clock stops, and the
+  transmit gate check catches the same change (Auklet-TBTX verification,
+  Known weaknesses).

@@ -528,8 +528,11 @@ Resets
 ~~~~~~~~~~~~~~~~~~~
 
 When ``rst_n`` falls, ``enc_ready``, ``ifft_smp_ready`` fall and
-``ppdu_busy`` rises at once. At the next ``clk`` edge ``ifft_tone_valid``,
-``fe_valid``, ``fe_first`` and ``ifft_flush`` are cleared and held low.
+``ppdu_busy`` rises at once. At the next ``clk`` edge ``ifft_flush`` is
+cleared, and ``ifft_tone_valid``, ``fe_valid`` and ``fe_first`` are cleared
+at the same edge if the transmit clock is running. If it has stopped, as
+after power-up or between PPDUs, the reset opens it at that edge and the
+three outputs are cleared at the next one. All four are then held low.
 While the reset is asserted, ``ifft_tone_data``, ``ifft_tone_last`` and
 ``fe_data`` may change with their valids low, because the gates of their
 registers are held open in reset. They hold again from the first cycle

@@ -380,3 +380,18 @@ where the run's record gives no figure.
      - 10,510
      - 57.0
      - release-1.1.rst
+   * - route-10
+     - add2adf
+     - ECO
+     - all, and --release
+     - +22.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 0
+     - 42,273
+     - 6,543
+     - 10,510
+     - 57.0
+     - release-1.1.rst
