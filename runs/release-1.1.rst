@@ -188,7 +188,8 @@ Standard-cell power of the sign-off power check in the three runs (SS,
 two data symbols, the windows of release 1.0), grouped by
 ``make power-groups``. Before is route-7 built again from release 1.0's
 commit with the same flow and thread count (its flow report and the three
-power figures equal route-7's). After is route-9.
+power figures equal route-7's). After is route-9, whose three power
+figures the release run, route-10, repeats.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +257,7 @@ The other figures of the two runs:
 
    * - figure
      - route-7 (release 1.0)
-     - route-9 (release 1.1)
+     - route-9 and route-10 (release 1.1)
    * - idle share of full load
      - 17.57%
      - 10.88%
