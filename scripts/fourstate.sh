@@ -34,7 +34,7 @@ mapfile -t cells < <(scripts/kit_models.sh "$out/models") || fail "no kit models
 [ "${#cells[@]}" -gt 0 ] || fail "no kit models"
 
 # build and run
-iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb \
+iverilog -g2012 -I tests/fourstate -o "$out/fourstate.vvp" -s fourstate_tb \
   tests/fourstate/fourstate_tb.v "${sources[@]}" "${cells[@]}" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; fail "iverilog could not build $label"; }
 

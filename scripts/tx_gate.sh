@@ -133,7 +133,7 @@ echo "build $((built - start)) s, runs $((done_at - built)) s"
 command -v iverilog > /dev/null || fail "iverilog not found"
 mapfile -t cells < <(scripts/kit_models.sh "$out/kit_models") || fail "no kit models"
 [ "${#cells[@]}" -gt 0 ] || fail "no kit models"
-iverilog -g2012 -o "$out/scan.vvp" -s tx_gate_scan_tb tests/gating/tx_gate_scan_tb.v "${sources[@]}" "${cells[@]}" \
+iverilog -g2012 -I tests/fourstate -o "$out/scan.vvp" -s tx_gate_scan_tb tests/gating/tx_gate_scan_tb.v "${sources[@]}" "${cells[@]}" \
   > "$out/scan_build.log" 2>&1 || fail "iverilog could not build the scan enable run (see $out/scan_build.log)"
 timeout 300 vvp -n "$out/scan.vvp" > "$out/scan.log" 2>&1
 grep -E '^(idle|scan_en|TXSCAN)' "$out/scan.log"
