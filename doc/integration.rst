@@ -91,9 +91,12 @@ In the table of pins a position is measured along the edge from the die's
 south-west corner, in y on the west and east edges and in x on the north and
 south edges. The regions are those that ``flow/pins.tcl`` derives from the
 macro positions (Auklet-TBTX floorplan, Pins). The pin placer chooses the
-positions within a region, so they can move from run to run. Compared with
-route-7, ``clk``, ``pclk``, the scan pins and the low ends of the APB group
-and the IFFT tone group have moved, each within its region.
+positions within a region, so they can move from run to run. Compared pin
+by pin with route-7, 231 of the 599 signal pins have moved, each within its
+region and on its layer, by 3.8 um at the median and 24.5 um at most
+(``ppdu_start``), among them ``clk``, ``pclk``, the scan pins and most of
+the APB, IFFT tone and front-end data pins. A level above that was routed
+to release 1.0's abstract must be routed again to these pins.
 
 .. list-table:: Pins, route-10
    :header-rows: 1
@@ -827,7 +830,8 @@ Known weaknesses
      - SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen,
        antenna, rebuilt, levels)
    * - release run
-     - ``signoff run --release`` was not run on route-10
+     - ``signoff run --release`` on route-10's database: SIGNOFF PASS,
+       nothing open
    * - goals
      - all met, with 571.4 front-end samples per 1000 cycles against at
        least 571
