@@ -87,7 +87,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(PROJECT_ROOT)/flow/scan.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PROJECT_ROOT)/flow/scan_chains.tcl
-$(STAGE_RESULTS)/3_2_place_iop.odb: $(PROJECT_ROOT)/flow/pins.tcl
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(PROJECT_ROOT)/flow/pins.tcl $(PROJECT_ROOT)/flow/pin_positions.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PROJECT_ROOT)/flow/ports.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PROJECT_ROOT)/flow/repair.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/clock_repair.tcl $(PROJECT_ROOT)/flow/scan_reorder.tcl \

@@ -222,6 +222,62 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {[llength $misplaced] == 0}] "pins: $count ports on their edges, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
 
+# pins at release 1.0's positions: each place_pin line of the committed list
+# gives the layer and the centre of one pin's shape
+set positions_file [expr {[info exists ::env(PIN_POSITIONS)] ? $::env(PIN_POSITIONS) : "$root/flow/pin_positions.tcl"}]
+set positions {}
+if {[file readable $positions_file]} {
+  set handle [open $positions_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {[regexp {^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\} -force_to_die_boundary$} \
+        $line -> name layer x y]} {
+      dict set positions $name [list $layer $x $y]
+    } else {
+      report 0 "pins: unparsed line in $positions_file: $line"
+    }
+  }
+  close $handle
+} else {
+  report 0 "pins: $positions_file is missing"
+}
+set moved {}
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $positions $name]} {
+    lappend moved "$name (no position)"
+    continue
+  }
+  lassign [dict get $positions $name] layer x y
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend boxes $box
+    }
+  }
+  set box [lindex $boxes 0]
+  if {[llength $boxes] != 1 || [[$box getTechLayer] getName] ne $layer
+      || ([$box xMin] + [$box xMax]) != 2 * [ord::microns_to_dbu $x]
+      || ([$box yMin] + [$box yMax]) != 2 * [ord::microns_to_dbu $y]} {
+    set at [expr {[llength $boxes] == 1 ? "[[$box getTechLayer] getName] at [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]" : "[llength $boxes] shapes"}]
+    lappend moved "$name ($at, list: $layer at $x $y)"
+  } else {
+    incr kept
+  }
+  dict unset positions $name
+}
+foreach name [dict keys $positions] {
+  lappend moved "$name (listed, no such port)"
+}
+report [expr {[llength $moved] == 0 && $kept > 0}] \
+  "pins: $kept ports at release 1.0's positions, [llength $moved] away from them [lrange $moved 0 4]"
+
 # supply mesh and signal layers
 set grid_layers {}
 set signal_wires 0

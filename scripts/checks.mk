@@ -69,7 +69,7 @@ scan-shift-broken:
 # flow variant's own
 BAD := $(CHECKS_OUT)/bad
 BAD_SOURCE ?= build/flow/results/asap7/auklet_tbtx/$(VARIANT)
-BAD_CASES := fourstate gated_flops vt_mix power_idle power_leakage power_window floorplan floorplan_sram_clock clock_report
+BAD_CASES := fourstate gated_flops vt_mix power_idle power_leakage power_window floorplan floorplan_pin_position floorplan_sram_clock clock_report
 OPENROAD_BAD = openroad -no_init -no_splash -exit -threads 2
 EXPECT_FAIL = tests/checks/expect_fail.sh
 
@@ -127,8 +127,15 @@ checks-fail-power-window: checks-fail-power-reports
 checks-fail-floorplan:
 	SOURCE_ODB=$(BAD_SOURCE)/3_place.odb BAD_ODB=$(BAD)/moved_pin.odb \
 		$(OPENROAD_BAD) tests/checks/moved_pin.tcl
-	$(EXPECT_FAIL) $(BAD)/floorplan.log '^FAIL pins: .* 1 misplaced .*fe_valid\[0\] \(south' '^floorplan check failed: 1$$' -- \
+	$(EXPECT_FAIL) $(BAD)/floorplan.log '^FAIL pins: .* 1 misplaced .*fe_valid\[0\] \(south' \
+		'^FAIL pins: .* 1 away from them .*fe_valid\[0\] ' '^floorplan check failed: 2$$' -- \
 		env PLACED_ODB=$(BAD)/moved_pin.odb FLOORPLAN_ODB=$(BAD_SOURCE)/2_floorplan.odb \
+		$(OPENROAD_BAD) scripts/check_floorplan.tcl
+	SOURCE_ODB=$(BAD_SOURCE)/3_place.odb BAD_ODB=$(BAD)/shifted_pin.odb \
+		$(OPENROAD_BAD) tests/checks/shifted_pin.tcl
+	$(EXPECT_FAIL) $(BAD)/floorplan_pin_position.log '^FAIL pins: .* 1 away from them .*fe_valid\[0\] \(M5 at ' \
+		'^floorplan check failed: 1$$' -- \
+		env PLACED_ODB=$(BAD)/shifted_pin.odb FLOORPLAN_ODB=$(BAD_SOURCE)/2_floorplan.odb \
 		$(OPENROAD_BAD) scripts/check_floorplan.tcl
 	SOURCE_ODB=$(BAD_SOURCE)/3_place.odb BAD_ODB=$(BAD)/free_sram_clock.odb \
 		$(OPENROAD_BAD) tests/checks/free_sram_clock.tcl
