@@ -63,15 +63,17 @@ runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/base/%.png
 	convert $< -resize 400x -colors 64 $@
 
 # full sign-off from a clean checkout: the flow to GDS, the ECO on the routed
-# database, the sign-off command, the project's own checks and the views
+# database, leakage recovery on the ECO's database, the sign-off command, the
+# project's own checks and the views
 SIGNOFF_VARIANT ?= base
-SIGNOFF_LAYOUT = $(SIGNOFF_VARIANT)_eco
+SIGNOFF_LAYOUT = $(SIGNOFF_VARIANT)_eco_leak
 
 # The sign-off command, the project's checks and the views only read the
 # final database, so they run side by side (16 threads at their peak).
 signoff:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) leakage
 	$(MAKE) -k -j3 signoff-run signoff-checks views-checked
 
 signoff-run:
@@ -83,7 +85,7 @@ signoff-checks:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) check-floorplan
 
 views:
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) views
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEW_VARIANT=$(SIGNOFF_LAYOUT) views
 
 # the views, then the views check on two broken copies of them
 views-checked:

@@ -125,8 +125,9 @@ pin-positions:
 	  cat $(PIN_RESULTS)/3_2_place_iop.tcl; } > $(FLOW_ROOT)/flow/pin_positions.tcl
 
 # hand-off views
-# VIEW_VARIANT picks the database, the ECO's once it has run
-VIEW_VARIANT ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_VARIANT),$(FLOW_VARIANT))
+# VIEW_VARIANT picks the database: the leakage stage's once it has run, else
+# the ECO's once it has run
+VIEW_VARIANT ?= $(if $(wildcard $(LEAKAGE_RESULTS)/6_final.odb),$(LEAKAGE_VARIANT),$(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_VARIANT),$(FLOW_VARIANT)))
 VIEW_RESULTS = $(FLOW_WORK)/results/asap7/auklet_tbtx/$(VIEW_VARIANT)
 VIEWS ?= $(FLOW_ROOT)/build/views
 VIEW_THREADS ?= 4

@@ -2,11 +2,14 @@ set block [ord::get_db_block]
 
 # parasitics of the wires as routed
 # A threshold swap keeps the cell's footprint and pins, so no wire changes
-# and one extraction serves the whole stage.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set leakage_spef $::env(OBJECTS_DIR)/leakage.spef
-write_spef $leakage_spef
+# and the source database's extraction serves the whole stage: the ECO's
+# final report extracted the same wires with the same rules. The stage does
+# not extract by itself, because extract_parasitics rewrites every wire of
+# the database in its own order and drops the router's patch rectangles
+# (69,991 RECT statements in the ECO's DEF, 605 after one extraction on
+# route-9's database), and the GDS written from that database then missed
+# wire pieces that the database kept (sign-off's gds/wires on leak-9).
+set leakage_spef $::env(LEAKAGE_SOURCE)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $leakage_spef
 }

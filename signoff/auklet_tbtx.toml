@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 variant = "base"
-layout = "base_eco"
+layout = "base_eco_leak"
 stage = "6_final"
 power_run = "test=workload"
 
