@@ -3,16 +3,16 @@ auklet_tbtx,bench_fe_latency_cycles,11
 auklet_tbtx,bench_fe_samples_per_kcycle,571.4
 auklet_tbtx,bench_power_from_ns,80260.2
 auklet_tbtx,bench_power_to_ns,143658
-auklet_tbtx,cell_area_um2,6543.46
+auklet_tbtx,cell_area_um2,6532.35
 auklet_tbtx,core_area_um2,18510.8
 auklet_tbtx,die_area_um2,19108.3
 auklet_tbtx,excepted_endpoints,2228
 auklet_tbtx,exceptions,16
-auklet_tbtx,hold_slack_ns,0.003849
+auklet_tbtx,hold_slack_ns,0.010209
 auklet_tbtx,max_delays_ns,10.8928
 auklet_tbtx,period_ns,0.8928
-auklet_tbtx,power_mw,38.7598
-auklet_tbtx,setup_slack_ns,0.022121
+auklet_tbtx,power_mw,37.9005
+auklet_tbtx,setup_slack_ns,0.011202
 auklet_tbtx,synth_cells,37284
 auklet_tbtx,timed_endpoints,33346
-auklet_tbtx,wire_length_um,242134
+auklet_tbtx,wire_length_um,241457
