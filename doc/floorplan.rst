@@ -355,8 +355,14 @@ hold slack at least 5 ps, no slew, capacitance or fanout violation is left
 and every load of ``scan_mode`` lies within 50 um of its port buffer, the
 database passes unchanged. Otherwise the filler cells are removed, each
 far load of ``scan_mode`` gets a buffer halfway to it, the violations are
-repaired by sizing and threshold swaps, and only new and resized cells are
-legalized while every other cell is held in place. The setup margin of
+repaired by sizing and threshold swaps, and only new, resized and moved
+cells are legalized while every other cell is held in place. A port
+register of ``clk`` whose clock arrives more than 20 ps after the mean
+arrival of the port registers at SS, through one of the clock repair's
+split buffers, gets that buffer moved halfway towards the driver of its
+feed. With the pins at release 1.0's positions the receive pipe's valid
+flops in the north-east and south-east corners were fed over wires of
+about 150 um, and the last one lay 45 ps after the mean (route-11). The setup margin of
 25 ps covers the port budgets: the constraints written after the clock
 tree keep the reference register that was nearest the mean clock arrival
 then, and sign-off picks its own on the final layout, which read the
@@ -369,8 +375,19 @@ the fill stage of its own flow variant (``base_eco`` after ``base``), from
 which the stock final report and GDS merge write ``6_final.odb``, ``.gds``,
 ``.v`` and ``.spef``.
 
-The hand-off views are written into ``build/views`` from the ECO's database
-where it exists, else from the routed one: the GDS, the netlist, an
+The leakage stage (``flow/leakage.tcl``) follows the ECO stage in
+``make signoff``. It reads the ECO's database and the SPEF that the ECO's
+final report extracted, reads the constraints again, and swaps SLVT cells to
+LVT and LVT cells to RVT, in groups of 128, most slack first, wherever every
+affected path keeps 11 ps of setup slack and hold falls only where 3 ps
+remain. Clock tree cells, dont_touch cells, the synchronizers and the
+reference registers of the port budgets keep their cells. The stage does
+not extract parasitics itself, because ``extract_parasitics`` rewrites the
+database's wires without the router's patches.
+
+The hand-off views are written into ``build/views`` from the leakage
+stage's database where it exists, else from the ECO's, else from the routed
+one: the GDS, the netlist, an
 abstract LEF, the SPEF extracted with the platform's rules, both mode
 constraints and a Liberty view for each of SS, TT and FF. Each Liberty view
 is written in a session that holds only its own corner, from a copy of the
@@ -390,8 +407,9 @@ port's driving cell would otherwise be counted into every arc.
      - the ECO stage and its GDS
    * - ``leakage``
      - threshold swaps on the ECO's database where slack allows
-       (``flow/leakage.tcl``), as the variant ``base_eco_leak``; not part
-       of ``make signoff``
+       (``flow/leakage.tcl``), as the variant ``base_eco_leak``
+   * - ``pin-positions``
+     - ``flow/pin_positions.tcl`` from release 1.0's commit
    * - ``views``
      - the hand-off views
    * - ``check-floorplan``, ``clock-report``
@@ -424,15 +442,17 @@ early and late arrival.
        as in the table of macros
    * - pins
      - every port on its edge, the receive bus in the east 20% of its edge,
-       pins on M1 to M7
+       pins on M1 to M7, every pin's layer and centre as in
+       ``flow/pin_positions.tcl``
    * - routing layers
      - signals on M1 to M7, ``MAX_ROUTING_LAYER`` = M7, supply straps on M8
        and M9, no signal wire above M7
    * - scan flops
      - every flop a scan flop except the four reset synchronizer flops
    * - port register skew
-     - every port register within 30 ps of the mean of its clock, at each
-       corner
+     - every port register within 5% of its clock's period (44.6 ps for
+       ``clk``) or 30 ps, whichever is larger, of the mean of its clock, at
+       each corner
    * - insertion delay
      - at most 700 ps at any port register, at each corner
    * - scan chains

@@ -386,7 +386,14 @@ of the power ratios was added afterwards and run on its own:
      - placed database with ``fe_valid[0]`` moved from the south edge to
        the north edge
      - ``FAIL pins: 599 ports on their edges, 1 misplaced {fe_valid[0]
-       (south, M5 at 61.92 157.326)}``, the only failure
+       (south, M5 at 61.92 157.326)}``, and the same pin away from its
+       position in the pin list
+   * - floorplan check
+     - placed database with ``fe_valid[0]`` moved 1.44 um east along the
+       south edge, on its layer
+     - ``FAIL pins: 598 ports at release 1.0's positions, 1 away from them
+       {fe_valid[0] (M5 at 63.372 0.042, list: M5 at 61.932 0.042)}``, the
+       only failure
    * - clock at the port registers
      - routed database with two ``HB4xp67`` cells in front of the clock pin
        of the ``fe_valid[0]`` register, read with the route-3 parasitics
@@ -400,7 +407,10 @@ port clk (u_cg_tx.u_icg required)``. The clock-gated flop case now fails
 because the rotator's flops are gated by the transmit gate alone, which
 the check counts as ungated. On route-9's databases (``VARIANT=base``)
 every one of the nine cases failed as expected, with the lines above
-(162.1 ps of skew in the clock report case).
+(162.1 ps of skew in the clock report case). The pin list of release 1.0
+added the shifted pin, and the moved pin now fails two items. On route-11's
+databases every one of the ten cases failed as expected (141.3 ps of skew
+in the clock report case).
 
 For reference, each check was also run once by hand on its input without
 the fault, and each passed. The unchanged route-3 databases gave 99.4% of

@@ -128,6 +128,73 @@ if {$scan_mode_buffer ne ""} {
 }
 utl::info FLW 958 "[llength $far_loads] loads of scan_mode farther than 50 um from its port buffer"
 
+# split clock buffers of late port registers
+# Arrivals are the slow corner's late ones, in ps. The clock repair feeds a far group of registers through a buffer of its
+# own over a long wire from the leaf's feed. With the pins at release 1.0's
+# positions this put the receive pipe's last valid flop 45 ps after the
+# mean clock arrival of the port registers at SS (route-11), over the
+# specification's 44.6 ps. A split buffer that clocks a port register more
+# than 20 ps after that mean is moved halfway towards its feed's driver,
+# which halves the wire on either side of it.
+set port_registers {}
+foreach cell [all_registers -cells] {
+  dict set port_registers [get_full_name $cell] 0
+}
+set port_cells {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk pclk rst_n presetn scan_en scan_mode}} {
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+      lappend port_cells $cell
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+    lappend port_cells $cell
+  }
+}
+set arrivals {}
+foreach cell $port_cells {
+  set name [get_full_name $cell]
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {![dict exists $port_registers $name] || [llength $pin] != 1 ||
+      [get_full_name [get_property $pin clocks]] ne "clk"} {
+    continue
+  }
+  dict set arrivals $name [list [get_property $pin arrival_max_rise] [sta::sta_to_db_inst $cell]]
+}
+set mean_arrival 0.0
+dict for {name entry} $arrivals {
+  set mean_arrival [expr {$mean_arrival + [lindex $entry 0] / [dict size $arrivals]}]
+}
+set moved_splits {}
+dict for {name entry} $arrivals {
+  lassign $entry arrival register
+  if {$arrival - $mean_arrival <= 20.0} {
+    continue
+  }
+  set split [[[$register findITerm CLK] getNet] getFirstOutput]
+  if {$split eq "NULL" || ![string match clock_split_* [[$split getInst] getName]]} {
+    utl::warn FLW 969 [format "%s: clock %.1f ps after the mean, not from a split buffer" $name \
+      [expr {$arrival - $mean_arrival}]]
+    continue
+  }
+  set split [$split getInst]
+  if {[dict exists $moved_splits [$split getName]]} {
+    continue
+  }
+  set feed [[[$split findITerm A] getNet] getFirstOutput]
+  if {$feed eq "NULL"} {
+    continue
+  }
+  lassign [$split getLocation] split_x split_y
+  lassign [[$feed getInst] getLocation] feed_x feed_y
+  dict set moved_splits [$split getName] [list [[$split getMaster] getName] [$split getLocation]]
+  $split setLocation [expr {($split_x + $feed_x) / 2}] [expr {($split_y + $feed_y) / 2}]
+  utl::info FLW 968 [format "%s: clock %.1f ps after the mean, %s moved towards %s" $name \
+    [expr {$arrival - $mean_arrival}] [$split getName] [[$feed getInst] getName]]
+}
+
 set before [violations]
 utl::info FLW 951 "before the ECO: [format_violations $before]"
 set electrical [expr {[dict get $before slew] + [dict get $before capacitance]}]
@@ -143,7 +210,7 @@ set hold_margin 5
 set setup_margin 25
 set timing [expr {[dict get $before setup] < $setup_margin * 1e-12 || [dict get $before hold] < $hold_margin * 1e-12}]
 
-if {$electrical == 0 && !$timing && [llength $far_loads] == 0} {
+if {$electrical == 0 && !$timing && [llength $far_loads] == 0 && [dict size $moved_splits] == 0} {
   utl::info FLW 952 "nothing to repair"
   if {$unloaded > 0} {
     filler_placement $::env(FILL_CELLS)
@@ -157,6 +224,10 @@ if {$electrical == 0 && !$timing && [llength $far_loads] == 0} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+  }
+  # moved split buffers count as moved, so they are rerouted
+  dict for {name entry} $moved_splits {
+    dict set placed $name $entry
   }
 
   # With global routes as its source of parasitics the resizer stops on the
@@ -204,7 +275,8 @@ if {$electrical == 0 && !$timing && [llength $far_loads] == 0} {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName] &&
+        ![dict exists $moved_splits $name]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
