@@ -8,11 +8,11 @@ auklet_tbtx,core_area_um2,18510.8
 auklet_tbtx,die_area_um2,19108.3
 auklet_tbtx,excepted_endpoints,2228
 auklet_tbtx,exceptions,16
-auklet_tbtx,hold_slack_ns,0.010209
+auklet_tbtx,hold_slack_ns,0.010521
 auklet_tbtx,max_delays_ns,10.8928
 auklet_tbtx,period_ns,0.8928
-auklet_tbtx,power_mw,37.9005
-auklet_tbtx,setup_slack_ns,0.011202
+auklet_tbtx,power_mw,37.8799
+auklet_tbtx,setup_slack_ns,0.011004
 auklet_tbtx,synth_cells,37284
 auklet_tbtx,timed_endpoints,33346
-auklet_tbtx,wire_length_um,241457
+auklet_tbtx,wire_length_um,241499
