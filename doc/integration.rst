@@ -8,15 +8,27 @@ ASAP7 at 1.12 GHz and handed to the level above as the views below. What is
 seen at its ports and registers is specified in the Auklet-TBTX interface
 description, and its function in the Auklet-TBTX specification.
 
-Figures measured on a layout come from run route-10 of the table of runs,
-the release run of release 1.1. Each stands in one table, and the table
-names the run.
+Figures measured on a layout come from run route-14 of the table of runs,
+the release run of release 1.1, whose ``make signoff`` passed. Each stands
+in one table, and the table names the run. Route-13 ran the same ECO and
+leakage stages in another folder, on the routed database of route-11,
+which route-14's flow rebuilt with the same cells and wires. Apart from the
+build folder in 14 register names (Views), its final DEF, netlist and SPEF
+are those of route-14, and its sign-off gave the same timing, clock
+arrival, IR drop and DRC figures. The three power runs were made on
+route-14 alone.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/views`` from the final
-database of the flow, which for route-10 is the ECO stage's.
+database of the flow. For route-14 this is the database of the leakage
+stage, which follows the ECO stage and changes only the threshold voltage
+of cells on paths with slack, so it keeps every cell's footprint and every
+wire of the ECO stage. The names of 14 registers of the tone mapper
+(``u_tone_map.u_ru.small_first`` and ``small_last``) carry the path of the
+build folder in the netlist and the SPEF, so they differ between builds in
+different folders.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +83,7 @@ Inside the block, signals are routed on M2 to M7 and the supply mesh uses M8
 and M9. Signal pins are on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the M9 straps (Power grid).
 
-.. list-table:: Outline, route-10
+.. list-table:: Outline, route-14
    :header-rows: 1
 
    * - item
@@ -84,21 +96,19 @@ north and south edges. The supply pins are the M9 straps (Power grid).
      - 0.024 um wide and 0.084 um deep, on the die edge
 
 The outline, the pin layers and sizes and the pin regions are the same as in
-release 1.0 (route-7). The abstract and the GDS of route-10 give the outline
-above, and every signal pin lies on its edge, layer and region.
+release 1.0 (route-7). Every signal pin is also at release 1.0's position,
+because the flow places each pin from release 1.0's own pin placement
+(Auklet-TBTX floorplan, Pins). In the abstract and the DEF of route-14 each
+of the 599 signal pins has the layer and centre of that list. A level above
+that was routed to release 1.0's abstract therefore needs no new pin
+routing.
 
 In the table of pins a position is measured along the edge from the die's
 south-west corner, in y on the west and east edges and in x on the north and
-south edges. The regions are those that ``flow/pins.tcl`` derives from the
-macro positions (Auklet-TBTX floorplan, Pins). The pin placer chooses the
-positions within a region, so they can move from run to run. Compared pin
-by pin with route-7, 231 of the 599 signal pins have moved, each within its
-region and on its layer, by 3.8 um at the median and 24.5 um at most
-(``ppdu_start``), among them ``clk``, ``pclk``, the scan pins and most of
-the APB, IFFT tone and front-end data pins. A level above that was routed
-to release 1.0's abstract must be routed again to these pins.
+south edges. The regions are those of the floorplan (Auklet-TBTX floorplan,
+Pins).
 
-.. list-table:: Pins, route-10
+.. list-table:: Pins, route-14
    :header-rows: 1
 
    * - edge
@@ -110,7 +120,7 @@ to release 1.0's abstract must be routed again to these pins.
      - M4
      - ``clk``
      - 101.9 to 157.4
-     - 137.388
+     - 155.724
    * - west
      - M4
      - ``rst_n``, ``enc_*``
@@ -120,17 +130,17 @@ to release 1.0's abstract must be routed again to these pins.
      - M4
      - ``pclk``
      - 0 to 55.6
-     - 36.204
+     - 31.116
    * - west
      - M4
      - ``presetn``, ``ppdu_*``, ``apb_*``
      - 0 to 55.6
-     - 14.892 to 55.500
+     - 14.316 to 55.500
    * - north
      - M5
      - ``ifft_tone_*``
      - 41.4 to 71.4
-     - 41.484 to 71.340
+     - 50.700 to 71.340
    * - north
      - M5
      - ``ifft_smp_*``, ``ifft_flush``, ``ifft_flush_ack``
@@ -155,17 +165,17 @@ to release 1.0's abstract must be routed again to these pins.
      - M4
      - ``scan_en``
      - whole edge
-     - 1.836
+     - 2.316
    * - east
      - M4
      - ``scan_mode``
      - whole edge
-     - 24.588
+     - 24.492
    * - east
      - M4
      - ``scan_in``, ``scan_out``
      - whole edge
-     - 18.348 to 147.180 (each chain in the table of scan chains)
+     - 11.148 to 146.220 (each chain in the table of scan chains)
 
 The receive bus pins are in bit order on both edges, bit 0 at the west end
 and the valid at the east end, so the bus needs no reordering on either
@@ -203,7 +213,7 @@ clock, with the SRAM clock pins left out. The last column gives how far the
 port registers lie from that mean (571 on ``clk`` and 80 on ``pclk`` in
 ``func``).
 
-.. list-table:: Clock arrival, route-10
+.. list-table:: Clock arrival, route-14
    :header-rows: 1
 
    * - clock
@@ -212,30 +222,30 @@ port registers lie from that mean (571 on ``clk`` and 80 on ``pclk`` in
      - port registers, furthest from the mean (ps)
    * - ``clk``
      - SS
-     - 462.6
-     - 21.3
+     - 468.6
+     - 16.8
    * - ``clk``
      - TT
-     - 341.5
-     - 13.5
+     - 346.3
+     - 13.0
    * - ``clk``
      - FF
-     - 273.5
-     - 10.3
+     - 277.8
+     - 11.1
    * - ``pclk``
      - SS
-     - 168.6
-     - 8.7
+     - 168.5
+     - 7.4
    * - ``pclk``
      - TT
-     - 123.3
-     - 6.4
+     - 123.1
+     - 5.4
    * - ``pclk``
      - FF
-     - 98.5
-     - 5.2
+     - 98.2
+     - 4.6
 
-The mean insertion of ``clk`` at SS is 112.9 ps longer than in release 1.0
+The mean insertion of ``clk`` at SS is 118.9 ps longer than in release 1.0
 (route-7), so a clock tree of the level above that was balanced to release
 1.0 must be balanced again.
 
@@ -338,12 +348,12 @@ has no timed path.
 
 The next table gives the slack that the block leaves inside its share of
 the period, for the worst pin of each group. Each figure is read from the
-sign-off timing of route-10, as the worst slack among the endpoints whose
+sign-off timing of route-14, as the worst slack among the endpoints whose
 worst path starts at an input of the group or ends at one of its outputs.
 Hold is the same in both modes, and the scan outputs have their hold
 figure from ``shift``.
 
-.. list-table:: Worst slack of the port paths, route-10
+.. list-table:: Worst slack of the port paths, route-14
    :header-rows: 1
 
    * - ports
@@ -351,80 +361,80 @@ figure from ``shift``.
      - setup, ``shift``, SS (ps)
      - hold, FF (ps)
    * - encoder link, inputs
-     - 213.3
-     - 5,680.5
-     - 18.7
+     - 213.5
+     - 5,680.7
+     - 13.9
    * - encoder link, outputs
-     - 172.3
-     - 5,708.3
-     - 63.4
+     - 188.2
+     - 5,671.0
+     - 75.8
    * - PPDU control, input
-     - 277.1
-     - 5,744.3
-     - 13.5
-   * - PPDU control, output
-     - 158.2
-     - 5,694.2
-     - 76.7
-   * - APB, inputs
-     - 5,809.7
-     - 5,809.7
-     - 8.0
-   * - APB, outputs
-     - 5,736.2
-     - 5,766.4
-     - 50.1
-   * - IFFT tone link, inputs
+     - 260.6
+     - 5,727.8
      - 22.1
-     - 5,529.3
-     - 21.9
+   * - PPDU control, output
+     - 205.5
+     - 5,688.3
+     - 78.9
+   * - APB, inputs
+     - 5,798.2
+     - 5,798.2
+     - 11.1
+   * - APB, outputs
+     - 5,727.5
+     - 5,727.5
+     - 61.1
+   * - IFFT tone link, inputs
+     - 19.6
+     - 5,526.8
+     - 22.6
    * - IFFT tone link, outputs
-     - 218.1
-     - 5,725.3
-     - 41.1
+     - 168.7
+     - 5,675.9
+     - 50.8
    * - IFFT sample link and flush, inputs
-     - 201.7
-     - 5,708.9
-     - 9.7
+     - 185.9
+     - 5,693.1
+     - 10.5
    * - IFFT sample link and flush, outputs
-     - 91.4
-     - 5,659.0
-     - 102.1
+     - 64.1
+     - 5,586.9
+     - 117.3
    * - front-end output
-     - 199.8
-     - 5,757.0
-     - 34.8
+     - 206.4
+     - 5,763.6
+     - 44.9
    * - receive bus in
-     - 138.5
-     - 5,605.7
-     - 15.5
+     - 84.3
+     - 5,551.5
+     - 14.1
    * - receive bus out
-     - 347.5
-     - 5,814.7
-     - 43.0
+     - 306.6
+     - 5,773.8
+     - 51.3
    * - scan chains 0 to 6, inputs
-     - 259.6
-     - 5,723.9
-     - 15.7
+     - 252.3
+     - 5,716.6
+     - 12.8
    * - scan chains 0 to 6, outputs
      -
-     - 5,778.3
-     - 52.5
+     - 5,760.3
+     - 66.5
    * - scan chain 7, input
-     - 5,817.2
-     - 5,817.2
-     - 20.6
+     - 5,808.8
+     - 5,808.8
+     - 18.5
    * - scan chain 7, output
      -
-     - 5,801.7
-     - 74.3
+     - 5,778.3
+     - 76.5
    * - ``rst_n``, against its bound
-     - 856.7
-     - 5,667.4
+     - 824.4
+     - 5,586.9
      -
    * - ``presetn``, against its bound
-     - 856.0
-     - 5,766.4
+     - 846.5
+     - 5,762.1
      -
 
 The bound of each reset is one ``clk`` period in ``func`` and 10 ns in
@@ -447,9 +457,9 @@ the block.
 core's lower-left corner, which lies 1.08 um inside the die, and leaves
 9.6 um between the VSS and the VDD strap of a pair. The pattern repeats every
 21.6 um with VSS first. Positions are strap centres in um from the die's
-south-west corner. The straps of route-10 are those of release 1.0.
+south-west corner. The straps of route-14 are those of release 1.0.
 
-.. list-table:: Supply straps, route-10
+.. list-table:: Supply straps, route-14
    :header-rows: 1
 
    * - layer
@@ -482,7 +492,7 @@ full-load power of the table under Power. The drops of the levels add, so
 the specification's limit of 3% per rail is shared, and the grid of the
 level above must keep its own drop to these pins within the last column.
 
-.. list-table:: Static IR drop, route-10
+.. list-table:: Static IR drop, route-14
    :header-rows: 1
 
    * - rail
@@ -491,12 +501,12 @@ level above must keep its own drop to these pins within the last column.
      - worst drop (% of 0.63 V)
      - left for the level above (%)
    * - ``VDD``
-     - 61.5
-     - 12.1
-     - 1.93
-     - 1.07
+     - 60.1
+     - 11.7
+     - 1.86
+     - 1.14
    * - ``VSS``
-     - 61.5
+     - 60.1
      - 11.4
      - 1.81
      - 1.19
@@ -629,7 +639,7 @@ defines them. The totals add the SRAMs' power from their views and the
 specification's 1.2 mW a macro, and the leakage column holds the SRAMs'
 leakage as well.
 
-.. list-table:: Power at SS, route-10
+.. list-table:: Power at SS, route-14
    :header-rows: 1
 
    * - run
@@ -643,26 +653,26 @@ leakage as well.
    * - workload
      - two streams, full-band RU, 4096-QAM, two data symbols
      - 63,397.6
-     - 12.70
-     - 1.37
-     - 38.76
+     - 11.82
+     - 1.00
+     - 37.88
      -
      -
    * - idle
      - no PPDU, receive bus at full rate
      - 63,481.6
-     - 1.38
-     - 1.52
-     - 9.36
-     - 10.88
+     - 0.92
+     - 1.06
+     - 8.89
+     - 7.76
      - 18
    * - partial
      - one stream, 484-tone RU
      - 63,019.9
-     - 5.28
-     - 1.42
-     - 31.34
-     - 41.58
+     - 4.85
+     - 1.03
+     - 30.92
+     - 41.08
      - 55
 
 The SRAMs add far less to the idle total than to the others, because
@@ -675,7 +685,7 @@ The block has eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7
 on ``pclk``, and no chain crosses between the clocks. Every register is on a
 chain except the four flops of the two reset synchronizers.
 
-.. list-table:: Scan chains, route-10
+.. list-table:: Scan chains, route-14
    :header-rows: 1
 
    * - chain
@@ -688,50 +698,50 @@ chain except the four flops of the two reset synchronizers.
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
      - 1,082
-     - 18.348
-     - 24.492
+     - 11.148
+     - 29.100
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
      - 1,082
-     - 40.716
-     - 41.388
+     - 39.948
+     - 41.292
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
      - 1,082
-     - 60.684
-     - 63.948
+     - 59.724
+     - 66.924
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
      - 1,081
-     - 87.564
-     - 100.620
+     - 78.636
+     - 105.804
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
      - 1,082
      - 111.852
-     - 113.580
+     - 118.668
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
      - 1,082
-     - 119.820
-     - 126.252
+     - 118.860
+     - 126.732
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
      - 1,081
-     - 134.316
-     - 147.180
+     - 134.028
+     - 146.220
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
      - 313
-     - 23.724
-     - 33.132
+     - 21.708
+     - 29.580
 
 Shift order
 ~~~~~~~~~~~
@@ -756,7 +766,7 @@ traced from ``scan_in[i]`` through these SI and QN pins. It cannot be
 inferred from placement. The chains are stitched by location after the
 first global placement, and the flow reorders them after the clock tree so
 that the flops below one clock gate follow each other, leaf by leaf
-(``flow/scan_reorder.tcl``). The netlist of route-10 carries the reordered
+(``flow/scan_reorder.tcl``). The netlist of route-14 carries the reordered
 chains. The reorder keeps each chain's ports, clock and flops and changes
 only their order. The first stage of every synchronizer stays directly
 ahead of its second stage.
@@ -784,8 +794,8 @@ that is built for slew and load only. Both are constant in each timed mode,
 so the block's sign-off times no path from them. The level above therefore
 changes them only while both clocks are stopped, or times the change itself
 from the netlist and the SPEF. ``scan_mode`` also has a buffer halfway to
-each load that lies more than 50 um from its port buffer, which in route-10
-are seven of the ``scan_out`` gates and one other cell.
+each load that lies more than 50 um from its port buffer, which in route-14
+are the ``scan_out`` gates of chains 1, 2, 4, 5, 6 and 7.
 
 A capture cycle (``scan_en`` low, ``scan_mode`` high) uses the functional
 paths, which meet 892.8 ps in ``func``, and the direct reset paths, which
@@ -805,23 +815,23 @@ the block's timing models do not rest on these views. The standard-cell
 power and its shares rest on them only through the loads and slews at the
 SRAM pins.
 
-.. list-table:: SRAM paths, route-10 (estimates)
+.. list-table:: SRAM paths, route-14 (estimates)
    :header-rows: 1
 
    * - paths
      - setup, ``func``, SS (ps)
      - hold, FF (ps)
    * - into the SRAMs
-     - 366.8
-     - 5.0
+     - 242.6
+     - 11.7
    * - out of the SRAMs
-     - 529.6
-     - 93.5
+     - 523.3
+     - 96.5
 
 Known weaknesses
 ----------------
 
-.. list-table:: Sign-off, route-10
+.. list-table:: Sign-off, route-14
    :header-rows: 1
 
    * - item
@@ -829,9 +839,13 @@ Known weaknesses
    * - verdict
      - SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen,
        antenna, rebuilt, levels)
-   * - release run
-     - ``signoff run --release`` on route-10's database: SIGNOFF PASS,
-       nothing open
+   * - ``make signoff``
+     - ended with exit 0 after the flow, the ECO and leakage stages, the
+       sign-off command, the project checks, the clock report, the
+       floorplan check and the views
+   * - ``signoff run --release``
+     - SIGNOFF PASS on route-14's database, in the same clone and empty
+       environment, with nothing open
    * - goals
      - all met, with 571.4 front-end samples per 1000 cycles against at
        least 571
@@ -840,24 +854,33 @@ Known weaknesses
        failed the transmit gate check
    * - project checks
      - four-state outputs, transmit gate, clock gating (99.4% of flops),
-       Vt mix (9.4% SLVT), scan shift, power shares, clock report,
-       floorplan and views checks passed, and both broken copies of the
-       views failed the views check
+       Vt mix (1.7% SLVT), scan shift, power shares, floorplan and views
+       checks passed, and both broken copies of the views failed the views
+       check
+   * - clock report
+     - passed at SS and FF on both clocks, with every port register of
+       ``clk`` within 16.9 ps (SS) and 9.8 ps (FF) of the mean of the port
+       registers, against a limit of 44.6 ps
    * - DRC
      - no violation in the judged rules, with the deck run on 42 of the
-       die's 208 windows, and 14,428 markers in 17 rules that stock blocks
+       die's 208 windows, and 14,757 markers in 17 rules that stock blocks
        break too
 
 * The smallest port margins are in setup on ``ifft_tone_ready`` and in
   hold on ``apb_pwdata`` and ``ifft_smp_data`` (Port timing).
-* The worst hold slack inside the block is 3.8 ps at FF, from
-  ``u_train.t2_value[2]`` to ``u_train.tr_value[2]``.
+* The leakage stage spends setup slack down to its own floor, so the worst
+  setup slack inside the block is 11.0 ps at SS.
+* The worst hold slack inside the block is 10.9 ps at FF, from
+  ``u_ctrl.u_sync_cnt.q`` to the scan input of ``u_ctrl.cnt_req``.
 * The layout of RUs below 242 tones is the block's own regular layout. It
   has not been compared with the standard's RU tables.
 * The DRC deck ran on part of the die, and the layout carries the markers
   that stock blocks carry too (table above).
 * The scan-shift simulation is two-state and has no delays.
-* One mutant of the transmit gate's drain counter survives the sign-off
-  mutants check. It changes only when the transmit clock stops, and the
-  transmit gate check catches the same change (Auklet-TBTX verification,
-  Known weaknesses).
+* Two mutants survive the sign-off mutants check (Auklet-TBTX
+  verification, Known weaknesses). Mutant 12 inverts a bit of the transmit
+  gate's drain counter, which changes only when the transmit clock stops,
+  and the transmit gate check catches the same change. Mutant 102 holds
+  the reset term of a tone FIFO entry's clock gate enable at 0
+  (``rtl/tbtx_fifo_tone.v``). The entry has no reset and is read only
+  after a write, so no port shows the change.

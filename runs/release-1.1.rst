@@ -7,7 +7,12 @@ the clock tree above the unit gates, which ran in every cycle whether a
 PPDU was in flight or not, and a third of it to leakage. Release 1.1 stops
 that tree between PPDUs with one more clock gate, without changing what the
 block does at its ports. A stage that recovers leakage on paths with slack
-was written and judged at sign-off, but is not in the release's flow.
+follows the ECO stage. The first release run (route-10) left two targets
+missed by a little, pin positions and the VSS drop, and ran without the
+leakage stage. The second (route-12) placed every pin at release 1.0's
+position and signed off the leakage stage's database, but failed the
+project's clock report. The third (route-14) adds an ECO step for late
+port registers and is the release.
 
 Cause and fix
 -------------
@@ -174,12 +179,115 @@ and the sign-off command, on the swapped database, gave:
 
 The stage's own reading of setup equals sign-off's. It spends the setup
 slack down to its floor, so leak-9 keeps 1.3 ps over the +10 ps target
-where route-9 keeps 12.1 ps. Leak-9 was judged only by the timing
-and power checks above. The stage is not part of ``make signoff`` in
-release 1.1, whose release run had started from route-9's flow before the
-stage was judged, so the release database has no threshold swaps. DRC,
-LVS, equivalence, the gate-level bench and the project's checks were not
-run on leak-9.
+where route-9 keeps 12.1 ps. The first release run (route-10) had started
+from route-9's flow before the stage was judged, so its database has no
+threshold swaps. Since 83491a2 the stage is part of ``make signoff``, and
+its database is the one signed off and handed over.
+
+The stage as judged on leak-9 extracted the parasitics itself. The whole
+sign-off command, run later on leak-9, failed two checks that the timing
+and power checks had not touched:
+
+::
+
+  FAIL  lvs          6 of 7 items passed, 153 s
+        fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS: on M2 at 80.934 7.677 um, ...
+  FAIL  routing      5 of 15 items passed, 1058 s
+        fail rules/Min_Area/M6: 14 in .../routing/violations.txt: _00013_ at 7.696 104.912 um, ...
+        note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+``extract_parasitics`` rewrites every wire of the database in its own
+order and leaves out the router's patch rectangles. The ECO's DEF of
+route-9 holds 69,991 ``RECT`` patches, and a copy of that database written
+after one extraction holds 605. Threshold swaps change no wire, so the ECO
+stage's own SPEF, extracted by its final report with the same rules after
+the database was written, describes the same wires. The stage now reads
+that SPEF and extracts nothing (da749b7). Run again on route-9's ECO
+database (leak-9b), it swapped the same 12,696 cells with the same figures
+as before, its DEF keeps all 69,991 patches and equals the ECO's DEF in
+every net, and the sign-off command's lvs and routing checks passed.
+
+Pin positions
+-------------
+
+In route-10, 231 of the 599 signal pins stood elsewhere in their spans than
+in release 1.0, because the pin placer follows the netlist. The pin
+placement stage now places every signal pin from ``flow/pin_positions.tcl``
+and stops on a port that the list lacks. The list is release 1.0's own pin
+placement: ``make -f flow/flow.mk pin-positions`` runs the flow of
+5a47037 through pin placement in a folder of its own and copies the
+``place_pin`` lines that the pin placer wrote (they equal those of route-7
+built again). The pin placer is still called, and places nothing:
+
+::
+
+  [INFO PPL-0002] Number of I/O             0
+
+Pin constraints are no longer set in that stage, since the pin placer
+stopped with an assertion in ``ppl::Netlist::createIOGroup`` on the receive
+bus's pin groups once all their pins were placed. The floorplan check
+compares the layer and centre of every pin with the list. On route-11 it
+read
+
+::
+
+  PASS pins: 599 ports on their edges, 0 misplaced
+  PASS pins: 599 ports at release 1.0's positions, 0 away from them
+
+and on route-10's placement it reports the 231 moved pins. A pin shifted by
+1.44 um along its edge is the new bad input of ``make checks-fail``.
+
+The scan chains are stitched before the pins are placed, so a chain's end
+is no longer drawn to its port. The scan ports keep release 1.0's
+positions, and the longer wires to them are timed in the ``shift`` mode.
+
+Clock at the port registers
+---------------------------
+
+The second release run (route-12, 83491a2) passed the sign-off command but
+not the project's clock report, so its ``make signoff`` ended with exit 2:
+
+::
+
+  clk SS: 572 port registers, parasitics extracted, latency 452.3 to 507.9 ps, mean 462.9 ps
+  FAIL clk SS: skew 45.1 ps from the mean at u_rx_pipe.rx_out_valid$_DFF_P_ (limit 44.6)
+
+Route-11 gave the same lines; its sign-off, which takes late arrivals over
+571 registers, read 38.6 ps. The receive pipe's last valid flop, in the
+north-east corner beside ``rx_out``, takes its clock through
+``clock_split_0``, a buffer that the clock repair split off a far leaf and
+fed from ahead of the leaf's driver, ``clkbuf_0_clk_regs`` at (46, 63) um.
+The buffer stood beside the flop at (110, 154) um, so its input wire ran
+155 um and the buffer's stage took 86 ps at SS against 25 ps for a BUFx12
+with a short input wire. The middle stage's valid flop in the south-east
+corner, on ``clock_split_1``, lay 30.2 ps after the mean. With the pins at
+release 1.0's positions the tree builder placed the free-running branch
+differently, and route-10's worst port register had been a reset
+synchronizer at 30.3 ps.
+
+The ECO stage now moves a split buffer halfway towards the driver of its
+feed when it clocks a port register of ``clk`` more than 20 ps after the
+mean late arrival of the port registers at SS, and the buffer is legalized
+and its nets routed again with the rest of the ECO (the stage's lines on
+route-11's routed database, run route-13):
+
+::
+
+  [INFO FLW-0968] u_rx_pipe.middle_valid$_DFF_P_: clock 27.3 ps after the mean, clock_split_1 moved towards clkbuf_0_clk_regs
+  [INFO FLW-0968] u_rx_pipe.rx_out_valid$_DFF_P_: clock 43.1 ps after the mean, clock_split_0 moved towards clkbuf_0_clk_regs
+
+A placement estimate in a separate session, before the change, had given
+the two flops +18.6 ps each with the buffer at the midpoint, and -23.9 ps
+for ``rx_out_valid`` if its buffer were fed one stage further up instead,
+which would have changed the tree's structure. The first try left the moved
+buffers locked through legalization (DPL-0006 on both), since the stage
+locked every cell whose master was unchanged; moved buffers are now left
+free. On route-13's ECO database the clock report read
+
+::
+
+  clk SS: 572 port registers, parasitics extracted, latency 451.8 to 479.1 ps, mean 462.2 ps
+  PASS clk SS: skew 16.9 ps from the mean at u_precorr.g_one.u_lane.u_cordic.u_step_14.y_out[3]$_DFF_P_ (limit 44.6)
 
 Results by group
 ----------------
@@ -301,12 +409,134 @@ The root tree still runs in idle, 0.35 mW, because it carries the
 free-running registers and the receive pipe's gates. Leakage is now half
 of the idle power.
 
+The second release run adds the fixed pins and the leakage stage. By group,
+route-9 (the first release run's flow), route-11 after the ECO stage (pins
+fixed) and route-11 after the leakage stage, which route-12 signed off
+(``make power`` and ``make power-groups`` on each). Route-13 and route-14
+differ from route-11 by two moved clock buffers (Clock at the port
+registers); their figures are in the second table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells, route-9 / ECO / leakage
+     - workload (mW)
+     - idle (mW)
+     - partial (mW)
+   * - clock: tree above every gate
+     - 61 / 60 / 60
+     - 0.352 / 0.359 / 0.359
+     - 0.352 / 0.359 / 0.359
+     - 0.352 / 0.359 / 0.359
+   * - clock: transmit gate and the tree below it, above the unit gates
+     - 148 / 208 / 208
+     - 0.824 / 0.963 / 0.963
+     - 0.006 / 0.008 / 0.008
+     - 0.824 / 0.963 / 0.963
+   * - clock: unit gates
+     - 73 / 73 / 73
+     - 0.081 / 0.081 / 0.081
+     - 0.007 / 0.007 / 0.007
+     - 0.051 / 0.049 / 0.049
+   * - clock: tree below the unit gates
+     - 1,480 / 1,443 / 1,443
+     - 1.874 / 1.789 / 1.782
+     - 0.122 / 0.120 / 0.119
+     - 0.554 / 0.525 / 0.524
+   * - hold buffers
+     - 2,749 / 2,580 / 2,580
+     - 0.107 / 0.104 / 0.103
+     - 0.038 / 0.037 / 0.037
+     - 0.060 / 0.059 / 0.058
+   * - other cells, LVT
+     - 10,543 / 10,553 / 2,879
+     - 6.412 / 6.429 / 1.778
+     - 0.375 / 0.376 / 0.100
+     - 2.372 / 2.390 / 0.818
+   * - other cells, RVT
+     - 23,340 / 23,329 / 34,199
+     - 1.981 / 1.978 / 6.567
+     - 0.063 / 0.061 / 0.184
+     - 0.540 / 0.535 / 1.952
+   * - other cells, SLVT
+     - 3,621 / 3,624 / 428
+     - 0.975 / 0.975 / 0.124
+     - 0.328 / 0.328 / 0.035
+     - 0.436 / 0.435 / 0.063
+   * - receive pipe
+     - 258 / 258 / 258
+     - 0.091 / 0.091 / 0.079
+     - 0.091 / 0.091 / 0.079
+     - 0.091 / 0.091 / 0.079
+   * - total (of which leakage)
+     -
+     - 12.696 (0.601) / 12.768 (0.602) / 11.836 (0.234)
+     - 1.382 (0.743) / 1.387 (0.745) / 0.929 (0.297)
+     - 5.279 (0.648) / 5.407 (0.649) / 4.866 (0.259)
+
+With the pins fixed, the clock tree builder placed 60 more buffers between
+the transmit gate and the unit gates (0.14 mW more in the workload and
+partial runs), and 37 fewer below the unit gates. Partial-load power after
+the ECO stage, 5.407 mW, lies only 0.006 mW below release 1.0's. The
+leakage stage left 7,674 fewer LVT and 3,196 fewer SLVT cells among the
+other cells and took leakage from 0.60 to 0.23 mW in the workload run and
+from 0.75 to 0.30 mW in the idle run. The workload's power fell by
+0.93 mW, of which 0.37 mW is leakage; the rest is internal and switching
+power of the swapped cells, which was not broken down further. Idle power
+fell to 0.929 mW, 7.85% of the workload, and partial power to 4.866 mW,
+41.11%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-9
+     - route-11, ECO
+     - route-11, leakage
+     - route-14
+   * - setup at SS, func (sign-off)
+     - +22.1 ps
+     - not run
+     - +11.2 ps
+     - +11.0 ps
+   * - hold at FF, func and shift (sign-off)
+     - +3.8 ps
+     - failed, -0.09 ps (slack check alone)
+     - +10.2 ps
+     - +10.5 ps
+   * - setup, hold in the stage's own reading
+     - ECO: 25.2, 5.1 ps
+     - ECO: 26.9, 5.0 ps
+     - leakage: 11.2, 10.3 ps
+     - leakage: 11.0, 10.9 ps
+   * - placed cells, cell area (sign-off placement check)
+     - 42,273, 6,543.5 um2
+     - not run
+     - 42,128, 6,532.4 um2
+     - 42,128, 6,532.4 um2
+   * - SLVT, LVT, RVT share of cells (``make vt-mix``)
+     - 9.4%, 28.6%, 62.0%
+     - not run
+     - 1.8%, 10.0%, 88.2%
+     - 1.7%, 9.7%, 88.6%
+   * - static IR drop, VDD and VSS (sign-off)
+     - 1.927%, 1.8116%
+     - not run
+     - 1.857%, 1.8098%
+     - 1.855%, 1.8098%
+   * - workload, idle, partial (mW of standard cells, ``make power``)
+     - 12.696, 1.382, 5.279
+     - 12.768, 1.387, 5.407
+     - 11.836, 0.929, 4.866
+     - 11.816, 0.917, 4.854
+
 Worst paths
 -----------
 
-Route-9 at sign-off, the worst path of each group (setup at SS, hold at
-FF; the ``path delay`` group holds the bounded crossings, which have no
-hold check):
+The release database (route-14, which repeats route-13) at sign-off, the
+worst path of each group (setup at SS, hold at FF; the ``path delay`` group
+holds the bounded crossings, which have no hold check):
 
 .. list-table::
    :header-rows: 1
@@ -316,42 +546,49 @@ hold check):
      - slack
      - what limits it
    * - func, setup, clk
-     - ``ifft_tone_ready[0]`` to ``u_precorr.g_link[0].data[15]``
-     - +22.1 ps
-     - the input budget of 400 ps counts from the register at the mean
-       arrival (492 ps), the capturing link register is clocked 65 ps
-       earlier, and the input passes two hold buffers (59 ps) for the hold
-       check of the same port at FF
+          - ``u_precorr.g_one.u_lane.u_cordic.u_step_14.x_out[16]`` to
+       ``u_step_15.y_out[18]``
+     - +11.0 ps
+     - the leakage stage, which swaps cells on a path until its own
+       reading of setup is down to 11 ps; the path is the carry chain of one
+       CORDIC step's add, mostly RVT after the stage
    * - func, setup, pclk
-     - ``u_rst_pclk.release_n`` to ``apb_pready``
-     - +5,736 ps
+     - ``u_apb.apb_prdata[18]`` to ``apb_prdata[18]``
+     - +5,728 ps
      - none (10 ns period)
    * - func, setup, path delay
-     - ``u_ctrl.cnt_data[1]`` to ``u_apb.refused[4]``
-     - +252 ps
-     - the 16-bit add of the refusal counts inside one ``clk`` period
+     - ``u_ctrl.cnt_data[0]`` to ``u_apb.refused[14]``
+     - +105 ps
+     - the 16-bit add of the refusal counts inside one ``clk`` period;
+       the leakage stage does not hold these paths to its margin (+252 ps
+       before it, in route-9)
    * - func and shift, hold, clk
-     - ``u_train.t2_value[2]`` to ``u_train.tr_value[2]``
-     - +3.8 ps
-     - the ECO stage repairs hold to 5 ps in its own reading, which lies
-       about 1 ps above sign-off's
+     - ``ifft_smp_data[0]`` to
+              ``u_seq.g_stream[0].u_stream.u_skid.port_data[0]``
+     - +10.5 ps
+     - the input's minimum budget of 0; the ECO stage repairs hold to 5 ps
+       in its own reading, and the swaps of the leakage stage only add
+       delay
    * - func and shift, hold, pclk
      - ``apb_pwdata[17]`` to ``u_apb.pwdata_q[17]``
-     - +8.0 ps
+     - +11.1 ps
      - the input's minimum budget of 0
    * - shift, setup, clk
-     - ``ifft_tone_ready[0]`` to ``u_precorr.g_link[0].data[15]``
-     - +5,529 ps
+          - ``ifft_tone_ready[0]`` to ``u_precorr.g_link[0].data[8]``
+     - +5,527 ps
      - none (10 ns period)
    * - shift, setup, path delay
-     - ``rst_n`` to ``ifft_smp_ready[1]``
-     - +5,667 ps
+          - ``rst_n`` to ``ifft_smp_ready[1]``
+     - +5,587 ps
      - none
 
-The IFFT link's inputs are the next setup limit. What would be tried next
-is a later clock for the pre-corrector's link registers, whose branch the
-balance pass leaves 65 ps ahead of the mean, or a hold margin on those
-inputs that the flow meets with fewer buffers.
+In route-9 the IFFT link's inputs set setup (+22.1 ps) and a
+register-to-register path of the training generator set hold (+3.8 ps).
+Now the leakage stage brings the worst setup path down to about 11 ps. What
+would be tried next is a margin of its own for the register-to-register
+paths of the CORDIC steps, so that they keep more than the +10 ps target
+while paths with large slack still take RVT cells. Hold keeps 10 ps or more
+on every path.
 
 Runs
 ----
@@ -380,71 +617,132 @@ Runs
    * - leak-8, leak-9
      - the leakage stage on route-8's first ECO database and on route-9's
    * - route-10
-     - the release run: ``make signoff`` in a new clone of 4aaef0a (below)
+     - the first release run: ``make signoff`` in a new clone of 4aaef0a
+       (below)
+   * - leak-9, whole sign-off
+     - the sign-off command with every check on leak-9: lvs and routing
+       failed (Leakage recovery)
+   * - leak-9b
+     - the leakage stage of da749b7 (the ECO's SPEF, no extraction) on
+       route-9's ECO database: the same swaps, lvs and routing pass
+   * - route-11
+     - e0eb5e0 to da749b7 (pins at release 1.0's positions, leakage stage
+       without extraction) through the ECO and leakage stages in the
+       working folder; the whole sign-off command with ``--record``
+       (runs/signoff.csv in 83491a2), ``make power``, ``make checks-fail``
+       and the project's checks, of which the clock report failed; the
+       failure was noticed only after route-12 had started
+   * - route-12
+     - the second release run: ``make signoff`` in a new clone of 83491a2;
+       SIGNOFF PASS, but the project's clock report failed (Clock at the
+       port registers), so ``make signoff`` ended with exit 2
+   * - route-13
+     - route-11's routed database through the ECO stage of bdacc43 and the
+       leakage stage; the whole sign-off command with ``--record``
+       (runs/signoff.csv in 50cd053) and the clock report
+   * - route-14
+     - the third release run, the release: ``make signoff`` in a new clone
+       of 50cd053 (below)
 
 Route-8's comments in the ECO stage call it r8.
 
 Release run
 -----------
 
-Route-10 is ``make signoff`` in a new clone of 4aaef0a with build/ as a
+Route-14 is ``make signoff`` in a new clone of 50cd053 with build/ as a
 plain folder inside it, run as a new user would: ``env -i HOME=<empty
 folder> TERM=xterm bash -lc 'make signoff'``. Its flow inputs are those of
-route-9, and runs/signoff.csv in that commit holds route-9's figures
-(route-9 ran with the same ECO code; one comment of the ECO stage was
-reworded in d1c7807). The flow reproduced route-9 to the ECO stage's
-lines, and the run took from 16:58 to 18:19. It ended with
+route-13, and runs/signoff.csv in that commit holds route-13's figures. The
+flow reproduced route-11 up to the ECO stage and route-13 in the ECO and
+leakage stages' lines, and the run took from 22:37 to 23:39. It ended with
 
 ::
 
-  PASS  faults       12 of 12 items passed, 234 s
+  PASS  faults       12 of 12 items passed, 148 s
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS auklet_tbtx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 and the project's checks in the same ``make signoff`` passed: four-state
 run on the RTL and the netlist, transmit gate (11 runs and the scan enable
-run), clock-gated flops 99.4%, Vt mix 9.4% SLVT, scan shift on 8 chains,
-power ratios 10.88% and 41.58%, clock report, floorplan check, the views
-and their check at SS, TT and FF, and ``make check-views-fail`` with both
-broken copies failing as expected. Then ``signoff run signoff/auklet_tbtx.toml --release`` on its database,
-in the same clone and the same empty environment, ended with
+run), clock-gated flops 99.4% (7,837 of 7,885), Vt mix 1.7% SLVT, scan
+shift on 8 chains with no bit wrong, power ratios 7.76% and 41.08%, clock
+report at SS and FF (16.9 ps and 9.8 ps from the mean), floorplan check
+with every pin at release 1.0's position, the views and their check at SS,
+TT and FF, and ``make check-views-fail`` with both broken copies failing as
+expected. Then ``signoff run signoff/auklet_tbtx.toml --release`` on its
+database, in the same clone and the same empty environment, ended with
 
 ::
 
+  PASS  faults       12 of 12 items passed, 149 s
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS auklet_tbtx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-with nothing open.
+with nothing open (23:38 to 23:58)
+
+The first release run, route-10, was the same command on 4aaef0a (16:58
+to 18:19). It gave SIGNOFF PASS, and SIGNOFF PASS with ``--release``, on a
+database without the leakage stage, with 231 pins moved and the VSS drop
+0.0003 points over release 1.0's. The second, route-12 on 83491a2 (21:01
+to 22:05), gave SIGNOFF PASS, but its ``make signoff`` ended with exit 2 on
+the clock report, which left the clock report at FF and the floorplan check
+unrun in that run.
 
 Missed, weak or not checked
 ---------------------------
 
-* Static IR drop on VSS rose by 0.0003 points (1.8113% to 1.8116%, 11.4 mV
-  in both), at the training table's SRAM, where the specification's 1.2 mW
-  per SRAM sets the drop. Strictly, the drop is therefore not "no worse"
-  than release 1.0's on that rail.
-* Pin positions. The floorplan check and the views check hold every pin to
-  the edge, span and layer of the pin table, and both passed. Compared pin
-  by pin with route-7 built again, 231 of the 599 signal pins (601 with
-  the supplies) lie elsewhere within their spans, by 3.8 um at the median
-  and 24.5 um at most (``ppdu_start``); no pin changed edge or layer. The
-  pin placer follows the netlist, and release 1.1's netlist differs. This
-  was found after the release run; fixing every pin at release 1.0's
-  position in the floorplan stage would take a new run.
-
+* The first release run (route-10, 4aaef0a) missed two targets by a
+  little: 231 pins stood elsewhere in their spans than in release 1.0, and
+  the static drop on VSS was 1.8116% against release 1.0's 1.8113%. Both
+  are met since route-11. The second release run (route-12, 83491a2)
+  failed the project's clock report. Both commits stay in the history as
+  release runs that are not the release.
+* Setup at SS is +11.0 ps, 1.0 ps above the +10 ps target. The margin
+  rests on the leakage stage's floor of 10.9 ps and on its reading, which
+  equalled sign-off's on route-9, route-11 and route-13.
 * The ECO stage still times port paths against the reference registers
   that the clock tree stage chose. Its 25 ps setup margin covers the
-  difference to sign-off (9.7 ps on route-8), but its hold repair and its
-  final report read the same stale references. Reading the constraints
-  again, as the leakage stage does, was not tried in the ECO stage.
-* Hold at FF is +3.8 ps, on a register-to-register path in the training
-  generator; the ECO's own reading was 5.1 ps.
-* One mutant of the new drain counter survives the sign-off command's
-  mutants check (verification plan, known weaknesses). The transmit gate
-  check catches the same change as a planted fault.
-* The leakage stage was judged on leak-9 by the timing and power checks
-  only, and its margins come from route-8 alone.
+  difference to sign-off (9.7 ps on route-8). Its hold reading is off
+  too: it read +5.0 ps on route-11, while the sign-off command's slack
+  check on the same ECO database (``--only slack``) failed hold at FF by
+  0.09 ps on one endpoint, ``u_ctrl.tbl_wdata[2]`` to the training table
+  SRAM's ``wd_in[2]``. The leakage stage, with the constraints read again,
+  read -0.1 ps on that database before its swaps, and its swaps leave
+  +12.3 ps on that path and +10.2 ps at worst. The ECO database alone would
+  therefore not sign off; the release signs off the leakage stage's. Why
+  the ECO stage's reading differs on a path that has no port was not
+  examined.
+* Partial-load power after the ECO stage alone (route-11) is 5.407 mW,
+  0.006 mW under release 1.0's 5.413 mW; the release's 4.866 mW comes from
+  the leakage stage.
+* With the pins fixed, the tree builder put 60 more buffers between the
+  transmit gate and the unit gates (0.14 mW). Why was not examined.
+* The scan chains end where the stitching puts them, and the scan ports
+  stand at release 1.0's positions, so some chain ends have long wires to
+  their ports. Shift timing and the scan shift simulation pass.
+* The clock repair at the tree stage can leave a port register late where
+  a far group sits at the end of a long wire. The ECO stage's move of the
+  split buffer is judged only after routing, by the clock report, and a
+  port register that is late for another reason only gets a warning
+  (FLW-0969).
+* The pin placer stops with an assertion on a pin group whose pins are all
+  placed, so ``flow/pins.tcl`` sets no pin constraints. A port without a
+  position stops the stage instead.
+* Two mutants survive the sign-off command's mutants check. One, on the
+  new drain counter, lengthens the drain and changes nothing at the ports
+  after reset (verification plan, known weaknesses); the transmit gate
+  check catches the same change as a planted fault. The other takes the
+  reset term out of the enable of a tone FIFO entry's clock gate
+  (``rtl/tbtx_fifo_tone.v``). An entry is written before it is read, which
+  is the likely reason that no run sees the change; that was not proved.
+* The leakage stage's margins come from route-8's flow-against-sign-off
+  comparison; route-9 and route-11 agree with them, and no other database
+  was tried.
 * Tree-2's own loss of setup cannot be split between its recovery and its
   smaller delay buffers, since its database is gone.
+* The netlist and SPEF name 14 registers of the tone mapper
+  (``u_tone_map.u_ru.small_first`` and ``small_last``) after the path of
+  the build folder, so builds in different folders differ in those names.
+  Route-13 and route-14 were compared with that path taken out.
 * Power and IR drop rest on the SRAMs' typical Liberty power and the
   specification's 1.2 mW a macro.

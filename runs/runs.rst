@@ -2,8 +2,9 @@ Runs
 ====
 
 Every flow run that decided something, newest last. signoff.csv holds the
-main figures of route-9, as ``signoff run --record`` wrote them, which the
-release run of release 1.1 reproduces from the same flow inputs.
+main figures of route-13, as ``signoff run --record`` wrote them, which the
+release run of release 1.1, route-14, reproduces from the same flow
+inputs.
 
 Timing is in the ``func`` mode with 5% derates and the specification's
 clock uncertainty, setup at SS and hold at FF. Setup WNS and hold are the
@@ -394,4 +395,64 @@ where the run's record gives no figure.
      - 6,543
      - 10,510
      - 57.0
+     - release-1.1.rst
+   * - route-11
+     - add2adf
+     - leakage
+     - all; the project's clock report failed
+     - +11.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 0
+     - 42,128
+     - 6,532
+     - 10,499
+     - 56.7
+     - release-1.1.rst
+   * - route-12
+     - add2adf
+     - leakage
+     - all; the clock report failed
+     - +11.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 0
+     - 42,128
+     - 6,532
+     - 10,499
+     - 56.7
+     - release-1.1.rst
+   * - route-13
+     - add2adf
+     - leakage
+     - all, and the clock report
+     - +11.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 0
+     - 42,128
+     - 6,532
+     - 10,499
+     - 56.7
+     - release-1.1.rst
+   * - route-14
+     - add2adf
+     - leakage
+     - all, and --release
+     - +11.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 0
+     - 42,128
+     - 6,532
+     - 10,499
+     - 56.7
      - release-1.1.rst
