@@ -8,7 +8,7 @@ BUILD      := build
 export FLOW_HOME ?= /opt/orfs/flow
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
-.PHONY: all cases model-check bench lint ci ci-signoff ci-flow signoff signoff-run signoff-checks views views-checked clean
+.PHONY: all cases model-check tone-plan-check bench lint ci ci-signoff ci-flow signoff signoff-run signoff-checks views views-checked clean
 
 all: bench
 
@@ -18,6 +18,11 @@ cases: model-check
 
 model-check:
 	$(PYTHON) model/check_model.py
+
+# tone classes of a model against the EHT tables as transcribed
+MODEL ?= model/tbtx_model.py
+tone-plan-check:
+	$(PYTHON) model/check_tone_plan.py $(MODEL)
 
 # rtl lint and testbench
 lint:
