@@ -8,7 +8,7 @@ BUILD      := build
 export FLOW_HOME ?= /opt/orfs/flow
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
-.PHONY: all cases model-check tone-plan-check bench lint ci ci-signoff ci-flow signoff signoff-run signoff-checks views views-checked clean
+.PHONY: all cases model-check tone-plan-check bench lint tone-plan-bench ci ci-signoff ci-flow signoff signoff-run signoff-checks views views-checked clean
 
 all: bench
 
@@ -30,6 +30,24 @@ lint:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# tone class of every tone of every RU from the two tone plan modules,
+# against a table that the model writes
+RTL ?= rtl
+MODEL ?= model/tbtx_model.py
+TONE_PLAN_OUT := $(BUILD)/tone_plan
+
+tone-plan-bench:
+	@mkdir -p $(TONE_PLAN_OUT)
+	@rm -f $(TONE_PLAN_OUT)/*
+	$(PYTHON) tests/tone_plan/expected.py $(MODEL) $(TONE_PLAN_OUT)/expected.hex
+	iverilog -g2012 -s tone_plan_tb -o $(TONE_PLAN_OUT)/tone_plan.vvp tests/tone_plan/tone_plan_tb.sv \
+		$(RTL)/tbtx_tone_ru.v $(RTL)/tbtx_tone_plan.v rtl/tbtx_clock_gate.v \
+		$(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(TONE_PLAN_OUT)/build.log 2>&1 \
+		|| { cat $(TONE_PLAN_OUT)/build.log; exit 1; }
+	set -o pipefail; vvp -n $(TONE_PLAN_OUT)/tone_plan.vvp +expected=$(TONE_PLAN_OUT)/expected.hex \
+		| tee $(TONE_PLAN_OUT)/run.log
+	@grep -q '^TONE PLAN PASS' $(TONE_PLAN_OUT)/run.log && ! grep -q '^TONE PLAN FAIL' $(TONE_PLAN_OUT)/run.log
 
 clean:
 	rm -rf $(BUILD)/*

@@ -152,9 +152,13 @@ is the starting stream index of the set.
 Tone plan
 ---------
 
-The 4096-tone grid, k = -2048 to 2047, is four 80 MHz subblocks b = 0 to 3,
-with centers c_b = -1536 + 1024 b. A tone's local index is m = k - c_b, with
-m in [-512, 511] and b = (k + 2048) >> 10.
+The block places its RUs by the EHT tone plan of IEEE Std 802.11be-2024,
+subclause "Resource unit, guard, and DC subcarriers", and their pilots by
+subclause "Pilot subcarriers" of the same standard. The 4096-tone grid,
+k = -2048 to 2047, is the grid of a 320 MHz PPDU, made of four 80 MHz
+subblocks b = 0 to 3 with centers c_b = -1536 + 1024 b, as the standard's
+320 MHz tables place them. A tone's local index is m = k - c_b, with m in
+[-512, 511] and b = (k + 2048) >> 10. Every subblock has the same plan in m.
 
 Within each subblock the RUs of 242 tones and more are placed as follows.
 
@@ -179,14 +183,9 @@ RU index q counts from the lowest frequency. A 996-tone RU q is subblock q; a
 q mod 4 of subblock q >> 2. A 2x996-tone RU q is the 996-tone RUs of
 subblocks 2q and 2q + 1, and the 4x996-tone RU is all four.
 
-Pilots of the 996-tone RU are at local m = +-24, +-92, +-158, +-226, +-266,
-+-334, +-400 and +-468. Pilots of the 242- and 484-tone RUs are the tones of
-the RU among m = +-24, +-50, +-92, +-118, +-158, +-184, +-226, +-252, +-266,
-+-292, +-334, +-360, +-400, +-426, +-468 and +-494. Larger RUs take the
-pilots of their 996-tone parts.
-
-RUs below 242 tones lie inside a 242-tone RU whose lowest local tone is a.
-Offsets are from a:
+RUs below 242 tones lie inside a 242-tone RU whose lowest local tone is a,
+which is -500, -253, 12 or 259. The offsets from a are the same in all four
+242-tone RUs:
 
 .. list-table::
    :header-rows: 1
@@ -194,25 +193,51 @@ Offsets are from a:
    * - RU
      - per 242-tone RU
      - tones (offsets from a)
-     - pilots (offsets from the RU's own first tone)
    * - 106
      - 2
-     - [1, 106], [108, 213]
-     - 6, 32, 73, 99
+     - [1, 106], [135, 240]
    * - 52
      - 4
-     - [1, 52], [55, 106], [108, 159], [162, 213]
-     - 6, 19, 32, 45
+     - [1, 52], [55, 106], [135, 186], [189, 240]
    * - 26
      - 9
-     - [1, 26], [27, 52], [55, 80], [81, 106], [108, 133], [134, 159],
-       [162, 187], [188, 213], [216, 241]
-     - 6, 19
+     - [1, 26], [27, 52], [55, 80], [81, 106], [108, 133], [135, 160],
+       [161, 186], [189, 214], [215, 240]
 
 The RU index of these sizes counts 242-tone RUs first: 26-tone RU q lies in
-242-tone RU q div 9 at position q mod 9. The layout of RUs below 242 tones is
-the block's own regular layout. It has not been compared with the standard's
-RU tables, which are not part of this repository.
+242-tone RU q div 9 at position q mod 9. The standard numbers the RUs of each
+size in an 80 MHz subblock from 1 upwards, and it leaves 26-tone RU19 undefined.
+RU i of the standard in subblock b is then the block's RU q = N b + i - 1 of
+the same size, where N is 36, 16, 8, 4, 2 and 1 for 26 to 996 tones, and
+26-tone RUs 20 to 37 take q = 36 b + i - 2. Multiple RUs (MRUs) are not part of this specification.
+
+Pilot tones are given as sets of local m, and every RU takes the members that
+fall inside it. RUs of 2x996 and 4x996 tones take the 996-tone pilots in each
+of their subblocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RU
+     - pilot tones m
+   * - 26, 52
+     - +-18, +-32, +-44, +-58, +-72, +-86, +-98, +-112, +-126, +-140, +-152,
+       +-166, +-178, +-192, +-206, +-220, +-232, +-246, +-266, +-280, +-292,
+       +-306, +-320, +-334, +-346, +-360, +-372, +-386, +-400, +-414, +-426,
+       +-440, +-454, +-468, +-480, +-494
+   * - 106, 242, 484
+     - +-18, +-44, +-86, +-112, +-152, +-178, +-220, +-246, +-266, +-292,
+       +-334, +-360, +-400, +-426, +-468, +-494
+   * - 996, 2x996, 4x996
+     - +-18, +-86, +-152, +-220, +-266, +-334, +-400, +-468
+
+In IEEE Std 802.11be-2024 the 80 MHz plan of RUs up to 484 tones is that of
+two 40 MHz HE PPDUs moved by -256 and +256 tones, and their pilots are those
+of the 40 MHz tables of IEEE Std 802.11ax-2021, subclause "Pilot
+subcarriers", moved the same way. The tones and pilots of the 26- to
+484-tone RUs above follow from that construction. The 996-tone RU, its
+pilots and the placement of the subblocks are read from the tables of
+IEEE Std 802.11be-2024.
 
 A tone of the grid is a pilot tone if it is one of the RU's pilots, a data
 tone if it is another tone of the RU, and a null tone otherwise. Data tones
@@ -268,6 +293,37 @@ take the bit groups in increasing k.
      - 0
 
 An index beyond the range of its size is taken modulo the count.
+
+Release 1.1
+~~~~~~~~~~~
+
+The routed layout of release 1.1 carries an earlier plan, which the ECO of
+release 1.2 replaces. Its RUs of 242 tones and more have the tones above,
+and its RUs below 242 tones follow the block's own regular layout, with
+pilots at fixed offsets from each RU's first tone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RU
+     - tones (offsets from a)
+     - pilots (offsets from the RU's first tone)
+   * - 106
+     - [1, 106], [108, 213]
+     - 6, 32, 73, 99
+   * - 52
+     - [1, 52], [55, 106], [108, 159], [162, 213]
+     - 6, 19, 32, 45
+   * - 26
+     - [1, 26], [27, 52], [55, 80], [81, 106], [108, 133], [134, 159],
+       [162, 187], [188, 213], [216, 241]
+     - 6, 19
+
+Its 996-tone and 242- and 484-tone pilots are those of an 80 MHz HE PPDU.
+The 996-tone set has +-24, +-92, +-158 and +-226 in place of +-18, +-86,
++-152 and +-220, and the inner eight of the 242- and 484-tone set are +-24,
++-50, +-92, +-118, +-158, +-184, +-226 and +-252. Its counts of data and
+pilot tones are those of the table above.
 
 Tone values
 -----------

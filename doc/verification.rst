@@ -13,8 +13,10 @@ rules of the interface description for everything else.
 Case files
 ----------
 
-Each run reads the folder ``tests/cases/NAME/`` named by ``+test=NAME``. All
-files are ``$readmemh`` text, one value a line, in the order given.
+Each run reads the folder ``tests/cases/NAME/`` named by ``+test=NAME``, or
+``DIR/NAME/`` with ``+cases=DIR``. The ECO's testbench runs from the project
+root on its patched copy, so its runs name the cases of that copy this way.
+All files are ``$readmemh`` text, one value a line, in the order given.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +107,12 @@ Runs
      - two streams, 2x LTF, GI 1.6 us, eight LTFs, an IFFT that serves one
        stream's block at a time; the front-end count of each stream never
        falls behind 2/7 sample a cycle
+   * - ``test=tone_plan``
+     - twenty short two-stream PPDUs: every position of a 26-, 52- and
+       106-tone RU and one 242-tone RU, which together take each 242-tone RU
+       of the grid once, then a 484-, a 996-, a 2x996- and the 4x996-tone
+       RU; every tone outside the RU must also leave as (0, 0), and every
+       LTF and data tone inside it as a nonzero value
 
 Every run but ``test=apb`` loads the tables with ``clk`` at a quarter of
 its rate (3.57 ns), since the ``clk`` side only answers the load handshakes
@@ -114,6 +122,60 @@ clock ratio. Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FA
 every run the testbench asserts that the first-sample latency is the same
 for every PPDU and at most 14 cycles, that ``rx_out`` equals ``rx_in`` two
 cycles earlier, and that the front-end cadence of the specification holds.
+
+The testbench keeps its own copy of the tone plan's RU edges, typed in from
+the specification. It loads only the training rows that hold a tone of some
+RU of the run, and checks that every training tone of the model's vectors
+lies in a loaded row. The ``tone_plan`` run also uses the copy to check the
+null tones at the tone link. Pilot positions are seen only through the
+model's vectors there, and in the tone plan unit bench below.
+
+Tone plan unit bench
+~~~~~~~~~~~~~~~~~~~~
+
+``make tone-plan-bench`` checks the two tone plan modules, ``tbtx_tone_ru``
+and ``tbtx_tone_plan``, for every RU of every size code and every tone of
+the grid. ``tests/tone_plan/expected.py`` writes the model's class of each
+of the 4096 tones of each of the 271 RUs into
+``build/tone_plan/expected.hex``. It stops without a table when an RU's
+counts of data and pilot tones differ from the specification's table. The
+Icarus testbench (``tests/tone_plan/tone_plan_tb.sv``) starts each RU with
+``go``, ``go_d1`` and ``go_d2`` as the tone mapper does and compares
+``tone_class`` of every tone from the cycle after ``go_d2`` on, with a
+clock edge after every 512 tones while the gates stay closed. It prints
+each mismatch and ``TONE PLAN PASS`` or ``TONE PLAN FAIL``, and the target
+fails without the pass line. ``RTL=DIR`` takes the two modules from another
+folder and ``MODEL=FILE`` another model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modules
+     - model
+     - result
+   * - release 1.2
+     - release 1.2
+     - ``TONE PLAN PASS: 271 RUs, 1110016 tones compared``, in 8 s
+   * - release 1.1
+     - release 1.2
+     - ``TONE PLAN FAIL: 3888 tones of 263 RUs differ``, the first at
+       ``size 0 index 0 k -2030: expected pilot, got data``
+   * - release 1.2
+     - release 1.1
+     - ``TONE PLAN FAIL: 3888 tones of 263 RUs differ``
+   * - release 1.1
+     - release 1.1
+     - ``TONE PLAN PASS``
+   * - release 1.2
+     - release 1.2 without pilot m = +-18 of the 26- and 52-tone RUs
+     - no table, ``16 RUs of the model have the wrong counts of tones``
+
+Release 1.1's RTL with the vectors of release 1.2 fails eleven of the twelve
+testbench runs (``test=idle`` has no PPDU). On a copy of the ``tone_plan``
+case that holds only its PPDU 5, the 26-tone RU at position 5, the run
+reports both the model's value and the tone plan check at the same tone
+(``tone 1353 of stream 1 in PPDU 0 is at k = -366 outside RU 0/59, but
+leaves as dde5031f``).
 
 Results and RTL freeze
 ----------------------
