@@ -59,10 +59,10 @@ CI_RESULTS := $(BUILD)/flow/results/asap7/$(TOP)/ci
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.result
-	-$(MAKE) -j2 ci-signoff ci-flow
+	-$(MAKE) -j3 ci-signoff ci-flow ci-eco
 	@passed=$$(grep -l pass $(BUILD)/ci/*.result 2>/dev/null | wc -l); \
 	 failed=$$(grep -L pass $(BUILD)/ci/*.result 2>/dev/null | wc -l); \
-	 expected=4; missing=$$((expected - passed - failed)); \
+	 expected=5; missing=$$((expected - passed - failed)); \
 	 for file in $(BUILD)/ci/*.result; do echo "$$(basename $$file .result): $$(cat $$file)"; done; \
 	 echo "$$passed passed, $$((failed + missing)) failed"; \
 	 test $$failed -eq 0 -a $$missing -eq 0
@@ -70,6 +70,15 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci \
 		&& echo pass > $(BUILD)/ci/signoff.result || echo fail > $(BUILD)/ci/signoff.result
+
+# the ECO's patched copy: its configuration's sources checks, the tone plan
+# against the transcribed tables and the unit bench of the tone plan
+ci-eco:
+	$(MAKE) -f eco/tone.mk eco-source \
+		&& signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_eco \
+		&& $(MAKE) tone-plan-check MODEL=$(BUILD)/eco/src/model/tbtx_model.py \
+		&& $(MAKE) tone-plan-bench RTL=$(BUILD)/eco/src/rtl MODEL=$(BUILD)/eco/src/model/tbtx_model.py \
+		&& echo pass > $(BUILD)/ci/eco.result || echo fail > $(BUILD)/ci/eco.result
 
 ci-flow:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=ci detail-place \
@@ -80,32 +89,53 @@ ci-flow:
 		scripts/check_floorplan.tcl && echo pass > $(BUILD)/ci/floorplan.result || echo fail > $(BUILD)/ci/floorplan.result
 
 include scripts/checks.mk
+include eco/tone.mk
 
 # layout pictures for runs/ and the README, from the flow's full-size images
 runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/base/%.png
 	convert $< -resize 400x -colors 64 $@
 
-# full sign-off from a clean checkout: the flow to GDS, the ECO on the routed
-# database, leakage recovery on the ECO's database, the sign-off command, the
-# project's own checks and the views
+# full sign-off from a clean checkout: release 1.1's database (the flow to
+# GDS, its ECO and leakage recovery), the tone plan ECO on it, both
+# configurations of the sign-off command, the project's own checks and the
+# views of the ECO's database
 SIGNOFF_VARIANT ?= base
-SIGNOFF_LAYOUT = $(SIGNOFF_VARIANT)_eco_leak
+SIGNOFF_BASE_LAYOUT = $(SIGNOFF_VARIANT)_eco_leak
+SIGNOFF_LAYOUT = $(SIGNOFF_BASE_LAYOUT)_tone
+ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-# The sign-off command, the project's checks and the views only read the
-# final database, so they run side by side (16 threads at their peak).
+# The patched copy is synthesized beside the flow. The sign-off runs, the
+# project's checks and the views only read the final databases, so they run
+# side by side.
 signoff:
+	$(MAKE) -j2 signoff-base-flow eco-cones
+	$(MAKE) -f eco/tone.mk eco-stage TONE_BASE=$(SIGNOFF_VARIANT)
+	$(MAKE) -k -j4 signoff-run signoff-base-run signoff-checks views-checked; status=$$?; \
+		$(MAKE) eco-compare && exit $$status
+
+signoff-base-flow:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) leakage
-	$(MAKE) -k -j3 signoff-run signoff-checks views-checked
 
 signoff-run:
-	signoff run $(CONFIG) -j 8 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(ECO_CONFIG) -j 8 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) \
+		-D start=$(SIGNOFF_BASE_LAYOUT) --out $(BUILD)/signoff/$(TOP)_eco
+
+# release 1.1's configuration on the rebuilt database that the ECO starts from
+signoff-base-run:
+	signoff run $(CONFIG) -j 4 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_BASE_LAYOUT) --out $(BUILD)/signoff/$(TOP)
 
 signoff-checks:
-	$(MAKE) fourstate tx-gate gated-flops vt-mix scan-shift power VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT)
+	$(MAKE) fourstate VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT) RTL_DIR=$(abspath build/eco/src/rtl)
+	$(MAKE) gated-flops vt-mix scan-shift VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT)
+	$(MAKE) power VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT) POWER_CONFIG=$(ECO_CONFIG) \
+		POWER_CASES=",cases=cases" POWER_OUT=build/signoff/power_tone
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_LAYOUT) clock-report
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) check-floorplan
+	$(MAKE) tone-plan-check MODEL=build/eco/src/model/tbtx_model.py
+	$(MAKE) tone-plan-bench RTL=build/eco/src/rtl MODEL=build/eco/src/model/tbtx_model.py
+	$(MAKE) tx-gate
 
 views:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEW_VARIANT=$(SIGNOFF_LAYOUT) views

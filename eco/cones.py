@@ -188,8 +188,9 @@ def main():
         for name in changed:
             master, pins = cells[name]
             siblings = [other for other in by_clock.get(pins.get("CLK", ""), []) if other != name][:40]
+            gate = drivers.get(pins.get("CLK", ""), ("", ""))[0]
             out.write(f"  {{{quote(name)} {quote(base_name(name))} {master} {quote(pins['D'])} "
-                      f"{{{' '.join(quote(other) for other in siblings)}}}}}\n")
+                      f"{{{' '.join(quote(other) for other in siblings)}}} {quote(gate)}}}\n")
         out.write("}\n")
         out.write("set eco_cells {\n")
         for name in sorted(cone):

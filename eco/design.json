@@ -63,9 +63,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "build/eco/src/flow/config.mk",
+    "config": "flow/config.mk",
     "sdc": [
-      "build/eco/src/constraints/func.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

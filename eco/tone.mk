@@ -62,3 +62,11 @@ eco-stage:
 
 eco: eco-cones
 	$(MAKE) -f $(ECO_ROOT)/eco/tone.mk eco-stage
+
+# the ECO's figures against release 1.1's
+.PHONY: eco-compare
+eco-compare:
+	@mkdir -p $(ECO_ROOT)/build/checks
+	set -o pipefail; python3 $(ECO_ROOT)/eco/compare.py --report $(ECO_ROOT)/build/signoff/auklet_tbtx_eco/report.json \
+		--power $(ECO_ROOT)/build/signoff/power_tone --vt-mix $(ECO_ROOT)/build/checks/vt_mix.log \
+		--gated-flops $(ECO_ROOT)/build/checks/gated_flops.log | tee $(ECO_ROOT)/build/checks/eco_compare.log

@@ -172,6 +172,35 @@ foreach base $kept {
 # added registers: scan flops on a sibling's clock leaf and scan enable,
 # each in the chain position of a removed register, or after the last one
 set removed_sorted [lsort $removed]
+set clock_donors {}
+
+# the clock gate or port above a clock net, through the tree's buffers
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set next NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
 set added_sorted [lsort $added]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set created_registers {}
@@ -183,7 +212,22 @@ foreach base $added_sorted {
   set scan_master [regular_master SDFHx${drive}_ASAP7_75t_R]
   set clock NULL
   set enable NULL
-  foreach sibling $siblings {
+  # a removed register's clock leaf under the same gate first, so that no
+  # leaf of the tree is left without a load
+  set gate [lindex [dict get $new_registers $base] 5]
+  foreach donor $removed_sorted {
+    if {[dict exists $clock_donors $donor]} {
+      continue
+    }
+    set old [dict get $old_registers $donor]
+    if {[clock_gate_of [[$old findITerm CLK] getNet]] eq [database_name $gate]} {
+      set clock [[$old findITerm CLK] getNet]
+      set enable [[$old findITerm SE] getNet]
+      dict set clock_donors $donor 1
+      break
+    }
+  }
+  foreach sibling [expr {$clock eq "NULL" ? $siblings : {}}] {
     set sibling_base [base_name $sibling]
     if {[dict exists $database_registers $sibling_base] && [lsearch $removed $sibling_base] < 0} {
       set other [dict get $database_registers $sibling_base]

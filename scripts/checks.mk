@@ -37,10 +37,12 @@ vt-mix:
 
 # the sign-off power check once for each window, then the ratios of their
 # standard-cell power
-POWER_OUT := build/signoff/power
+POWER_OUT ?= build/signoff/power
+POWER_CONFIG ?= signoff/auklet_tbtx.toml
+POWER_CASES ?=
 power:
 	for run in workload idle partial; do \
-		signoff run signoff/auklet_tbtx.toml --only power -j 4 -D power_run=test=$$run \
+		signoff run $(POWER_CONFIG) --only power -j 4 -D power_run=test=$$run$(POWER_CASES) \
 			-D variant=$(VARIANT) -D layout=$(LAYOUT) -D stage=$(STAGE) --out $(POWER_OUT)/$$run || exit 1; \
 	done
 	python3 scripts/power_ratio.py $(POWER_OUT)
