@@ -111,7 +111,7 @@ signoff:
 	$(MAKE) -j2 signoff-base-flow eco-cones
 	$(MAKE) -f eco/tone.mk eco-stage TONE_BASE=$(SIGNOFF_VARIANT)
 	$(MAKE) -k -j4 signoff-run signoff-base-run signoff-checks views-checked; status=$$?; \
-		$(MAKE) eco-compare && exit $$status
+		$(MAKE) eco-compare eco-except-check eco-checks-fail && exit $$status
 
 signoff-base-flow:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all

@@ -59,6 +59,18 @@ eco-stage:
 		WORK_HOME=$(TONE_FLOW_WORK) LANES=1 NUM_CORES=8 \
 		DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
 		FLOW_VARIANT=$(TONE_VARIANT) do-6_report do-gds elapsed
+	$(MAKE) -f $(ECO_ROOT)/eco/tone.mk tone-timing
+
+# the ECO's setup and hold from its own extraction, one corner a session
+.PHONY: tone-timing
+tone-timing:
+	for corner in slow fast; do \
+		$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TONE_FLOW_WORK)/src/flow/config.mk \
+			WORK_HOME=$(TONE_FLOW_WORK) LANES=1 NUM_CORES=8 \
+			DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+			FLOW_VARIANT=$(TONE_VARIANT) CORNERS=$$corner run RUN_SCRIPT=$(ECO_ROOT)/eco/tone_timing.tcl \
+			RUN_LOG_NAME_STEM=9_tone_timing_$$corner || exit 1; \
+	done
 
 eco: eco-cones
 	$(MAKE) -f $(ECO_ROOT)/eco/tone.mk eco-stage
@@ -70,3 +82,41 @@ eco-compare:
 	set -o pipefail; python3 $(ECO_ROOT)/eco/compare.py --report $(ECO_ROOT)/build/signoff/auklet_tbtx_eco/report.json \
 		--power $(ECO_ROOT)/build/signoff/power_tone --vt-mix $(ECO_ROOT)/build/checks/vt_mix.log \
 		--gated-flops $(ECO_ROOT)/build/checks/gated_flops.log | tee $(ECO_ROOT)/build/checks/eco_compare.log
+
+# the ECO's own checks on bad inputs, which they must fail: a Vt count with
+# 100 more SLVT cells, an except list that misses one removed cell, and a
+# timing floor above the ECO's registers' slack
+ECO_BAD := $(ECO_ROOT)/build/checks/eco_bad
+TONE_REPORTS = $(TONE_FLOW_WORK)/reports/asap7/auklet_tbtx/$(TONE_VARIANT)
+.PHONY: eco-checks-fail
+eco-checks-fail:
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	awk '$$1 == "SLVT" { $$2 += 100 } $$1 == "total" { $$2 += 100 } { print }' \
+		$(ECO_ROOT)/build/checks/vt_mix.log > $(ECO_BAD)/vt_mix.log
+	if python3 $(ECO_ROOT)/eco/compare.py --report $(ECO_ROOT)/build/signoff/auklet_tbtx_eco/report.json \
+		--power $(ECO_ROOT)/build/signoff/power_tone --vt-mix $(ECO_BAD)/vt_mix.log \
+		--gated-flops $(ECO_ROOT)/build/checks/gated_flops.log > $(ECO_BAD)/compare.log; then \
+		echo "the compare passed with 100 more SLVT cells"; exit 1; fi
+	grep -q 'slvt_pct .* points from release 1.1' $(ECO_BAD)/compare.log
+
+	awk '/^removed cell/ && !cut { cut = 1; next } { print }' $(TONE_REPORTS)/eco_tone_changes.txt > $(ECO_BAD)/changes.txt
+	if python3 $(ECO_ROOT)/eco/frozen_except.py --check $(ECO_BAD)/changes.txt $(ECO_ROOT)/signoff/auklet_tbtx_eco.toml \
+		> $(ECO_BAD)/except.log; then echo "the except list check passed a shortened change list"; exit 1; fi
+	grep -q 'FROZEN EXCEPT FAIL' $(ECO_BAD)/except.log
+	if $(MAKE) -f $(ECO_ROOT)/eco/tone.mk tone-timing TONE_FLOOR_PS=50 > $(ECO_BAD)/timing.log 2>&1; then \
+		echo "the timing check passed a floor of 50 ps"; exit 1; fi
+	grep -q 'TONE TIMING FAIL' $(ECO_BAD)/timing.log
+	@echo "ECO CHECKS FAIL AS EXPECTED"
+
+# the except list against the ECO's change list
+.PHONY: eco-except-check
+eco-except-check:
+	python3 $(ECO_ROOT)/eco/frozen_except.py --check $(TONE_REPORTS)/eco_tone_changes.txt $(ECO_ROOT)/signoff/auklet_tbtx_eco.toml
+
+# area of the cells that the ECO removed from the start database and added
+.PHONY: eco-change-area
+eco-change-area:
+	ODB=$(TONE_SOURCE_RESULTS)/6_final.odb KIND=removed CHANGES=$(TONE_REPORTS)/eco_tone_changes.txt \
+		openroad -no_init -no_splash -exit -threads 1 $(ECO_ROOT)/eco/change_area.tcl | grep -E 'FIGURE|FAIL'
+	ODB=$(TONE_RESULTS)/6_final.odb KIND=added CHANGES=$(TONE_REPORTS)/eco_tone_changes.txt \
+		openroad -no_init -no_splash -exit -threads 1 $(ECO_ROOT)/eco/change_area.tcl | grep -E 'FIGURE|FAIL'

@@ -1,3 +1,4 @@
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 set source [file tail $::env(TONE_SOURCE)]
 load_design ../$source/6_final.odb ../$source/6_final.sdc
@@ -499,22 +500,13 @@ global_connect
 
 # timing as sign-off reads it
 # The leakage stage's extraction serves every wire that the ECO keeps, and
-# the new nets are timed on placement estimates until the final report
-# extracts them. The constraints are read again, so that the port budgets
-# count from this layout's reference registers, and the parasitics once
-# more after them.
+# the constraints are read again over it (flow/eco_timing.tcl, which also
+# says why). The new nets are timed on placement estimates until the final
+# report extracts them, and the post-route check reads that extraction.
 remove_fillers
 estimate_parasitics -placement
-set source_spef $::env(TONE_SOURCE)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_spef
-}
-set ::clock_tree_built 1
-source $::env(FLOW_CONSTRAINTS)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_spef
-}
+set ::env(TIMING_SPEF) $::env(TONE_SOURCE)/6_final.spef
+source [file join $eco_dir .. flow eco_timing.tcl]
 
 proc violations {} {
   return [list \
@@ -574,6 +566,7 @@ foreach inst $held_cells {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+read_extraction
 utl::info FLW 981 "after repair: [format_violations [violations]]"
 
 # legal places for the new cells, with every start cell where it was

@@ -16,3 +16,20 @@ auklet_tbtx,setup_slack_ns,0.011004
 auklet_tbtx,synth_cells,37284
 auklet_tbtx,timed_endpoints,33346
 auklet_tbtx,wire_length_um,241499
+auklet_tbtx_eco,bench_fe_latency_cycles,11
+auklet_tbtx_eco,bench_fe_samples_per_kcycle,571.4
+auklet_tbtx_eco,bench_power_from_ns,80260.2
+auklet_tbtx_eco,bench_power_to_ns,143658
+auklet_tbtx_eco,cell_area_um2,6536.05
+auklet_tbtx_eco,core_area_um2,18510.8
+auklet_tbtx_eco,die_area_um2,19108.3
+auklet_tbtx_eco,excepted_endpoints,2228
+auklet_tbtx_eco,exceptions,16
+auklet_tbtx_eco,hold_slack_ns,0.010794
+auklet_tbtx_eco,max_delays_ns,10.8928
+auklet_tbtx_eco,period_ns,0.8928
+auklet_tbtx_eco,power_mw,37.8818
+auklet_tbtx_eco,setup_slack_ns,0.011004
+auklet_tbtx_eco,synth_cells,37157
+auklet_tbtx_eco,timed_endpoints,33354
+auklet_tbtx_eco,wire_length_um,243882
