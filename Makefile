@@ -91,6 +91,31 @@ ci-flow:
 include scripts/checks.mk
 include eco/tone.mk
 
+# port proof of mutant 102 (formal) and the same proof on a change that it
+# must fail (formal-fail); each copy of the pre-corrector is flattened and its
+# clock gates turned into enables before the miter
+FORMAL_OUT := $(BUILD)/formal
+FORMAL_RTL ?= rtl
+PRECORR_RTL := $(addprefix $(FORMAL_RTL)/,tbtx_precorr.v tbtx_precorr_lane.v tbtx_fifo_tone.v tbtx_clock_gate.v \
+	tbtx_cordic.v tbtx_cordic_step.v tbtx_mult_scale.v)
+
+.PHONY: formal formal-fail
+
+$(FORMAL_OUT)/%.json: $(PRECORR_RTL) tests/formal/clock_gate_cell.v tests/formal/clock_enables.py $(wildcard tests/formal/*.ys)
+	@mkdir -p $(FORMAL_OUT)
+	yosys -q -l $(FORMAL_OUT)/$*.log -p "read_verilog tests/formal/clock_gate_cell.v $(PRECORR_RTL); \
+		hierarchy -top tbtx_precorr -chparam LANES 1; proc; flatten; opt_clean; \
+		$(if $(wildcard tests/formal/$*.ys),script tests/formal/$*.ys;) write_json $(FORMAL_OUT)/$*.gated.json"
+	python3 tests/formal/clock_enables.py $(FORMAL_OUT)/$*.gated.json $@
+
+formal: $(FORMAL_OUT)/clean.json $(FORMAL_OUT)/mutant_102.json
+	cp tests/formal/precorr.sby tests/formal/precorr_miter.sv $(FORMAL_OUT)/
+	cd $(FORMAL_OUT) && sby -f precorr.sby mutant_102
+
+formal-fail: $(FORMAL_OUT)/clean.json $(FORMAL_OUT)/write_stuck.json
+	cp tests/formal/precorr.sby tests/formal/precorr_miter.sv $(FORMAL_OUT)/
+	cd $(FORMAL_OUT) && sby -f precorr.sby write_stuck
+
 # layout pictures for runs/ and the README, from the flow's full-size images
 runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/base/%.png
 	convert $< -resize 400x -colors 64 $@
@@ -136,6 +161,7 @@ signoff-checks:
 	$(MAKE) tone-plan-check MODEL=build/eco/src/model/tbtx_model.py
 	$(MAKE) tone-plan-bench RTL=build/eco/src/rtl MODEL=build/eco/src/model/tbtx_model.py
 	$(MAKE) tx-gate
+	$(MAKE) formal formal-fail FORMAL_RTL=build/eco/src/rtl
 
 views:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEW_VARIANT=$(SIGNOFF_LAYOUT) views

@@ -261,3 +261,78 @@ are faults of the older text that the review of the new gate found.
        these outputs are already low.
      - four-state run: no control output unknown after the reset, on the
        RTL and the netlist
+
+Fourth review: the tone plan ECO
+--------------------------------
+
+The plan for the functional ECO to the EHT tone plan was read for faults
+before it was filed. The tone and pilot tables were worked through
+for all four 242-tone RUs of a subblock: each RU gets its stated number of
+pilots, no two RUs of a size overlap, and the data tone counts are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - An except list of the frozen check that names the added cells misses
+       what fails. A functional ECO removes the old cones' cells and
+       registers, which the placement item counts, and adds registers, which
+       the clock tree item counts. Cells that are only added never fail
+       placement.
+     - high
+     - The except list names the removed cells and registers and the added
+       registers, and is generated from the ECO's own change list
+       (``eco/frozen_except.py``). The 14 removed registers whose names
+       hold the build folder are matched by the part before it.
+     - ``frozen`` of the ECO configuration (tone-3 and the release run),
+       ``make eco-except-check``, and ``make eco-checks-fail`` with a change
+       list that misses one removed cell
+   * - 26
+     - An ECO configuration of another name that included the block's
+       limits had no locked limits of its own name, and including both
+       files repeats their keys.
+     - medium
+     - signoff/auklet_tbtx_eco.toml includes only the locked
+       auklet_tbtx_eco.limits.toml, whose limits equal the block's.
+     - ``signoff run --only lock`` passes on both configurations. A copy of
+       the ECO configuration without the include, under the same name,
+       failed: ``1 locked limits files of this name are not included``
+   * - 27
+     - A fallback to a full implementation of the patched RTL could never
+       pass ``frozen``, since placing it again moves every start cell.
+     - high
+     - No fallback. A target missed after three attempts stays pending, and
+       the release goes on from the best ECO database, not signed off.
+     - the release run, whose ``frozen`` passes
+   * - 28
+     - The ECO would be judged by a repair that misreads hold. Release
+       1.1's ECO stage read +5.0 ps of hold on an SRAM input where
+       sign-off read -0.09 ps, and the registers named after the build
+       folder lie in the cone that the ECO replaces.
+     - medium
+     - The ECO session reads the start database's own extraction and the
+       constraints again (``flow/eco_timing.tcl``; cause in
+       runs/eco-timing.rst), and a post-route check reads the ECO's own
+       extraction one corner a session. The new registers have plain names.
+     - ``tone-timing`` against sign-off on the same database (+11.00 and
+       +10.79 ps against +11.004 and +10.794 ps on tone-3); the patched
+       copy synthesized in two folders gave equal netlists and cone lists
+   * - 29
+     - The 996-tone pilots rest on one reading of the standard. A reading
+       from memory gave the HE values (+-24, +-92, +-158, +-226 inner) for
+       the EHT 996-tone RU, where a transcription of the standard's EHT
+       pilot table gives +-18, +-86, +-152, +-220, a subset of the EHT
+       242-tone pilot set.
+     - medium
+     - The specification takes the 996-tone row from the standard's table
+       as transcribed, and says which values are read from the standard and
+       which follow from the 40 MHz construction.
+     - ``make tone-plan-check`` (the independent transcription in
+       ``model/eht_tone_plan.txt``), ``make tone-plan-bench``, ``tone_plan``

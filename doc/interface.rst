@@ -529,14 +529,18 @@ Resets
 
 When ``rst_n`` falls, ``enc_ready``, ``ifft_smp_ready`` fall and
 ``ppdu_busy`` rises at once. At the next ``clk`` edge ``ifft_flush`` is
-cleared, and ``ifft_tone_valid``, ``fe_valid`` and ``fe_first`` are cleared
-at the same edge if the transmit clock is running. If it has stopped, as
-after power-up or between PPDUs, the reset opens it at that edge and the
-three outputs are cleared at the next one. All four are then held low.
-While the reset is asserted, ``ifft_tone_data``, ``ifft_tone_last`` and
-``fe_data`` may change with their valids low, because the gates of their
-registers are held open in reset. They hold again from the first cycle
-after the reset. ``rx_out_data`` is not affected. A
+cleared, and ``ifft_tone_valid``, ``ifft_tone_last``, ``fe_valid`` and
+``fe_first`` are cleared at the same edge if the transmit clock is running.
+If it has stopped, as after power-up or between PPDUs, the reset opens it at
+that edge, no output of the transmit units changes at that edge, and the
+four outputs are cleared at the next one. They and ``ifft_flush`` are then
+held low. After a PPDU, and after the flush that follows a reset, the
+transmit clock still runs at the first nine ``clk`` edges after the edge at
+which ``ppdu_busy`` falls and has stopped from the tenth, unless a start or
+a table load keeps it running (specification, Power). While the reset is
+asserted, ``ifft_tone_data`` and ``fe_data`` may change with their valids
+low, because the gates of their registers are held open in reset. They hold
+again from the first cycle after the reset. ``rx_out_data`` is not affected. A
 running PPDU is dropped: tones and samples inside the block are lost, the
 phase accumulators and counters clear, and the active set is lost. The
 receive pipe keeps running and delivers every beat two cycles later.

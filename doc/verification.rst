@@ -177,6 +177,18 @@ reports both the model's value and the tone plan check at the same tone
 (``tone 1353 of stream 1 in PPDU 0 is at k = -366 outside RU 0/59, but
 leaves as dde5031f``).
 
+Five runs end with a ``clk`` reset between PPDUs. After the last PPDU,
+``rst_n`` falls a set number of cycles after ``ppdu_busy`` falls: 4 in
+``test=constellations``, 8 in ``test=training``, 9 in ``test=reset_clk``, 12
+in ``test=stalls`` and 13 in ``test=ltf_stall``. Up to 8 cycles the reset's
+first edge is one of the nine edges at which the transmit clock still runs,
+and ``ifft_tone_last`` must be cleared at that edge. From 9 cycles on the
+clock has stopped, so ``ifft_tone_last``, ``ifft_tone_data`` and
+``fe_data`` must hold through the first edge and ``ifft_tone_last`` must be
+cleared at the second (interface description, Resets). The run fails if
+``ifft_tone_last`` is low before the reset, since the check would then see
+nothing, and if the reset never happened.
+
 Results and RTL freeze
 ----------------------
 
@@ -258,19 +270,12 @@ Known weaknesses
   which no port can show, because the credit counters never let a tone
   into a full FIFO.
 * With the transmit gate in the RTL the draw of control mutants moved, and
-  one survives there: the reset term of a tone FIFO entry's gate enable
-  stuck at 0 (``tbtx_fifo_tone.v``, entry 1 of stream 1). The entry has no
-  reset and is read only after a write, so the reset's edges through that
-  gate change nothing that a port shows, and no test was found that could
-  catch it.
-* The draw with the drain counter's gate (``u_cg_drain``) puts one mutant on
-  the transmit gate's enable, bit 2 of ``tx_drain`` read inverted, and it
-  survives. The drain then lasts a different number of cycles, which
-  changes only when the transmit clock stops, so no port shows it. The
-  transmit gate check catches the same change, planted as a fault, but the
-  sign-off command's mutants check runs only the testbench, and an extra
-  bench with the monitor cannot be built there, because the mutated design
-  is flattened and the monitor names the gate's instance.
+  two mutants survived it in release 1.1: the reset term of a tone FIFO
+  entry's gate enable stuck at 0, and bit 2 of ``tx_drain`` read inverted.
+  The first is proved to change no port of the pre-corrector, and the
+  second is caught by the resets after the drain (Surviving mutants below).
+  The sign-off command still counts the first as a survivor, because its
+  own proof of the whole block does not finish.
 * No run places a ``clk`` reset inside a transfer of refusal counts to
   ``pclk`` (design review case 19).
 * The eleven runs took 37.6 s on an idle machine and 40.6 s in a sign-off
@@ -286,6 +291,118 @@ Known weaknesses
 * Power and IR drop rest on the SRAMs' Liberty power and the stated
   1.2 mW a macro, so they are estimates.
 * The scan-shift simulation is two-state and has no delays.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutants check on release 1.1 met both bars with two
+survivors. Each was simulated with the mutated design that the check builds,
+beside the unmutated RTL, with every port compared in every cycle and the
+SRAM models holding their output while not enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 12 (all)
+     - ``tbtx_ctrl.v``: bit 2 of ``tx_drain`` read inverted
+     - test: the resets after the drain (Runs above)
+   * - 102 (control)
+     - ``tbtx_fifo_tone.v``: ``rst`` stuck at 0 in the gate enable of entry 1
+       of stream 1's tone FIFO
+     - proof at the ports of the pre-corrector (``make formal``)
+
+Drain counter
+~~~~~~~~~~~~~
+
+With bit 2 read inverted the drain counter steps through 12, 15, 10, 13, 8,
+3, 6, 1, 4, 7, 2, 5 and 0, so the transmit clock runs for twelve cycles
+after the last work instead of eight. The pipelines behind it are empty by
+then, and in the eleven runs no port differed in any cycle. A ``clk`` reset
+whose first edge falls in the four extra cycles does show it: the transmit
+units see that edge, and ``ifft_tone_last`` and ``fe_data`` change one edge
+earlier than with the clock stopped. In the comparison this happened for
+``rst_n`` falling 9 to 12 cycles after ``ppdu_busy`` fell, and for no other
+offset from 0 to 15.
+
+The interface description now gives that edge for every output of the
+transmit units, and the resets after the drain check it. With the check the
+sign-off command catches mutant 12 in ``test=reset_clk`` (``ifft_tone_last
+changed from 11 to 00 at the first edge of a reset 9 cycles after ppdu_busy
+fell, with the transmit clock stopped``), and ``test=stalls`` fails on it as
+well. ``signoff run --only design,bench,mutants`` then gave 30 of 30 in the
+draw over all modules and 19 of 20 in control logic, with 102 the survivor,
+and the eleven runs took 17.3 s of simulation against 19.1 s before. The transmit gate fault without a drain
+(``tests/faults/tx_gate_no_drain.patch``) fails ``test=constellations`` and
+``test=training`` on the running side, where ``ifft_tone_last`` still reads
+``11`` after the first edge.
+
+Tone FIFO entry
+~~~~~~~~~~~~~~~
+
+An entry of a tone FIFO has no reset. Its gate is held open in reset only
+so that it loads ``write_data`` like every gated register, and the link
+registers take the FIFO's head only when the FIFO is filled. After a reset both pointers are 0, and entry 1 is read only after
+the second write, which loads it, so an entry that missed the reset's loads
+is never read. No simulation showed a port difference.
+
+``make formal`` proves this at the ports of the pre-corrector
+(``tbtx_precorr``). The files are in ``tests/formal/``.
+
+* Two copies of the pre-corrector are flattened by Yosys from the RTL
+  (``FORMAL_RTL`` names another folder). In the second copy the OR gate of
+  that enable gets ``1'b0`` in place of ``rst``, which is the mutant's
+  change, and the script first asserts that exactly this gate has ``rst`` on
+  that input.
+* ``clock_enables.py`` takes every ``ICGx1_ASAP7_75t_R`` out and clocks the
+  flip-flops behind it by the gate's own clock, enabled by ``ENA | SE`` of
+  every gate on the path. This is the latch's behaviour at each rising edge
+  for inputs that change once a cycle, which holds for every input of the
+  unit, and it leaves one clock. The script stops if a gated clock drives
+  anything but a flip-flop's clock or another gate.
+* ``precorr_miter.sv`` drives both copies from the same inputs and asserts
+  that ``ifft_tone_valid``, ``ifft_tone_last``, ``ifft_tone_data`` and
+  ``tone_pop`` are equal in every cycle, valid or not.
+* Every input is free in every cycle, ``rst`` and ``scan_en`` included, which
+  covers every sequence that the rest of the block can give the unit. Both
+  copies start with every register at 0, and a reset can come at any cycle.
+* SymbiYosys runs ABC: signal correspondence over two frames merges the
+  registers that the copies share, and PDR proves the rest.
+
+The outputs of the pre-corrector go to the tone link ports and to the tone
+mapper alone, so equal outputs of the unit leave every port of the block
+unchanged.
+
+``make formal-fail`` runs the same proof on a copy with the write term of
+that enable stuck at 0, so entry 1 is never written, and passes only if the
+proof fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - time
+   * - ``make formal``
+     - ``Property proved.  Time =    15.63 sec``, ``DONE (PASS, rc=0)``
+     - 41 s
+   * - ``make formal-fail``
+     - ``failed assertion precorr_miter._witness_.check_assert_precorr_miter_sv_83_188
+       ... step 29``, ``DONE (FAIL, rc=0)``
+     - 30 s
+   * - ``make formal`` with the stuck write term in place of the mutant
+     - ``DONE (FAIL, rc=2)``, target fails
+     - 30 s
+
+The proof has limits. It covers the unit, not the whole block, and only
+``LANES`` = 1, which the block uses. The start from zeros is the one that
+the sign-off command's own proofs take, and it reaches any contents of the
+data registers through the free inputs. Inputs that change within a cycle
+are not modelled. The same proof with the gates' latches simulated on both
+clock edges (``multiclock``) did not finish in 15 minutes, and PDR alone did
+not finish on the gated model either.
 
 Project checks
 --------------

@@ -439,10 +439,9 @@ index 0256f07..dfe6316 100644
      return tuple(sorted(tones)), tuple(sorted(pilots))
  
 diff --git a/tb/tb_auklet_tbtx.sv b/tb/tb_auklet_tbtx.sv
-index d960361..43e2900 100644
 --- a/tb/tb_auklet_tbtx.sv
 +++ b/tb/tb_auklet_tbtx.sv
-@@ -250,13 +250,16 @@ module tb_auklet_tbtx;
+@@ -250,13 +250,16 @@
  
    task automatic load_case();
      string dir;
@@ -460,7 +459,7 @@ index d960361..43e2900 100644
      foreach (setup_mem[i]) setup_mem[i] = '1;
      foreach (training_mem[i]) training_mem[i] = '1;
      foreach (sine_mem[i]) sine_mem[i] = '1;
-@@ -701,6 +704,68 @@ module tb_auklet_tbtx;
+@@ -701,6 +704,68 @@
      end
    endtask
  
@@ -529,7 +528,7 @@ index d960361..43e2900 100644
    // IFFT tone side
    task automatic check_tones();
      logic [31:0] data;
-@@ -922,6 +987,7 @@ module tb_auklet_tbtx;
+@@ -922,6 +987,7 @@
      check_start();
      check_busy();
      drive_encoder();
@@ -537,7 +536,7 @@ index d960361..43e2900 100644
      check_tones();
      drive_samples();
      check_front_end();
-@@ -1266,9 +1332,9 @@ module tb_auklet_tbtx;
+@@ -1266,9 +1332,9 @@
      int counts [0:7] = '{144, 64, 32, 16, 8, 4, 2, 1};
      int quarter_low [0:3] = '{-500, -253, 12, 259};
      int quarter_high [0:3] = '{-259, -12, 253, 500};
@@ -550,7 +549,80 @@ index d960361..43e2900 100644
      int code;
      int q;
      int b;
-@@ -1937,6 +2003,16 @@ module tb_auklet_tbtx;
+@@ -1890,6 +1956,72 @@
+     check_final_status(1);
+   endtask
+ 
++  // reset after the transmit drain
++  // rst_n falls a set number of cycles after ppdu_busy falls at the end of
++  // the last PPDU. A reset whose first edge is one of the nine edges after the
++  // fall finds the transmit clock running and clears ifft_tone_last there. A
++  // later one finds it stopped, so no transmit output changes at its first edge.
++  int drain_reset_cycles = -1;
++  bit drain_reset_done = 0;
++
++  initial begin
++    logic [1:0] last_before;
++    logic [63:0] tone_before;
++    logic [63:0] fe_before;
++    wait (checks_on);
++    case (test_name)
++      "constellations": drain_reset_cycles = 4;
++      "training": drain_reset_cycles = 8;
++      "reset_clk": drain_reset_cycles = 9;
++      "stalls": drain_reset_cycles = 12;
++      "ltf_stall": drain_reset_cycles = 13;
++      default: drain_reset_cycles = -1;
++    endcase
++    if (drain_reset_cycles >= 0) begin
++      do
++        @(done_count);
++      while (cur_ppdu != ppdu_count - 1);
++      @(negedge clk);
++      while (ppdu_busy)
++        @(negedge clk);
++      repeat (drain_reset_cycles) @(negedge clk);
++      last_before = ifft_tone_last;
++      tone_before = ifft_tone_data;
++      fe_before = fe_data;
++      if (last_before == 2'b00)
++        fail("ifft_tone_last low after the last PPDU, so the reset after the drain shows nothing");
++      #(0.1 * period_ns);
++      rst_n = 1'b0;
++      @(posedge clk);
++      #(0.25 * period_ns);
++      if (drain_reset_cycles < 9) begin
++        if (ifft_tone_last !== 2'b00)
++          fail($sformatf("ifft_tone_last reads %b after the first edge of a reset %0d cycles after ppdu_busy fell, with the transmit clock running",
++                         ifft_tone_last, drain_reset_cycles));
++      end else begin
++        if (ifft_tone_last !== last_before)
++          fail($sformatf("ifft_tone_last changed from %b to %b at the first edge of a reset %0d cycles after ppdu_busy fell, with the transmit clock stopped",
++                         last_before, ifft_tone_last, drain_reset_cycles));
++        if (ifft_tone_data !== tone_before || fe_data !== fe_before)
++          fail($sformatf("ifft_tone_data or fe_data changed at the first edge of a reset %0d cycles after ppdu_busy fell, with the transmit clock stopped",
++                         drain_reset_cycles));
++        @(posedge clk);
++        #(0.25 * period_ns);
++        if (ifft_tone_last !== 2'b00)
++          fail($sformatf("ifft_tone_last reads %b after the second edge of a reset", ifft_tone_last));
++      end
++      wait_cycles(3);
++      #(0.2 * period_ns);
++      rst_n = 1'b1;
++      wait_recovered();
++      drain_reset_done = 1;
++    end
++  end
++
++  final
++    if (drain_reset_cycles >= 0 && !drain_reset_done)
++      $error("the reset after the drain did not run");
++
+   // main
+   initial begin
+     logic [31:0] seed;
+@@ -1937,6 +2069,16 @@
          check_final_status(1);
        end
        "ltf_stall": run_ltf_stall();

@@ -1,0 +1,8 @@
+# rst stuck at 0 in the enable of entry 1 of stream 1's tone FIFO
+cd tbtx_precorr
+select -set target w:g_link[1].u_fifo.g_entry[1].u_cg_entry.en %ci2 t:$or %i
+select -assert-count 1 @target
+rename -wire @target
+connect -assert -port g_link[1].u_fifo.g_entry[1].u_cg_entry.en$or B rst
+connect -port g_link[1].u_fifo.g_entry[1].u_cg_entry.en$or B 1'b0
+cd
