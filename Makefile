@@ -131,7 +131,7 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 # The patched copy is synthesized beside the flow. The sign-off runs, the
 # project's checks and the views only read the final databases, so they run
-# side by side.
+# side by side (about 17 threads at their peak).
 signoff:
 	$(MAKE) -j2 signoff-base-flow eco-cones
 	$(MAKE) -f eco/tone.mk eco-stage TONE_BASE=$(SIGNOFF_VARIANT)
@@ -144,12 +144,12 @@ signoff-base-flow:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) leakage
 
 signoff-run:
-	signoff run $(ECO_CONFIG) -j 8 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) \
+	signoff run $(ECO_CONFIG) -j 6 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) \
 		-D start=$(SIGNOFF_BASE_LAYOUT) --out $(BUILD)/signoff/$(TOP)_eco
 
 # release 1.1's configuration on the rebuilt database that the ECO starts from
 signoff-base-run:
-	signoff run $(CONFIG) -j 4 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_BASE_LAYOUT) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(CONFIG) -j 3 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_BASE_LAYOUT) --out $(BUILD)/signoff/$(TOP)
 
 signoff-checks:
 	$(MAKE) fourstate VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT) RTL_DIR=$(abspath build/eco/src/rtl)
