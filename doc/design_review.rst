@@ -269,7 +269,8 @@ The plan for the functional ECO to the EHT tone plan was read for faults
 before it was filed. The tone and pilot tables were worked through
 for all four 242-tone RUs of a subblock: each RU gets its stated number of
 pilots, no two RUs of a size overlap, and the data tone counts are
-unchanged.
+unchanged. Case 30 is the finding of the tone plan check on release 1.1's
+model, from which the ECO starts.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +337,15 @@ unchanged.
        which follow from the 40 MHz construction.
      - ``make tone-plan-check`` (the independent transcription in
        ``model/eht_tone_plan.txt``), ``make tone-plan-bench``, ``tone_plan``
+   * - 30
+     - Release 1.1's tone plan is not the standard's. Its model fails the
+       check against the EHT tables in 263 of 271 RUs (3,888 tones): every
+       26-, 52- and 106-tone RU, the inner 242-tone RUs and every larger RU
+       in their pilots, so an access point could not decode a trigger-based
+       PPDU on such an RU.
+     - high
+     - The EHT tone plan in the specification, the model and the RTL,
+       brought into the routed layout by the ECO of release 1.2.
+     - ``make tone-plan-check`` (fails on release 1.1's model), ``make
+       tone-plan-bench`` (fails on release 1.1's modules), the ``tone_plan``
+       run, and the ECO configuration's sign-off

@@ -130,6 +130,23 @@ lies in a loaded row. The ``tone_plan`` run also uses the copy to check the
 null tones at the tone link. Pilot positions are seen only through the
 model's vectors there, and in the tone plan unit bench below.
 
+Tone plan of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the tone plan because release 1.1's model fails the
+tone plan check (``make tone-plan-check``), which compares the tone class of
+every tone of every RU size code and index of a model with the EHT tables
+as typed in (``model/eht_tone_plan.txt``): 263 of the 271 RUs differ, in
+3,888 tones. Every 26-, 52- and 106-tone RU differs, the inner two 242-tone
+RUs of each subblock and every larger RU in their pilots (runs/eco-tone-plan.rst).
+The check passes on release 1.2's model, and exits with 2 on a table that
+contradicts itself, a line that it cannot read, or a model that it cannot
+load. The change is an ECO, so release 1.1's RTL, testbench and vectors stay
+as they are, and ``eco/tone_plan.patch`` carries release 1.2's RTL, model,
+case generator and testbench to a copy in build/eco/src, where the cases
+are generated again. The ECO configuration (signoff/auklet_tbtx_eco.toml)
+runs the bench, coverage, mutants and the gate-level bench on that copy.
+
 Tone plan unit bench
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -278,12 +295,18 @@ Known weaknesses
   own proof of the whole block does not finish.
 * No run places a ``clk`` reset inside a transfer of refusal counts to
   ``pclk`` (design review case 19).
-* The eleven runs took 37.6 s on an idle machine and 40.6 s in a sign-off
-  run beside two flow runs, against the 40 s that the sign-off command aims
-  at. About 90% of the time is Verilator evaluating the design's many gated
-  clocks, and the PPDUs are paced by the front end.
-* The layout of RUs below 242 tones is the block's own regular layout and
-  was not compared with the standard's RU tables.
+* The eleven runs of release 1.0 took 37.6 s on an idle machine and 40.6 s
+  in a sign-off run beside two flow runs, against the 40 s that the sign-off
+  command aims at. About 90% of the time is Verilator evaluating the
+  design's many gated clocks, and the PPDUs are paced by the front end. The
+  twelve runs of release 1.2 took 22.9 s in the ECO configuration's
+  sign-off of the sources.
+* Release 1.1's layout of RUs below 242 tones, and its 996-tone and inner
+  242-tone pilots, differ from the EHT tone plan (Tone plan of release 1.2
+  below). The tone plan's values are typed in from the standard's tables in
+  one transcription, which the model check, the unit bench and the
+  testbench's own copy all share, so an error in that transcription would
+  pass all three.
 * Idle power is 17.57% of full-load standard-cell power on route-6,
   within half a point of its limit of 18%. Half of it is the free-running
   top of the clock tree, with the tree builder's delay chains, and a third

@@ -2,9 +2,11 @@ Runs
 ====
 
 Every flow run that decided something, newest last. signoff.csv holds the
-main figures of route-13, as ``signoff run --record`` wrote them, which the
-release run of release 1.1, route-14, reproduces from the same flow
-inputs.
+main figures of route-13 for release 1.1's configuration, which the release
+run of release 1.1, route-14, reproduces from the same flow inputs, and
+those of tone-3 for the ECO's configuration, as ``signoff run --record``
+wrote them. The tone runs are the ECO of release 1.2 on release 1.1's
+leakage database. Their RTL commit is that of the patch.
 
 Timing is in the ``func`` mode with 5% derates and the specification's
 clock uncertainty, setup at SS and hold at FF. Setup WNS and hold are the
@@ -16,7 +18,8 @@ area is the standard-cell area at the stage reached, without taps, fill
 and SRAMs. Design area adds the taps and SRAMs, and utilization is the
 design area over the core. The synth-lanes row gives the value of
 ``LANES`` that was kept (1), and its record compares both. A cell is empty
-where the run's record gives no figure.
+where the run's record gives no figure. The tone ECO's global routing
+prints no congestion figures, so its overflow is not given.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +459,63 @@ where the run's record gives no figure.
      - 10,499
      - 56.7
      - release-1.1.rst
+   * - tone-0
+     - add2adf
+     - tone ECO (release 1.1's own netlist)
+     - frozen, placement, routing
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - eco-tone-plan.rst
+   * - tone-1
+     - aa5ec5b
+     - tone ECO, stopped in detailed routing (DRT-0222)
+     - none
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-tone-plan.rst
+   * - tone-2
+     - aa5ec5b
+     - tone ECO
+     - all but record; power and ir stopped on a run name
+     - +11.0
+     - 0
+     - +10.8
+     - not printed
+     - 0
+     - 0
+     - 42,208
+     - 6,536
+     - 10,503
+     - 56.7
+     - eco-tone-plan.rst
+   * - tone-3
+     - aa5ec5b
+     - tone ECO
+     - all, recorded (--record), and the project checks
+     - +11.0
+     - 0
+     - +10.8
+     - not printed
+     - 0
+     - 0
+     - 42,208
+     - 6,536
+     - 10,503
+     - 56.7
+     - eco-tone-plan.rst

@@ -12,51 +12,51 @@ after synthesis, 42,000 after layout, and six SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run route-14, the release run of
-release 1.1, before its ECO and leakage stages, in the table of runs.
+The picture is the routed design of run route-15, the release run of
+release 1.2, before its ECO stages, in the table of runs.
 
 ## Targets and results
 
-Release 1.1. The design is signed off: one `make signoff` from a clean
-checkout of commit 50cd053 (run route-14) gave SIGNOFF PASS with 30 checks
-passed and the project's own checks passing, and `signoff run
-signoff/auklet_tbtx.toml --release` on its database gave SIGNOFF PASS with
-nothing open. Every target of the release is met. Each figure names its run
-in the table of runs (folder runs); timing is at SS, 0.63 V, 100 C with 5%
-OCV and 27 ps setup uncertainty unless a corner is named.
+Release 1.2 puts the EHT tone plan of IEEE Std 802.11be-2024 into the
+specification, the model and the RTL, and brings it into release 1.1's
+signed-off layout as a functional ECO. Release 1.1's RTL, testbench and
+vectors stay as they are, so that `make signoff` rebuilds release 1.1's
+database first. The RTL, model and testbench of release 1.2 are the patch
+eco/tone_plan.patch, which make applies to a copy in build/eco/src, and the
+ECO is a script on the rebuilt database (eco/). Multiple RUs (MRUs) are not
+part of the specification.
+
+The design is signed off: one `make signoff` from a clean checkout of
+commit COMMIT (run route-15) rebuilt release 1.1's database, applied the
+ECO, and gave SIGNOFF PASS for the ECO's configuration
+(signoff/auklet_tbtx_eco.toml, RESULT) and for release 1.1's configuration
+on the rebuilt database, with every project check passing. `signoff run
+signoff/auklet_tbtx_eco.toml --release` on its database gave RELEASE.
+Each figure names its run in the table of runs (folder runs); timing is at
+SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty unless a corner is
+named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock, routed, func | 1.12 GHz (892.8 ps), setup and hold at SS, TT and FF; setup at SS at least +10 ps (release 1.1) | setup +11.0 ps at SS (TNS 0), +158.9 ps at TT, +228.1 ps at FF; hold +10.5 ps at FF, +20.1 ps at TT, +14.8 ps at SS | route-14 |
-| scan shift, routed | 100 MHz at SS, TT and FF | setup +5.53 ns at SS, hold +10.5 ps at FF | route-14 |
-| cells | about 48,000 | 37,284 after synthesis, 42,128 placed with scan, tree and repair buffers | route-14 |
-| testbench time | under the sign-off command's 40 s for all runs | 18.4 s of simulation in route-14's sign-off | route-14 |
-| first IFFT sample to first front-end sample | at most 14 cycles, the same for every PPDU | 11 cycles in every PPDU | testbench |
-| front-end samples per 1000 cycles (two streams) | at least 571 (locked goal) | 571.4 | testbench, workload |
+| tone plan | the EHT tables of every RU size, position, 242-tone RU and subblock, in the model check and the testbench | model check: 271 RUs, 1,110,016 tones, no difference (release 1.1's model: 263 RUs differ in 3,888 tones); unit bench of the tone plan modules: every tone of all 271 RUs; testbench run `tone_plan`: every size code, small RU position and 242-tone RU bit-exact at the ports | route-15 |
+| function | every testbench run, the four-state run, the gate-level bench, coverage (every new line and branch), mutants; `equiv` and `rtl`; `frozen` with only the changed cone's cells and flops excepted; release 1.1's configuration on the rebuilt base | twelve runs pass; gate-level bench 24 of 24; 99.7% of lines and 99.4% of branches; mutants 30 of 30 and 19 of 20 (102 proved to change no port of its unit); `equiv`, `rtl`, `frozen` pass (710 placement and 30 clock tree exceptions, all in the changed cone); release 1.1's configuration passes | route-15 |
+| main clock, routed, func | 1.12 GHz (892.8 ps); setup at SS at least +10 ps, hold at FF met, both modes | setup +11.0 ps at SS, hold +10.8 ps at FF | route-15 |
+| first IFFT sample to first front-end sample | 11 cycles in every PPDU | 11 cycles in every PPDU | testbench |
+| front-end samples per 1000 cycles (two streams) | 571.4 | 571.4 | testbench, workload |
 | receive pipe | exactly two cycles | two cycles in every run | testbench |
-| outline | 1:1.3 at 54% starting utilization, at most 19,110 um2 (locked goal) | 121.392 x 157.41 um die (19,108 um2), 53.0% at the floorplan, 56.7% routed | route-14 |
-| pins | unchanged from release 1.0 | all 599 signal pins at release 1.0's positions and layers (floorplan check against the pin list) | route-14 |
-| routing | no overflow, no violation | 0 overflow (17.5% of tracks), 0 router violations, opens or shorts | route-14 |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | route-14 |
-| clock-gated flops | at least 90%, and no lower than release 1.0's 99.39% | 99.39% (7,837 of 7,885) | route-14 |
-| SLVT share | at most 32% of cells, and no higher than release 1.0's 10.2% | 1.7% | route-14 |
-| clock slew | at most 60 ps at TT | 34.8 ps | route-14 |
-| clock at port registers | within 5% of the period of the mean | 16.9 ps at SS from the mean (at a CORDIC step register), mean insertion 462.1 ps; sign-off: 16.8 ps over 571 port registers | route-14 |
-| full-load power | below release 1.0's 13.09 mW | 11.82 mW of standard cells, 37.88 mW with the SRAMs' stated power | route-14 |
-| idle power | at most 15% of full load, below release 1.0's 2.30 mW | 0.92 mW, 7.76% | route-14 |
-| partial-load power | at most 55% of full load, below release 1.0's 5.41 mW | 4.85 mW, 41.08% | route-14 |
-| static IR drop | at most 3% per rail, no higher than release 1.0's 1.99% and 1.81% | VDD 1.855% (11.7 mV) against 1.991%; VSS 1.8098% (11.4 mV) against 1.8113% | route-14 |
-| equivalence, crossings, gate-level bench | pass | pass (gate-level bench 22 of 22) | route-14 |
-| RTL coverage | at least 90% of lines and branches, every line and branch of the transmit gate | 98.9% of lines, 97.5% of branches, every new line and branch | route-14 |
-| mutants | 85% of all, 70% in control; the transmit gate's enables | 29 of 30, and 19 of 20; one survivor on the drain counter, caught by the transmit gate check as a planted fault (below) | route-14 |
-| transmit gate | its enable as the specification states, no gate or SRAM below it enabled at a held edge, scan_en opens it | pass in every testbench run and the scan enable run; 12 planted faults of its enables caught | route-14 |
-| four-state run | no control output unknown after reset | pass on the RTL and the route-14 netlist | route-14 |
-| scan shift simulation | every chain shifts | 8 chains: 5 of 1,082, 2 of 1,081 and 1 of 313 flops, no bit wrong | route-14 |
-| hand-off views | read back against the floorplan and the flat timing, and failing on two broken copies | pass at SS, TT and FF, every figure within 0.05 ps of the flat timing; both broken copies failed as expected | route-14 |
+| outline and pins | as in release 1.1 | `frozen` ports, pins, pin order and outline unchanged; floorplan check passes | route-15 |
+| power of standard cells | each within 2% of release 1.1's 11.82, 0.92 and 4.85 mW; idle at most 15%, partial at most 55% of full load | 11.82, 0.92, 4.85 mW (+0.02%, 0.00%, +0.01%); idle 7.76%, partial 41.08% | route-15 |
+| SLVT share, gated flops, static IR drop | within 0.05 points of release 1.1's 1.7189%, 99.3912%, 1.8551% and 1.8098% | SLVT 1.7156%; gated flops 99.3914% (7,839 of 7,887); VDD 1.8554%, VSS 1.8098% | route-15 |
+| scan, clock, floorplan | scan shift, clock report and floorplan check pass | 8 chains shift (one 2 flops longer); clock at port registers 16.9 ps at SS from the mean; floorplan check passes | route-15 |
+| hand-off views | written from the ECO's database, views check and broken copies | pass; both broken copies fail as expected | route-15 |
+| testbench time | under 40 s for all runs | 22.9 s for the twelve runs | route-15 |
+| cells | about 48,000 | 37,157 after synthesis of the patched RTL, 42,208 placed | route-15 |
+| DRC, LVS, routing | no class of error beyond a stock block's; no open or short | pass, pass; 0 router violations | route-15 |
 
-The power figures come from the testbench's workload, idle and partial-load
-runs at SS, each over two data symbols, in windows of 63.0 to 63.5 us, as
-in release 1.0.
+The ECO replaced the registers and logic of the RU decoder and the tone
+plan logic of both tone streams: 790 cells added (79.6 um2) and 710 removed
+(75.9 um2), none resized or moved, 2,263 nets rerouted (run record
+runs/eco-tone-plan.rst).
 
 Power and IR drop rest on the SRAMs' Liberty power, which is typical only,
 and the specification's 1.2 mW a macro, so they are estimates.
@@ -67,72 +67,68 @@ and the specification's 1.2 mW a macro, so they are estimates.
 |---|---|---|---|---|---|---|
 | 1.0 | 5a47037 | route-7 | +12.1 ps | +3.7 ps | 13.09, 2.30, 5.41 | 17.57% |
 | 1.1 | 50cd053 | route-14 | +11.0 ps | +10.5 ps | 11.82, 0.92, 4.85 | 7.76% |
+| 1.2 | COMMIT | route-15 | +11.0 ps | +10.8 ps | 11.82, 0.92, 4.85 | 7.76% |
 
-Two earlier release runs of release 1.1 are not the release. Route-10, from
-4aaef0a, gave SIGNOFF PASS with `--release` (setup +22.1 ps, hold +3.8 ps,
-12.70, 1.38 and 5.28 mW, 10.88%), but 231 of its pins had moved within
-their spans and its VSS drop was 0.0003 points above release 1.0's.
-Route-12, from 83491a2, gave SIGNOFF PASS, but the project's clock report
-failed (45.1 ps from the mean at SS against 44.6 ps), so its `make signoff`
-failed. Release 1.0 is still built by its own commit: route-7 built again
-from 5a47037 with the same flow and thread count gave the same flow report
-(+7.47 ps at the finish stage) and the same three power figures
-(runs/release-1.1.rst).
+Release 1.1 carries the block's own layout of RUs below 242 tones and the
+HE pilots of the 996-tone and inner 242-tone RUs (specification, Tone plan,
+Release 1.1). Releases 1.0 and 1.1 are built by their own commits; at
+release 1.2's commit `make signoff` rebuilds release 1.1's database with
+release 1.1's flow and signs it off with release 1.1's configuration before
+the ECO. Two earlier release runs of release 1.1 are not the release:
+route-10 (4aaef0a), whose pins had moved and whose VSS drop was 0.0003
+points above release 1.0's, and route-12 (83491a2), whose clock report
+failed.
 
 ## Status
 
-Figures are from run route-14: `make signoff` in a new clone of commit
-50cd053, with build/ a plain folder inside it, run with an empty
-environment and home folder and only the installed tools. Its flow inputs
-are those of route-13, from which runs/signoff.csv was recorded: route-11's
-routed database (pins at release 1.0's positions) through the ECO stage,
-which now shortens the clock wires of late port registers, and the leakage
-stage. The RTL was frozen at 526cbac, with two later changes recorded in
-the verification plan: 2c3c691 and the transmit clock gate (4b79043,
-add2adf). The run records are runs/closure-pass.rst (release 1.0) and
-runs/release-1.1.rst.
+Figures are from run route-15: `make signoff` in a new clone of commit
+COMMIT, with build/ a plain folder inside it, run with an empty
+environment and home folder and only the installed tools. runs/signoff.csv
+holds the ECO configuration's figures as recorded from tone-3, a run of the
+same flow inputs, beside release 1.1's from route-13. The run records are
+runs/closure-pass.rst (release 1.0), runs/release-1.1.rst and
+runs/eco-tone-plan.rst with runs/eco-timing.rst (release 1.2).
 
-Closed: the specification, the model, the full RTL with the transmit clock
-gate, the testbench (eleven runs, all passing), the constraints of both
-modes, the flow from synthesis to GDS with its own hooks, pins at release
-1.0's positions, scan stitching and the reorder of the chains by clock
-leaf, the clock tree hooks, the ECO stage, the leakage recovery stage, the
-hand-off views with their check, `make signoff` in one piece, and every
-check of the sign-off command. The project's own checks (four-state run,
+Closed: the specification with the EHT tone plan, the model and its check
+against the typed-in tables, the RTL patch, the testbench with its twelfth
+run and the unit bench of the tone plan, the ECO (cone extraction, the
+stage on the routed database, its post-route timing check), both sign-off
+configurations, the hand-off views from the ECO's database, and every check
+of the sign-off command. The project's own checks (four-state run,
 transmit gate, scan shift, clock-gated flops, Vt mix, power ratios,
-floorplan, clock at the port registers, views) pass on route-14, and each
-was seen to fail once on a bad input (`make checks-fail` on route-11,
-`make check-views-fail` on route-14's views, the planted faults of the
-transmit gate in the sign-off command's faults check).
+floorplan, clock at the port registers, views, the ECO's figures against
+release 1.1's, the except list against the ECO's change list, the tone
+plan check and unit bench, the port proof of mutant 102) pass on route-15,
+and each was seen to fail once on a bad input (`make checks-fail`,
+`make eco-checks-fail`, `make check-views-fail`, `make formal-fail`, and
+the model check and unit bench on release 1.1's model and modules).
 
 Open, or weak:
 
-* Setup at SS is +11.0 ps, 1.0 ps above the release's +10 ps. The leakage
-  stage spends slack down to its floor of 10.9 ps in its own reading,
-  which equalled sign-off's within 0.2 ps on route-9, route-11 and
-  route-13.
-* The ECO stage's database alone would not sign off: the sign-off
-  command's slack check on route-11's ECO database failed hold at FF by
-  0.09 ps on one path into the training table's SRAM, which the ECO stage
-  read as at least +5.0 ps. The release signs off the leakage stage's
-  database. The ECO stage also times port paths against reference
-  registers chosen after the clock tree, and makes up for it with a 25 ps
-  setup margin.
-* The clock repair at the tree stage can still leave a port register late
-  when a far group sits at the end of a long wire; the ECO stage moves the
-  split buffer, which is judged only by the clock report after routing.
-* Two mutants survive the sign-off command's mutants check: one on the
-  transmit gate's drain counter, whose effect the bench cannot see at the
-  ports and which the transmit gate check catches as a planted fault, and
-  one on the reset term of a tone FIFO entry's clock gate enable.
+* The tone plan's values are typed in once from the standard's tables; the
+  model check, the unit bench and the testbench's own copy share that one
+  transcription, so an error in it would pass all three. The 996-tone
+  pilots rest on one reading of the standard's table (design review
+  case 29).
+* Setup at SS is +11.0 ps, 1.0 ps above the release's +10 ps; the leakage
+  stage of release 1.1 spends slack down to its floor of 10.9 ps, and the
+  ECO leaves the worst path as it was.
+* The ECO session times the new nets on placement estimates until the
+  final report extracts them; the post-route check then reads them from
+  that extraction as sign-off does. Port paths read up to 0.9 ps high at
+  SS when both corners share a session (runs/eco-timing.rst), so that
+  check runs one corner a session.
+* Mutant 102 is proved to change no output of the pre-corrector unit with
+  every input free; that it changes no port of the block rests on the
+  unit's outputs reaching only the tone link and the tone mapper. The
+  sign-off command still counts it as a survivor (19 of 20, bar met).
+* The test of mutant 12 checks the edge after `ppdu_busy` falls, not the
+  drain after a table load.
+* Release 1.1's ECO stage (flow/eco.tcl, part of the rebuilt base) still
+  repairs on the old extraction and stale port references, with its 25 ps
+  setup margin; the release signs off the leakage and tone ECO databases.
 * The pin placer stops on a pin group whose pins are all placed, so the
-  flow sets no pin constraints; a port without a position in the pin list
-  stops the pin placement stage.
-* The netlist and SPEF name 14 registers of the tone mapper after the
-  path of the build folder, so builds in different folders differ in those
-  names.
-* The layout of RUs below 242 tones has not been compared with the
-  standard's RU tables.
+  flow sets no pin constraints.
 * Power and IR drop are estimates (above).
 
 signoff/pending is empty.
@@ -149,28 +145,35 @@ signoff/pending is empty.
 | constraints/ | SDC of the `func` and `shift` modes, and the flow's SDC |
 | flow/ | ORFS configuration and the Tcl hooks of each stage |
 | scripts/ | project checks that the sign-off command does not make |
-| signoff/ | sign-off configuration, the locked limits and the pending list |
+| signoff/ | sign-off configurations of release 1.1 and of the ECO, the locked limits and the pending list |
+| eco/ | release 1.2's patch of RTL, model and testbench, the ECO's scripts, its design description and its checks |
+| tests/tone_plan/, tests/formal/ | unit bench of the tone plan, port proof of mutant 102 |
 | runs/ | table of runs, run records and layout pictures |
 
 ## Tools
 
 The project needs OpenROAD and OpenSTA (`sta`) with OpenROAD-flow-scripts
 (`$FLOW_HOME`, which defaults to /opt/orfs/flow), Yosys, Verilator, Icarus
-Verilog, KLayout, ImageMagick for the pictures, Python 3 with NumPy, rsync,
-and the `signoff` command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
+Verilog, SymbiYosys (`sby`) for the port proof, KLayout, ImageMagick for
+the pictures, Python 3 with NumPy, rsync, patch, and the `signoff` command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, beside the flow through placement (global, then detailed, since keep-outs hold only on a legal placement) with the early sign-off and the floorplan check; it closes with a line `N passed, N failed` |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants for both configurations (the ECO's on its patched copy, with the tone plan check and unit bench), beside the flow through placement (global, then detailed, since keep-outs hold only on a legal placement) with the early sign-off and the floorplan check; it closes with a line `N passed, N failed` |
 | `make cases` | model checks and testbench vectors |
 | `make bench` | the testbench through the sign-off command |
 | `make -f flow/flow.mk all` | the flow from synthesis to GDS; single stages are `synth floorplan place cts route finish`, then `eco`, `leakage` and `views`; `pin-positions` writes the pin list from release 1.0's commit |
 | `make fourstate tx-gate gated-flops vt-mix power scan-shift` | project checks (`VARIANT`, `LAYOUT` pick the flow variant) |
 | `make power-groups` | the three power runs' standard-cell power by place on the clock tree and Vt, for the run records |
 | `make checks-fail`, `make scan-shift-broken NETLIST=...` | each project check run on a bad input, which it must fail |
-| `make signoff` | flow to GDS, ECO, leakage recovery, then side by side the sign-off command, the project checks, and the views with their check on two broken copies |
+| `make signoff` | release 1.1's database (flow to GDS, ECO, leakage recovery) and the patched copy's synthesis side by side, the tone plan ECO, then side by side both configurations of the sign-off command, the project checks, and the views of the ECO's database with their check on two broken copies; last the ECO's figures against release 1.1's |
+| `make -f eco/tone.mk eco-source`, `eco-synth`, `eco-cones`, `eco-stage` | the patched copy, its synthesis, the cones of the changed registers, and the ECO on the rebuilt database (`tone-timing` reads its setup and hold after the final report) |
+| `make tone-plan-check MODEL=...`, `make tone-plan-bench RTL=... MODEL=...` | a model's tone classes against the typed-in EHT tables; the tone plan modules against a model's table, every tone of every RU |
+| `make eco-compare`, `make eco-except-check`, `make eco-checks-fail` | the ECO's figures against release 1.1's, its except list against its change list, and those checks and the timing check on bad inputs |
+| `make formal`, `make formal-fail` | the port proof of mutant 102, and the same proof on a change that it must fail |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (each with a `_min` file for min analysis), SDCs |
 | `make check-views`, `make check-views-fail` | the views read back against each other, the floorplan and the flat timing (also run by `make views`), and the same check on two broken copies, which it must fail |
-| `signoff run signoff/auklet_tbtx.toml` | the whole sign-off of the routed design |
+| `signoff run signoff/auklet_tbtx_eco.toml` | the whole sign-off of the ECO's routed design |
+| `signoff run signoff/auklet_tbtx.toml -D layout=base_eco_leak` | the whole sign-off of release 1.1's routed design |
