@@ -134,14 +134,15 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 # side by side (about 17 threads at their peak).
 signoff:
 	$(MAKE) -j2 signoff-base-flow eco-cones
-	$(MAKE) -f eco/tone.mk eco-stage TONE_BASE=$(SIGNOFF_VARIANT)
+	$(MAKE) -j1 -f eco/tone.mk eco-stage TONE_BASE=$(SIGNOFF_VARIANT)
 	$(MAKE) -k -j4 signoff-run signoff-base-run signoff-checks views-checked; status=$$?; \
 		$(MAKE) eco-compare eco-except-check eco-checks-fail && exit $$status
 
+# The flow's stages run one after the other, whatever the job count above.
 signoff-base-flow:
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) leakage
+	$(MAKE) -j1 -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) all
+	$(MAKE) -j1 -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
+	$(MAKE) -j1 -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) leakage
 
 signoff-run:
 	signoff run $(ECO_CONFIG) -j 6 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) \

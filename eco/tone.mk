@@ -37,7 +37,7 @@ eco-source:
 
 # the patched RTL through the flow's own synthesis, in a build of its own
 eco-synth: eco-source
-	$(MAKE) -C $(ECO_SOURCE) -f flow/flow.mk FLOW_WORK=$(ECO_FLOW) FLOW_VARIANT=base synth
+	$(MAKE) -j1 -C $(ECO_SOURCE) -f flow/flow.mk FLOW_WORK=$(ECO_FLOW) FLOW_VARIANT=base synth
 
 eco-cones: eco-synth
 	python3 $(ECO_ROOT)/eco/cones.py --netlist $(ECO_SYNTH) \
@@ -73,7 +73,7 @@ tone-timing:
 	done
 
 eco: eco-cones
-	$(MAKE) -f $(ECO_ROOT)/eco/tone.mk eco-stage
+	$(MAKE) -j1 -f $(ECO_ROOT)/eco/tone.mk eco-stage
 
 # the ECO's figures against release 1.1's
 .PHONY: eco-compare
