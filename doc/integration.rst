@@ -8,27 +8,26 @@ ASAP7 at 1.12 GHz and handed to the level above as the views below. What is
 seen at its ports and registers is specified in the Auklet-TBTX interface
 description, and its function in the Auklet-TBTX specification.
 
-Figures measured on a layout come from run route-14 of the table of runs,
-the release run of release 1.1, whose ``make signoff`` passed. Each stands
-in one table, and the table names the run. Route-13 ran the same ECO and
-leakage stages in another folder, on the routed database of route-11,
-which route-14's flow rebuilt with the same cells and wires. Apart from the
-build folder in 14 register names (Views), its final DEF, netlist and SPEF
-are those of route-14, and its sign-off gave the same timing, clock
-arrival, IR drop and DRC figures. The three power runs were made on
-route-14 alone.
+Figures measured on a layout come from run route-16 of the table of runs,
+the release run of release 1.2, whose ``make signoff`` passed. Each stands
+in one table, and the table names the run. Release 1.2 is release 1.1's
+layout with the EHT tone plan brought in by a functional ECO
+(Auklet-TBTX specification, Tone plan): the RU decoder's registers and
+logic and the tone plan logic of both tone streams were replaced, 790
+cells added and 710 removed, and every other cell, the clock tree, the
+pins, the outline and the supply grid kept (the sign-off command's
+``frozen`` check). The views are written from the ECO's database.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/views`` from the final
-database of the flow. For route-14 this is the database of the leakage
-stage, which follows the ECO stage and changes only the threshold voltage
-of cells on paths with slack, so it keeps every cell's footprint and every
-wire of the ECO stage. The names of 14 registers of the tone mapper
-(``u_tone_map.u_ru.small_first`` and ``small_last``) carry the path of the
-build folder in the netlist and the SPEF, so they differ between builds in
-different folders.
+database of the flow. For route-16 this is the database of the tone plan ECO,
+which follows release 1.1's ECO and leakage stages. Release 1.1 named 14
+registers of the tone mapper after the path of the build folder; their
+successors in release 1.2 (``u_tone_map.u_ru.small_first`` and
+``small_last``) have plain names, so the views no longer depend on the
+folder of the build.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +82,7 @@ Inside the block, signals are routed on M2 to M7 and the supply mesh uses M8
 and M9. Signal pins are on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the M9 straps (Power grid).
 
-.. list-table:: Outline, route-14
+.. list-table:: Outline, route-16
    :header-rows: 1
 
    * - item
@@ -98,8 +97,10 @@ north and south edges. The supply pins are the M9 straps (Power grid).
 The outline, the pin layers and sizes and the pin regions are the same as in
 release 1.0 (route-7). Every signal pin is also at release 1.0's position,
 because the flow places each pin from release 1.0's own pin placement
-(Auklet-TBTX floorplan, Pins). In the abstract and the DEF of route-14 each
-of the 599 signal pins has the layer and centre of that list. A level above
+(Auklet-TBTX floorplan, Pins). In the abstract and the DEF of route-16 each
+of the 599 signal pins has the layer and centre of that list, and the
+sign-off command's ``frozen`` check found the pins and their order as in
+release 1.1. A level above
 that was routed to release 1.0's abstract therefore needs no new pin
 routing.
 
@@ -108,7 +109,7 @@ south-west corner, in y on the west and east edges and in x on the north and
 south edges. The regions are those of the floorplan (Auklet-TBTX floorplan,
 Pins).
 
-.. list-table:: Pins, route-14
+.. list-table:: Pins, route-16
    :header-rows: 1
 
    * - edge
@@ -213,7 +214,7 @@ clock, with the SRAM clock pins left out. The last column gives how far the
 port registers lie from that mean (571 on ``clk`` and 80 on ``pclk`` in
 ``func``).
 
-.. list-table:: Clock arrival, route-14
+.. list-table:: Clock arrival, route-16
    :header-rows: 1
 
    * - clock
@@ -231,11 +232,11 @@ port registers lie from that mean (571 on ``clk`` and 80 on ``pclk`` in
    * - ``clk``
      - FF
      - 277.8
-     - 11.1
+     - 11.2
    * - ``pclk``
      - SS
-     - 168.5
-     - 7.4
+     - 168.6
+     - 7.3
    * - ``pclk``
      - TT
      - 123.1
@@ -243,7 +244,7 @@ port registers lie from that mean (571 on ``clk`` and 80 on ``pclk`` in
    * - ``pclk``
      - FF
      - 98.2
-     - 4.6
+     - 4.5
 
 The mean insertion of ``clk`` at SS is 118.9 ps longer than in release 1.0
 (route-7), so a clock tree of the level above that was balanced to release
@@ -348,12 +349,13 @@ has no timed path.
 
 The next table gives the slack that the block leaves inside its share of
 the period, for the worst pin of each group. Each figure is read from the
-sign-off timing of route-14, as the worst slack among the endpoints whose
+sign-off timing of route-16, as the worst slack among the endpoints whose
 worst path starts at an input of the group or ends at one of its outputs.
 Hold is the same in both modes, and the scan outputs have their hold
-figure from ``shift``.
+figure from ``shift``. ``scripts/port_slack.py`` reads the table from the
+sign-off command's slack lists.
 
-.. list-table:: Worst slack of the port paths, route-14
+.. list-table:: Worst slack of the port paths, route-16
    :header-rows: 1
 
    * - ports
@@ -361,65 +363,65 @@ figure from ``shift``.
      - setup, ``shift``, SS (ps)
      - hold, FF (ps)
    * - encoder link, inputs
-     - 213.5
-     - 5,680.7
-     - 13.9
+     - 213.7
+     - 5,680.9
+     - 14.3
    * - encoder link, outputs
-     - 188.2
-     - 5,671.0
-     - 75.8
+     - 193.6
+     - 5,671.6
+     - 75.5
    * - PPDU control, input
-     - 260.6
-     - 5,727.8
-     - 22.1
+     - 267.5
+     - 5,734.7
+     - 19.0
    * - PPDU control, output
-     - 205.5
-     - 5,688.3
-     - 78.9
+     - 208.1
+     - 5,686.1
+     - 78.6
    * - APB, inputs
-     - 5,798.2
-     - 5,798.2
-     - 11.1
+     - 5,796.5
+     - 5,796.5
+     - 11.5
    * - APB, outputs
-     - 5,727.5
-     - 5,727.5
-     - 61.1
+     - 5,727.4
+     - 5,727.4
+     - 61.6
    * - IFFT tone link, inputs
-     - 19.6
-     - 5,526.8
-     - 22.6
+     - 19.7
+     - 5,526.9
+     - 23.1
    * - IFFT tone link, outputs
-     - 168.7
-     - 5,675.9
-     - 50.8
+     - 168.6
+     - 5,675.8
+     - 50.3
    * - IFFT sample link and flush, inputs
-     - 185.9
-     - 5,693.1
-     - 10.5
+     - 186.0
+     - 5,693.2
+     - 11.1
    * - IFFT sample link and flush, outputs
-     - 64.1
-     - 5,586.9
-     - 117.3
+     - 63.9
+     - 5,581.9
+     - 116.7
    * - front-end output
      - 206.4
      - 5,763.6
-     - 44.9
+     - 44.4
    * - receive bus in
-     - 84.3
-     - 5,551.5
-     - 14.1
+     - 84.4
+     - 5,551.6
+     - 14.6
    * - receive bus out
-     - 306.6
-     - 5,773.8
-     - 51.3
+     - 306.5
+     - 5,773.7
+     - 50.8
    * - scan chains 0 to 6, inputs
-     - 252.3
-     - 5,716.6
-     - 12.8
+     - 252.4
+     - 5,716.8
+     - 13.3
    * - scan chains 0 to 6, outputs
      -
      - 5,760.3
-     - 66.5
+     - 66.0
    * - scan chain 7, input
      - 5,808.8
      - 5,808.8
@@ -429,12 +431,12 @@ figure from ``shift``.
      - 5,778.3
      - 76.5
    * - ``rst_n``, against its bound
-     - 824.4
-     - 5,586.9
+     - 819.8
+     - 5,581.9
      -
    * - ``presetn``, against its bound
-     - 846.5
-     - 5,762.1
+     - 846.6
+     - 5,761.7
      -
 
 The bound of each reset is one ``clk`` period in ``func`` and 10 ns in
@@ -457,9 +459,10 @@ the block.
 core's lower-left corner, which lies 1.08 um inside the die, and leaves
 9.6 um between the VSS and the VDD strap of a pair. The pattern repeats every
 21.6 um with VSS first. Positions are strap centres in um from the die's
-south-west corner. The straps of route-14 are those of release 1.0.
+south-west corner. The straps of route-16 are those of release 1.0, since
+neither release 1.1 nor the ECO of release 1.2 changed the grid.
 
-.. list-table:: Supply straps, route-14
+.. list-table:: Supply straps, route-16
    :header-rows: 1
 
    * - layer
@@ -492,7 +495,7 @@ full-load power of the table under Power. The drops of the levels add, so
 the specification's limit of 3% per rail is shared, and the grid of the
 level above must keep its own drop to these pins within the last column.
 
-.. list-table:: Static IR drop, route-14
+.. list-table:: Static IR drop, route-16
    :header-rows: 1
 
    * - rail
@@ -639,7 +642,7 @@ defines them. The totals add the SRAMs' power from their views and the
 specification's 1.2 mW a macro, and the leakage column holds the SRAMs'
 leakage as well.
 
-.. list-table:: Power at SS, route-14
+.. list-table:: Power at SS, route-16
    :header-rows: 1
 
    * - run
@@ -685,7 +688,7 @@ The block has eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7
 on ``pclk``, and no chain crosses between the clocks. Every register is on a
 chain except the four flops of the two reset synchronizers.
 
-.. list-table:: Scan chains, route-14
+.. list-table:: Scan chains, route-16
    :header-rows: 1
 
    * - chain
@@ -697,7 +700,7 @@ chain except the four flops of the two reset synchronizers.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 1,082
+     - 1,084
      - 11.148
      - 29.100
    * - 1
@@ -757,8 +760,8 @@ with ``scan_en`` high.
 stores the bit at ``scan_in[i]`` as it is, and flop k of the chain holds it
 inverted k - 1 times. In a chain of N flops the bit reaches ``scan_out[i]``
 after shift edge N, inverted N times. It therefore leaves chains 0, 1, 2, 4
-and 5 (1,082 flops) as it entered and chains 3, 6 and 7 (1,081 and 313
-flops) as its complement. Test patterns must be mapped through these
+and 5 (1,084 and 1,082 flops) as it entered and chains 3, 6 and 7 (1,081
+and 313 flops) as its complement. Test patterns must be mapped through these
 inversions.
 
 The order of the flops along each chain is the one in the delivered netlist,
@@ -766,7 +769,7 @@ traced from ``scan_in[i]`` through these SI and QN pins. It cannot be
 inferred from placement. The chains are stitched by location after the
 first global placement, and the flow reorders them after the clock tree so
 that the flops below one clock gate follow each other, leaf by leaf
-(``flow/scan_reorder.tcl``). The netlist of route-14 carries the reordered
+(``flow/scan_reorder.tcl``). The netlist of route-16 carries the reordered
 chains. The reorder keeps each chain's ports, clock and flops and changes
 only their order. The first stage of every synchronizer stays directly
 ahead of its second stage.
@@ -794,7 +797,7 @@ that is built for slew and load only. Both are constant in each timed mode,
 so the block's sign-off times no path from them. The level above therefore
 changes them only while both clocks are stopped, or times the change itself
 from the netlist and the SPEF. ``scan_mode`` also has a buffer halfway to
-each load that lies more than 50 um from its port buffer, which in route-14
+each load that lies more than 50 um from its port buffer, which in route-16
 are the ``scan_out`` gates of chains 1, 2, 4, 5, 6 and 7.
 
 A capture cycle (``scan_en`` low, ``scan_mode`` high) uses the functional
@@ -815,18 +818,18 @@ the block's timing models do not rest on these views. The standard-cell
 power and its shares rest on them only through the loads and slews at the
 SRAM pins.
 
-.. list-table:: SRAM paths, route-14 (estimates)
+.. list-table:: SRAM paths, route-16 (estimates)
    :header-rows: 1
 
    * - paths
      - setup, ``func``, SS (ps)
      - hold, FF (ps)
    * - into the SRAMs
-     - 242.6
-     - 11.7
+     - 239.8
+     - 11.1
    * - out of the SRAMs
-     - 523.3
-     - 96.5
+     - 522.7
+     - 96.6
 
 Known weaknesses
 ----------------
@@ -870,17 +873,17 @@ Known weaknesses
   hold on ``apb_pwdata`` and ``ifft_smp_data`` (Port timing).
 * The leakage stage spends setup slack down to its own floor, so the worst
   setup slack inside the block is 11.0 ps at SS.
-* The worst hold slack inside the block is 10.9 ps at FF, from
+* The worst hold slack inside the block is 10.8 ps at FF, from
   ``u_ctrl.u_sync_cnt.q`` to the scan input of ``u_ctrl.cnt_req``.
-* The layout of RUs below 242 tones is the block's own regular layout. It
-  has not been compared with the standard's RU tables.
+* The tone plan is the EHT plan as typed in from the standard's tables.
+  The model check, the tone plan's unit bench and the testbench share that
+  one transcription, so an error in it would pass all three (Auklet-TBTX
+  verification, Known weaknesses). Multiple RUs (MRUs) are not supported.
 * The DRC deck ran on part of the die, and the layout carries the markers
   that stock blocks carry too (table above).
 * The scan-shift simulation is two-state and has no delays.
-* Two mutants survive the sign-off mutants check (Auklet-TBTX
-  verification, Known weaknesses). Mutant 12 inverts a bit of the transmit
-  gate's drain counter, which changes only when the transmit clock stops,
-  and the transmit gate check catches the same change. Mutant 102 holds
-  the reset term of a tone FIFO entry's clock gate enable at 0
-  (``rtl/tbtx_fifo_tone.v``). The entry has no reset and is read only
-  after a write, so no port shows the change.
+* One mutant survives the sign-off mutants check (Auklet-TBTX verification,
+  Surviving mutants). Mutant 102 holds the reset term of a tone FIFO
+  entry's clock gate enable at 0 (``tbtx_fifo_tone.v``). A proof at the
+  ports of the pre-corrector, with every input free, shows that it changes
+  none of them.
