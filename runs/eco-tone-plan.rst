@@ -54,7 +54,7 @@ Synthesis of the patched copy with the flow's own settings gives 37,157
 cells (release 1.1: 37,284) and 7,891 registers (7,889). The 14 registers
 that release 1.1 named after a function's result, with the build folder in
 the name, are now ``small_first[0..7]`` and ``small_last[0..7]`` (16, with
-no constant bit). The patched copy was synthesized in /work/main's build
+no constant bit). The patched copy was synthesized in the project's build
 folder and in a clone elsewhere; the netlists differ only in the source
 attributes, and the cone lists that the ECO reads are equal byte for byte.
 
