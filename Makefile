@@ -117,7 +117,10 @@ formal-fail: $(FORMAL_OUT)/clean.json $(FORMAL_OUT)/write_stuck.json
 	cd $(FORMAL_OUT) && sby -f precorr.sby write_stuck
 
 # layout pictures for runs/ and the README, from the flow's full-size images
-runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/base/%.png
+# of the ECO's database (make -f flow/flow.mk FLOW_VARIANT=base_eco_leak_tone
+# route-image)
+PICTURE_VARIANT ?= base_eco_leak_tone
+runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/$(PICTURE_VARIANT)/%.png
 	convert $< -resize 400x -colors 64 $@
 
 # full sign-off from a clean checkout: release 1.1's database (the flow to

@@ -834,39 +834,43 @@ SRAM pins.
 Known weaknesses
 ----------------
 
-.. list-table:: Sign-off, route-14
+.. list-table:: Sign-off, route-16
    :header-rows: 1
 
    * - item
      - result
    * - verdict
-     - SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen,
-       antenna, rebuilt, levels)
+     - SIGNOFF PASS for the ECO's configuration, 30 checks passed and 4 not
+       applicable (antenna, rebuilt, levels, faults); SIGNOFF PASS for
+       release 1.1's configuration on the rebuilt release 1.1 database, 30
+       passed
    * - ``make signoff``
-     - ended with exit 0 after the flow, the ECO and leakage stages, the
-       sign-off command, the project checks, the clock report, the
-       floorplan check and the views
+     - ended with exit 0 after release 1.1's flow, ECO and leakage stages,
+       the patched copy's synthesis, the tone plan ECO and its timing
+       check, both sign-off runs, the project checks and the views
    * - ``signoff run --release``
-     - SIGNOFF PASS on route-14's database, in the same clone and empty
-       environment, with nothing open
+     - SIGNOFF PASS for the ECO's configuration on route-16's database, in
+       the same clone and empty environment, with nothing open
+   * - frozen
+     - ports, pins, pin order, outline, clock tree and placement as in
+       release 1.1 but for the changed cone: 790 cells added, 710 removed,
+       none resized or moved
    * - goals
      - all met, with 571.4 front-end samples per 1000 cycles against at
        least 571
-   * - faults
-     - each of the twelve planted faults of the transmit gate's enables
-       failed the transmit gate check
    * - project checks
      - four-state outputs, transmit gate, clock gating (99.4% of flops),
-       Vt mix (1.7% SLVT), scan shift, power shares, floorplan and views
-       checks passed, and both broken copies of the views failed the views
-       check
+       Vt mix (1.7% SLVT), scan shift, power shares, floorplan, tone plan
+       check and unit bench, the port proof of mutant 102, the ECO's
+       figures against release 1.1's and the views checks passed, and both
+       broken copies of the views failed the views check
    * - clock report
      - passed at SS and FF on both clocks, with every port register of
        ``clk`` within 16.9 ps (SS) and 9.8 ps (FF) of the mean of the port
        registers, against a limit of 44.6 ps
    * - DRC
      - no violation in the judged rules, with the deck run on 42 of the
-       die's 208 windows, and 14,757 markers in 17 rules that stock blocks
+       die's 208 windows, and 14,924 markers in 17 rules that stock blocks
        break too
 
 * The smallest port margins are in setup on ``ifft_tone_ready`` and in

@@ -170,8 +170,9 @@ foreach base $kept {
   }
 }
 
-# added registers: scan flops on a sibling's clock leaf and scan enable,
-# each in the chain position of a removed register, or after the last one
+# added registers: scan flops on the clock leaf of a removed register under
+# the same gate, else of a sibling, each in the chain position of a removed
+# register, or after the last one
 set removed_sorted [lsort $removed]
 set clock_donors {}
 

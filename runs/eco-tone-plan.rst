@@ -144,3 +144,87 @@ and after its repair, which changed nothing. The post-route check read
 setup +11.00 ps at SS and hold +10.79 ps at FF, and sign-off read +11.004
 and +10.794 ps. The paths into the ECO's registers have +42.39 ps of setup
 and +15.98 ps of hold, those out of them +27.16 ps of setup.
+
+Release run
+-----------
+
+Route-15, the first ``make signoff`` from a clean clone (9d31d2f),
+stopped after two minutes: the top-level make ran the flow's stages with
+two jobs, so the floorplan and placement stages ran at once and the
+placement stage stopped on the floorplan's log
+(``mv: cannot stat .../2_1_floorplan.tmp.log``). The flow's stages and the
+patched copy's synthesis now run with one job each.
+
+Route-16 is one ``make signoff`` in a new clone of f144864, with build/ a
+plain folder inside it, run with an empty environment and home folder. It
+ended with exit 0 after 89 minutes:
+
+::
+
+   SIGNOFF PASS auklet_tbtx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS auklet_tbtx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   FIGURE tone_setup_slow_ps 11.00 (into the ECO's registers 42.39, from them 27.16)
+   FIGURE tone_hold_fast_ps 10.79 (into the ECO's registers 15.98, from them 15.98)
+   ECO COMPARE PASS
+   FROZEN EXCEPT PASS
+   ECO CHECKS FAIL AS EXPECTED
+
+``signoff run signoff/auklet_tbtx_eco.toml --release`` on its database, in
+the same clone and environment, gave ``SIGNOFF PASS auklet_tbtx_eco: 30
+passed`` with nothing open. CI (``.ci/run`` in a clean clone with an empty
+home folder) passed all five of its parts in 9.5 minutes.
+
+Its rebuilt release 1.1 database differs from the one in the project's own
+build only in the 14 registers that release 1.1 named after the build
+folder, and its ECO database equals tone-3's: the same netlist byte for
+byte, and the same DEF and SPEF but for their dates. The figures of tone-3
+above are therefore route-16's as well, and the ECO configuration's record
+check, against runs/signoff.csv from tone-3, passed. Only the testbench's
+figures moved with the resets after the drain that the testbench gained
+after tone-3: mutants 30 of 30 (tone-3: 29 of 30) and 23.1 s of simulation
+for the twelve runs.
+
+.. list-table:: Release 1.1 (route-14) against release 1.2 (route-16)
+   :header-rows: 1
+
+   * - figure
+     - route-14
+     - route-16
+   * - setup at SS, hold at FF
+     - +11.0 ps, +10.5 ps
+     - +11.0 ps, +10.8 ps
+   * - standard-cell power, workload, idle, partial
+     - 11.816, 0.917, 4.854 mW
+     - 11.818, 0.917, 4.855 mW
+   * - idle and partial shares
+     - 7.76%, 41.08%
+     - 7.76%, 41.08%
+   * - SLVT share
+     - 1.7189%
+     - 1.7156%
+   * - clock-gated flops
+     - 99.3912% (7,837 of 7,885)
+     - 99.3914% (7,839 of 7,887)
+   * - IR drop, VDD and VSS
+     - 1.8551%, 1.8098%
+     - 1.8554%, 1.8098%
+   * - clock at the port registers, SS
+     - 16.9 ps from the mean
+     - 16.9 ps from the mean
+   * - placed cells, cell area
+     - 42,128, 6,532.35 um2
+     - 42,208, 6,536.05 um2
+   * - coverage, lines and branches
+     - 98.9%, 97.5%
+     - 99.7%, 99.4%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - scan chains
+     - 5 of 1,082, 2 of 1,081, 1 of 313
+     - 1 of 1,084, 4 of 1,082, 2 of 1,081, 1 of 313
+
+Not checked: the tone plan against the standard's own document, which the
+project does not hold (the values are typed in once, design review case
+29); the ECO's global routing prints no congestion figures; mutant 102
+rests on a proof at the pre-corrector's ports, not the block's.

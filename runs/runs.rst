@@ -519,3 +519,33 @@ prints no congestion figures, so its overflow is not given.
      - 10,503
      - 56.7
      - eco-tone-plan.rst
+   * - route-15
+     - aa5ec5b
+     - floorplan (stopped)
+     - none
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-tone-plan.rst
+   * - route-16
+     - aa5ec5b
+     - tone ECO
+     - all for both configurations, the project checks, and --release
+     - +11.0
+     - 0
+     - +10.8
+     - not printed
+     - 0
+     - 0
+     - 42,208
+     - 6,536
+     - 10,503
+     - 56.7
+     - eco-tone-plan.rst

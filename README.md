@@ -12,8 +12,8 @@ after synthesis, 42,000 after layout, and six SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run route-14, the release run of
-release 1.1, before its ECO and leakage stages, in the table of runs.
+The picture is the routed design of run route-16, the release run of
+release 1.2, after its tone plan ECO, in the table of runs.
 
 ## Targets and results
 
@@ -26,31 +26,34 @@ eco/tone_plan.patch, which make applies to a copy in build/eco/src, and the
 ECO is a script on the rebuilt database (eco/). Multiple RUs (MRUs) are not
 part of the specification.
 
-Release 1.2 is not signed off yet. The figures below are those of run
-tone-3, the ECO on release 1.1's rebuilt leakage database, whose sign-off of
-the ECO configuration (signoff/auklet_tbtx_eco.toml) gave SIGNOFF PASS with
-29 checks passed and whose project checks passed. The release run of one
-commit, route-15, has not finished.
+The design is signed off: one `make signoff` from a clean checkout of
+commit f144864 (run route-16) rebuilt release 1.1's database, applied the
+ECO, and gave SIGNOFF PASS for the ECO's configuration
+(signoff/auklet_tbtx_eco.toml, 30 checks passed, `record` and `frozen`
+among them) and for release 1.1's configuration on the rebuilt database
+(30 passed), with every project check passing. `signoff run
+signoff/auklet_tbtx_eco.toml --release` on its database, in the same clone
+and environment, gave SIGNOFF PASS with nothing open.
 Each figure names its run in the table of runs (folder runs); timing is at
 SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty unless a corner is
 named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| tone plan | the EHT tables of every RU size, position, 242-tone RU and subblock, in the model check and the testbench | model check: 271 RUs, 1,110,016 tones, no difference (release 1.1's model: 263 RUs differ in 3,888 tones); unit bench of the tone plan modules: every tone of all 271 RUs; testbench run `tone_plan`: every size code, small RU position and 242-tone RU bit-exact at the ports | tone-3 |
-| function | every testbench run, the four-state run, the gate-level bench, coverage (every new line and branch), mutants; `equiv` and `rtl`; `frozen` with only the changed cone's cells and flops excepted; release 1.1's configuration on the rebuilt base | twelve runs pass; gate-level bench 24 of 24; 99.7% of lines and 99.4% of branches; mutants 30 of 30 and 19 of 20 (102 proved to change no port of its unit); `equiv`, `rtl`, `frozen` pass (710 placement and 30 clock tree exceptions, all in the changed cone); release 1.1's configuration on the rebuilt base is run by route-15 | tone-3 |
-| main clock, routed, func | 1.12 GHz (892.8 ps); setup at SS at least +10 ps, hold at FF met, both modes | setup +11.0 ps at SS, hold +10.8 ps at FF | tone-3 |
+| tone plan | the EHT tables of every RU size, position, 242-tone RU and subblock, in the model check and the testbench | model check: 271 RUs, 1,110,016 tones, no difference (release 1.1's model: 263 RUs differ in 3,888 tones); unit bench of the tone plan modules: every tone of all 271 RUs; testbench run `tone_plan`: every size code, small RU position and 242-tone RU bit-exact at the ports | route-16 |
+| function | every testbench run, the four-state run, the gate-level bench, coverage (every new line and branch), mutants; `equiv` and `rtl`; `frozen` with only the changed cone's cells and flops excepted; release 1.1's configuration on the rebuilt base | twelve runs pass; gate-level bench 24 of 24; 99.7% of lines and 99.4% of branches; mutants 30 of 30 and 19 of 20 (102 proved to change no port of its unit); `equiv`, `rtl`, `frozen` pass (710 placement and 30 clock tree exceptions, all in the changed cone); release 1.1's configuration passes on the rebuilt base | route-16 |
+| main clock, routed, func | 1.12 GHz (892.8 ps); setup at SS at least +10 ps, hold at FF met, both modes | setup +11.0 ps at SS, hold +10.8 ps at FF | route-16 |
 | first IFFT sample to first front-end sample | 11 cycles in every PPDU | 11 cycles in every PPDU | testbench |
 | front-end samples per 1000 cycles (two streams) | 571.4 | 571.4 | testbench, workload |
 | receive pipe | exactly two cycles | two cycles in every run | testbench |
-| outline and pins | as in release 1.1 | `frozen` ports, pins, pin order and outline unchanged; floorplan check passes | tone-3 |
-| power of standard cells | each within 2% of release 1.1's 11.82, 0.92 and 4.85 mW; idle at most 15%, partial at most 55% of full load | 11.82, 0.92, 4.85 mW (+0.02%, 0.00%, +0.01%); idle 7.76%, partial 41.08% | tone-3 |
-| SLVT share, gated flops, static IR drop | within 0.05 points of release 1.1's 1.7189%, 99.3912%, 1.8551% and 1.8098% | SLVT 1.7156%; gated flops 99.3914% (7,839 of 7,887); VDD 1.8554%, VSS 1.8098% | tone-3 |
-| scan, clock, floorplan | scan shift, clock report and floorplan check pass | 8 chains shift (one 2 flops longer); clock at port registers 16.9 ps at SS from the mean; floorplan check passes | tone-3 |
-| hand-off views | written from the ECO's database, views check and broken copies | not yet written from the ECO's database | route-15 |
-| testbench time | under 40 s for all runs | 22.9 s for the twelve runs | tone-3 |
-| cells | about 48,000 | 37,157 after synthesis of the patched RTL, 42,208 placed | tone-3 |
-| DRC, LVS, routing | no class of error beyond a stock block's; no open or short | pass, pass; 0 router violations | tone-3 |
+| outline and pins | as in release 1.1 | `frozen` ports, pins, pin order and outline unchanged; floorplan check passes | route-16 |
+| power of standard cells | each within 2% of release 1.1's 11.82, 0.92 and 4.85 mW; idle at most 15%, partial at most 55% of full load | 11.82, 0.92, 4.85 mW (+0.02%, 0.00%, +0.01%); idle 7.76%, partial 41.08% | route-16 |
+| SLVT share, gated flops, static IR drop | within 0.05 points of release 1.1's 1.7189%, 99.3912%, 1.8551% and 1.8098% | SLVT 1.7156%; gated flops 99.3914% (7,839 of 7,887); VDD 1.8554%, VSS 1.8098% | route-16 |
+| scan, clock, floorplan | scan shift, clock report and floorplan check pass | 8 chains shift (one 2 flops longer); clock at port registers 16.9 ps at SS from the mean; floorplan check passes | route-16 |
+| hand-off views | written from the ECO's database, views check and broken copies | views check passes at SS, TT and FF; both broken copies fail as expected | route-16 |
+| testbench time | under 40 s for all runs | 23.1 s for the twelve runs | route-16 |
+| cells | about 48,000 | 37,157 after synthesis of the patched RTL, 42,208 placed | route-16 |
+| DRC, LVS, routing | no class of error beyond a stock block's; no open or short | pass, pass; 0 router violations | route-16 |
 
 The ECO replaced the registers and logic of the RU decoder and the tone
 plan logic of both tone streams: 790 cells added (79.6 um2) and 710 removed
@@ -66,6 +69,7 @@ and the specification's 1.2 mW a macro, so they are estimates.
 |---|---|---|---|---|---|---|
 | 1.0 | 5a47037 | route-7 | +12.1 ps | +3.7 ps | 13.09, 2.30, 5.41 | 17.57% |
 | 1.1 | 50cd053 | route-14 | +11.0 ps | +10.5 ps | 11.82, 0.92, 4.85 | 7.76% |
+| 1.2 | f144864 | route-16 | +11.0 ps | +10.8 ps | 11.82, 0.92, 4.85 | 7.76% |
 
 Release 1.1 carries the block's own layout of RUs below 242 tones and the
 HE pilots of the 996-tone and inner 242-tone RUs (specification, Tone plan,
@@ -79,22 +83,26 @@ failed.
 
 ## Status
 
-Figures are from run tone-3 (commit 6b491ad for the flow and the ECO).
-runs/signoff.csv holds the ECO configuration's figures as recorded from
-tone-3, beside release 1.1's from route-13. The run records are
-runs/closure-pass.rst (release 1.0), runs/release-1.1.rst and
-runs/eco-tone-plan.rst with runs/eco-timing.rst (release 1.2).
+Figures are from run route-16: `make signoff` in a new clone of commit
+f144864, with build/ a plain folder inside it, run with an empty
+environment and home folder and only the installed tools. Its ECO database
+equals that of tone-3, from which runs/signoff.csv was recorded for the
+ECO's configuration, beside release 1.1's rows from route-13. A first
+release run, route-15 (9d31d2f), stopped in the floorplan stage because the
+flow's stages ran two at a time. The run records are runs/closure-pass.rst
+(release 1.0), runs/release-1.1.rst and runs/eco-tone-plan.rst with
+runs/eco-timing.rst (release 1.2).
 
 Closed: the specification with the EHT tone plan, the model and its check
 against the typed-in tables, the RTL patch, the testbench with its twelfth
 run and the unit bench of the tone plan, the ECO (cone extraction, the
 stage on the routed database, its post-route timing check), both sign-off
-configurations, and every check of the sign-off command on the ECO's
-database. The project's own checks (four-state run,
+configurations, the hand-off views from the ECO's database, and every
+check of the sign-off command. The project's own checks (four-state run,
 transmit gate, scan shift, clock-gated flops, Vt mix, power ratios,
-floorplan, clock at the port registers, the ECO's figures against
+floorplan, clock at the port registers, views, the ECO's figures against
 release 1.1's, the except list against the ECO's change list, the tone
-plan check and unit bench, the port proof of mutant 102) pass on tone-3,
+plan check and unit bench, the port proof of mutant 102) pass on route-16,
 and each was seen to fail once on a bad input (`make checks-fail`,
 `make eco-checks-fail`, `make check-views-fail`, `make formal-fail`, and
 the model check and unit bench on release 1.1's model and modules).
