@@ -131,6 +131,10 @@ Open, or weak:
 * Release 1.1's ECO stage (flow/eco.tcl, part of the rebuilt base) still
   repairs on the old extraction and stale port references, with its 25 ps
   setup margin; the release signs off the leakage and tone ECO databases.
+* The ECO's incremental global routing prints no congestion figures, so its
+  overflow was not read; its detailed routing ended with no violation.
+* The ECO's timing check was shown to fail only with its floor raised above
+  the reading (50 ps), not on a database with a real violation.
 * The pin placer stops on a pin group whose pins are all placed, so the
   flow sets no pin constraints.
 * Power and IR drop are estimates (above).
