@@ -349,3 +349,140 @@ model, from which the ECO starts.
      - ``make tone-plan-check`` (fails on release 1.1's model), ``make
        tone-plan-bench`` (fails on release 1.1's modules), the ``tone_plan``
        run, and the ECO configuration's sign-off
+
+Fifth review: spare cells and the lost-slot status
+--------------------------------------------------
+
+The plan for spare cells and the lost-slot status as a metal-only ECO was
+read for faults before it was filed, against the project's own checks, the
+sign-off command's help and the interface description. Its share figures
+were recomputed: 60 groups of 14 cells lower the SLVT share by about 0.03
+points and add little leakage. Cases 36 to 40 come from working the
+lost-slot handshake, the pacer's last slots, the spare grid and the scan
+chains through the plan cycle by cycle and site by site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - Spare flops with tied clocks count as ungated, unscanned and
+       unclocked. With 40 to 60 groups the gated share falls by 1 to 1.5
+       points, scan shift and the floorplan check find flops missing from
+       the chains, and ``constrained`` finds unclocked register pins.
+     - high
+     - Each spare flop is clocked from a nearby leaf below a gate that is
+       closed in idle and stitched into a chain of that clock
+       (Auklet-TBTX floorplan, Spare cells).
+     - gated-flop, scan shift and floorplan checks and ``constrained`` on
+       the spare database
+   * - 32
+     - Applying the new patch to the copy that release 1.2's ECO
+       resynthesizes puts LOST into release 1.2's netlist, so its cone
+       lists and generated ``except`` list change and release 1.2's
+       ``frozen``, ``equiv`` and ``rtl`` fail.
+     - high
+     - The doubly patched sources go into a second copy with their own
+       design description and synthesis folder.
+     - release 1.2's configuration passing on its rebuilt database in the
+       release run
+   * - 33
+     - A thirteenth testbench run fails the sign-off command's ``design``
+       item, which allows twelve.
+     - high
+     - The withheld samples join ``stalls``.
+     - ``design`` and ``bench`` of the metal configuration in CI
+   * - 34
+     - With LOST cleared by the next start, a start taken right after a
+       PPDU with a lost slot clears it about 7 ``clk`` cycles after
+       ``ppdu_busy`` falls, less than one ``pclk`` period, so the MAC
+       cannot read it.
+     - high
+     - LOST is sticky on the ``pclk`` side, sent as an event with the start
+       count's handshake, and cleared by a taken ARM write and by
+       ``presetn``, as COMMITTED is.
+     - ``stalls``: lost slots after the next set is armed, the next start
+       taken at once, LOST 1 from 12 ``pclk`` cycles after ``ppdu_busy``
+       falls until the next ARM write
+   * - 35
+     - Stream 1 has its slots whatever the stream count, and in a
+       one-stream PPDU it never has a sample, so LOST as first written is
+       set by every one-stream PPDU.
+     - medium
+     - Only slots of a stream that the PPDU uses, between its first and
+       final sample, count.
+     - ``partial`` reading LOST 0 after each PPDU
+   * - 36
+     - Case 34's start can be taken at once only if the next set was armed
+       during the PPDU, and that ARM write clears LOST. With a slot lost in
+       the first LTF and the next set armed during the data field, STATUS
+       read after the PPDU gives LOST 0, although the PPDU lost a slot.
+     - medium
+     - None in the design, since LOST is cleared as COMMITTED is. The
+       interface description (Lost slots) states that LOST covers the events
+       since the last taken ARM write, and that STATUS is read at least 12
+       ``pclk`` cycles after ``ppdu_busy`` falls and before the next ARM
+       write. The run of case 34 arms the next set before its first lost
+       slot.
+     - ``stalls``: an ARM write taken during a PPDU between two lost slots,
+       and one taken after the PPDU's only lost slot, LOST compared with the
+       model after each PPDU
+   * - 37
+     - A lost last slot cannot be made. The PPDU's last sample is the final
+       replayed guard sample of the stream that ends second, and a replay
+       slot takes its sample from the buffers, so an IFFT that withholds
+       the PPDU's last sample withholds nothing. The last slot that can be
+       lost is the final forwarded sample of the last data symbol, followed
+       by at least 256 replay slots (896 cycles).
+     - low
+     - The run withholds the final forwarded sample of the last data symbol
+       of the stream that ends second, and reads STATUS exactly 12 ``pclk``
+       cycles after ``ppdu_busy`` falls. The bound then holds with margin.
+     - ``stalls``, LOST 1 at that read
+   * - 38
+     - A late first sample of stream 1 is not reported. With stream 1's
+       first sample accepted three cycles after stream 0's, stream 1's
+       first slot finds no sample before the stream has started, so LOST
+       stays 0. Stream 1 leaves every sample one slot late, one sample
+       period behind stream 0 for the whole PPDU.
+     - low
+     - None in this release. The interface description requires the
+       first stream-1 sample by the cycle after the first stream-0 sample
+       and states that a later one delays the stream without setting LOST.
+     - ``stalls``: stream 1's first sample one slot late, stream 1 one slot
+       late at the front end and LOST 0, compared with the model
+   * - 39
+     - Spare flops stitched into the chain of the band in which they lie
+       unbalance the ``clk`` chains. The bands are cut by equal flop count
+       and are about 22 um tall on average, against a grid pitch of 19.4
+       um, so a band holds none, one or two rows of groups, up to 24 spare
+       flops, and two chains end up about 12 flops apart against the
+       floorplan check's 4. The metal ECO's ``pclk`` register then takes a
+       spare flop out of a ``clk`` chain if no ``pclk`` spare flop lies near
+       the APB slave, which shortens that chain by one more.
+     - medium
+     - The spare flops are shared among chains 0 to 6 by count, so the
+       ``clk`` chains stay within 3 flops and one flop moved out by the ECO
+       keeps them within 4.
+     - floorplan check and scan shift on the spare and metal databases
+   * - 40
+     - On the 6 x 8 grid, the points of the east column's first and last
+       rows, 109.3 um from the core's west edge and 9.7 and 145.5 um from
+       its south edge, fall inside the exclusive receive fences (east of
+       101.95 um, 2.7 to 10.8 and 144.45 to 152.55 um). Their groups move
+       out, and the nearest clock leaves are the receive pipe's, whose
+       valid flops are ungated and whose data gates open one cycle in
+       seven in idle. A spare flop there is clocked in idle, and neither
+       the gated-flop check (which counts the data gate as a gate) nor the
+       idle figure (a few microwatts) shows it.
+     - low
+     - Spare flops never take the receive pipe's leaves, and the two groups
+       sit just north of the south fence and just south of the north
+       fence, within the 15 um rule.
+     - the spare cell script's largest distance, and the gate of every
+       spare flop listed in the spare run's record

@@ -415,6 +415,128 @@ port's driving cell would otherwise be counted into every arc.
    * - ``check-floorplan``, ``clock-report``
      - the project's own checks of the placed design and of the tree
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells, so that a later change to
+the function needs new metal only. They are placed into release 1.2's
+routed database by the flow and are not written in the RTL. The cells come
+in groups of the same mix, placed on a grid over the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - threshold
+   * - scan flop, ``SDFHx1``
+     - 2
+     - RVT
+   * - NAND2
+     - 2
+     - RVT
+   * - NOR2
+     - 2
+     - RVT
+   * - inverter
+     - 2
+     - RVT
+   * - XOR2
+     - 1
+     - RVT
+   * - AOI22
+     - 1
+     - RVT
+   * - OAI22
+     - 1
+     - RVT
+   * - buffer
+     - 1
+     - RVT
+   * - TIELO, TIEHI
+     - 1 each
+     - RVT
+
+The flops are the design's own flop master, so a spare flop that a change
+takes into use is scanned and timed like any other register. The gates
+build small control changes (an enable, a two-input select, a compare) and
+repair a long wire. Every data input is held by the group's tie cells, and
+every output is left open. The cells are in the regular threshold, because
+they do nothing until used and leak least there.
+
+Grid
+~~~~
+
+No standard-cell site may lie farther than 15 um from the nearest group. A
+square grid of pitch p leaves no point farther than p/sqrt(2) from a grid
+point, so p must be at most 21.2 um. The core of 119.232 x 155.25 um then
+needs at least 6 columns and 8 rows. At exactly that count the pitch is
+19.87 um across and 19.41 um up, the farthest point of a cell lies 13.9 um
+from its centre, and a group can sit a little over 1 um off its grid point
+on free sites. That gives 48 groups of 14 cells, 672 cells or 1.6% of
+release 1.2's 42,208 placed cells.
+
+A group takes free sites near its grid point. Fill cells are removed where
+it goes and put back in the gaps after, and every other cell is held in
+place. A grid point on a macro or its halo moves to free sites beside it,
+and a group is added where one moved group leaves sites beyond 15 um. The
+grid points of the east column's first and last rows fall inside the
+receive fences, which are exclusive, so their groups sit just outside the
+fences.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Every spare flop is clocked from a nearby leaf below a clock gate that is
+closed in idle, and is stitched into a scan chain of that clock. A flop with
+a tied clock would count as ungated in the gated-flop check, would be
+missing from the chains that scan shift and the floorplan check trace, and
+would leave an unclocked register pin. The gate must be one that stops in
+idle, so the idle figure does not change. Flops that the transmit gate
+alone gates do not qualify, because the gated-flop check counts them as
+ungated, and neither do the receive pipe's leaves, whose valid flops are
+ungated and whose data gates open one cycle in seven in idle. A spare flop
+clocked on ``pclk`` joins chain 7. The others are shared among chains 0 to
+6 by count, so that the ``clk`` chains stay within 3 flops of each other,
+and a later change may take one flop out of a ``clk`` chain and still pass
+the floorplan check's limit of 4.
+
+With 48 groups the 96 spare flops raise the gated share from 99.3914%
+(7,839 of 7,887) to 99.3987% (7,935 of 7,983). A change that moves two of
+them onto ungated clocks brings it to 99.3737%.
+
+Count and area
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - spare database
+   * - grid
+     - 6 columns, 8 rows, pitch 19.87 x 19.41 um
+     - (from the spare run)
+   * - groups
+     - 48
+     - (from the spare run)
+   * - cells by master
+     - 96 flops, NAND2, NOR2 and inverters each, 48 of each other cell
+     - (from the spare run)
+   * - area of a group
+     - about 1.8 um2 (6.6 um of row at the smallest drive that the flow
+       allows)
+     - (from the spare run)
+   * - area of all groups
+     - about 86 um2, 0.47% of the core
+     - (from the spare run)
+   * - farthest standard-cell site from a group
+     - 13.9 um on the plain grid, at most 15 um
+     - (from the spare run)
+   * - spare flops on ``clk`` and on ``pclk``
+     - 96 in all
+     - (from the spare run)
+
 Checks
 ------
 

@@ -345,6 +345,10 @@ returns what was last written.
    * - [7:6]
      - LANES
      - the lane count, 1 or 2
+   * - [8]
+     - LOST
+     - a pacer slot found its sample missing (Lost slots); cleared by a
+       taken ARM write and by ``presetn``
    * - [31:16]
      - REFUSED
      - count of refused starts, saturating at 0xFFFF, cleared by
@@ -369,7 +373,7 @@ The MAC writes every shadow register and then writes CTRL with ARM = 1.
      - ``apb_pslverr``, nothing changes
    * - CTRL write, ARM = 1
      - LOCKED = 0 and ALL_WRITTEN = 1
-     - ARMED and LOCKED rise, COMMITTED clears
+     - ARMED and LOCKED rise, COMMITTED and LOST clear
    * - CTRL write, ARM = 1
      - otherwise
      - ``apb_pslverr``
@@ -465,6 +469,60 @@ includes every refusal made at least 12 ``pclk`` cycles before the read. A
 sent. A ``presetn`` reset drops a batch in flight; refusals counted on the
 ``clk`` side and not yet sent still arrive after it.
 
+Lost slots
+~~~~~~~~~~
+
+A slot of the pacer (Front-end output) is lost when the stream's next
+sample from the IFFT has not reached the stream's skid buffer by the slot.
+The sample is not dropped. The front end sees no sample of that stream in
+the lost slot, and the sample leaves in the stream's next slot, so the rest
+of the stream is one slot later. A slot can be lost only on a stream that
+the PPDU uses, after the stream's first sample of the PPDU has left and
+before its final one. These slots are never lost:
+
+* slots before the stream's first sample of the PPDU,
+* slots after the stream's final sample,
+* slots in which the stream replays a guard interval or the STF,
+* every slot of stream 1 in a one-stream PPDU.
+
+A stream-1 sample that misses the stream's first slot therefore delays the
+stream by a slot without setting LOST. The PPDU's last sample is a replayed
+guard sample, so the last slot that can be lost lies at least G slots ahead
+of it.
+
+Lost slots are flagged on the ``clk`` side and reach LOST as an event in a
+batch of the start count's handshake (Reading the start count). A flagged
+lost slot starts a batch even when no refusal is pending, and lost slots
+that meet in one batch set LOST once. The ``clk`` side clears its flag when
+the batch that carried the event is acknowledged. STATUS holds every lost
+slot of a PPDU from 12 ``pclk`` cycles after ``ppdu_busy`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pclk`` cycle
+     - LOST afterwards
+   * - a batch with the event is taken
+     - 1
+   * - a batch with the event is taken and an ARM write is taken
+     - 1 (the event wins)
+   * - an ARM write is taken, no event
+     - 0
+   * - an ARM write ends with ``apb_pslverr``, or a DISARM write
+     - unchanged
+   * - ``presetn`` is asserted
+     - 0
+
+LOST covers the events that arrived since the last taken ARM write, which
+need not be the slots of one PPDU. An ARM write taken while a PPDU runs
+clears the events of that PPDU that have already arrived, and an event can
+arrive up to 12 ``pclk`` cycles after its slot, so LOST read after an ARM
+write can hold a slot lost just before it. To learn whether one PPDU lost a
+slot, the MAC reads STATUS at least 12 ``pclk`` cycles after ``ppdu_busy``
+falls and before it arms the next set. When the next set is armed during a
+PPDU, LOST read after that PPDU covers only the slots lost after the ARM
+write.
+
 Encoder link
 ------------
 
@@ -495,8 +553,9 @@ already be arriving, while the stream has no PPDU running (before
 the start, after its last sample, and for stream 1 in a one-stream PPDU),
 and while the ``clk`` domain is in reset or flushing. The IFFT must supply
 every sample of a stream before the stream's pacer slot needs it
-(specification, Pacing). In particular the PPDU's first stream-1 sample
-must be accepted no later than the cycle after the first stream-0 sample.
+(specification, Pacing), or the slot is lost (Lost slots). In particular
+the PPDU's first stream-1 sample must be accepted no later than the cycle
+after the first stream-0 sample.
 
 Flush
 ~~~~~
@@ -516,9 +575,11 @@ Front-end output
 stream 0 at cycles F + 7m and F + 7m + 4, stream 1 at F + 7m + 1 and
 F + 7m + 5, where F is the cycle of the PPDU's first front-end sample. F is
 11 cycles after the stream-0 handshake of the PPDU's first IFFT sample.
-``fe_first[s]`` is high with stream s's first sample of the PPDU. The stream
-carries, in order, the STF block five times, then each LTF and data block as
-its L samples followed by their first G, each turned by the CFO rotation.
+A lost slot (Lost slots) leaves its cycle without a sample, and the
+stream's later samples keep the cadence one slot later. ``fe_first[s]`` is
+high with stream s's first sample of the PPDU. The stream carries, in
+order, the STF block five times, then each LTF and data block as its L
+samples followed by their first G, each turned by the CFO rotation.
 ``fe_data`` holds its value while ``fe_valid`` is low.
 
 Resets
@@ -551,7 +612,9 @@ refused; those seen after release are counted. An armed set stays armed. If a
 start had been taken before the reset but its acknowledge had not reached
 ``pclk``, the set is still armed after the reset, and the MAC can start it
 again or withdraw it with DISARM. Table loads that were pending are written
-after the flush.
+after the flush. The reset clears the ``clk`` side's lost-slot flag, so an
+event that has not been sent is lost. A batch in flight finishes, and an
+event in it still sets LOST.
 
 ``pclk`` reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -559,10 +622,13 @@ after the flush.
 When ``presetn`` falls, ``apb_pready`` falls at once, and an access in
 progress ends without completing. ``apb_prdata`` is cleared at the next
 ``pclk`` edge. ARMED, COMMITTED, LOAD_PENDING,
-ALL_WRITTEN and REFUSED clear. The shadow and staging registers keep their
-values, since their gates open only for an accepted write. The ``clk`` side
-sees ARMED fall after its synchronizer: a start taken in the two or three
-cycles before that still copies the unchanged shadow set and runs normally.
+ALL_WRITTEN, REFUSED and LOST clear. A batch of the start count in flight
+is dropped with the lost-slot event that it may carry, and refusals and
+lost slots not yet sent still arrive after the reset. The shadow and
+staging registers keep their values, since their gates open only for an
+accepted write. The ``clk`` side sees ARMED fall after its synchronizer: a
+start taken in the two or three cycles before that still copies the
+unchanged shadow set and runs normally.
 Arming again needs every shadow register to be written again. A table load
 that was pending is either written once or not at all; which one depends on
 whether the ``clk`` side had seen the request.

@@ -14,6 +14,14 @@ The block is one flat level, ``auklet_tbtx``, implemented in ASAP7 at
 description. This document gives the structure, the arithmetic and the
 physical plan.
 
+This document and the interface description describe release 1.3. Its
+one change to the function, the lost-slot status (Pacing, Start count and
+lost slots), is brought into release 1.2's layout as a metal-only ECO on
+spare cells. The RTL, model and testbench in ``rtl/``, ``model/`` and
+``tb/`` are release 1.1's. Release 1.2's changes are carried by
+``eco/tone_plan.patch``, and release 1.3's by ``eco/lost_slot.patch``,
+which is applied after it.
+
 Clocks, resets and modes
 ------------------------
 
@@ -558,6 +566,22 @@ is lost, the front end sees no sample in it, and the stream's sample
 sequence goes on in the next slot. The pacer stops after the PPDU's last
 sample.
 
+A lost slot is reported in STATUS bit LOST. Each stream of the sequencer
+(``tbtx_seq_stream``) keeps a register ``started`` in its control bank,
+cleared by reset and by ``go`` and set by the stream's first forwarded
+sample. A slot of the stream is lost when::
+
+   lost = slot & active & ~replay & ~buffered & started
+
+where ``buffered`` says that the stream's skid buffer holds a sample.
+``active`` rises with ``go`` only on a stream that the PPDU uses and falls
+with the stream's final sample, and replay slots take their samples from
+the buffers, so slots before the first sample, after the final one, in a
+replay, and every slot of stream 1 in a one-stream PPDU are never lost.
+``tbtx_seq`` registers the OR of both streams' ``lost`` as ``slot_lost`` in
+the pacer's control bank, whose gate is open while the pacer runs, and
+passes it to ``tbtx_ctrl`` (Start count and lost slots).
+
 The front end therefore sees stream 0 at cycles F + 7m and F + 7m + 4, and
 stream 1 one cycle after each, where F is the cycle of the PPDU's first
 front-end sample. Since the slots of the two streams never meet, one rotator
@@ -661,7 +685,8 @@ Units
      - ramp, CORDIC, power scale, rounding, output FIFOs, tone link
    * - symbol sequencer
      - ``tbtx_seq``
-     - sample link, pacer, forward, capture and replay through four buffers
+     - sample link, pacer and lost slots, forward, capture and replay
+       through four buffers
    * - CFO rotator
      - ``tbtx_rotator``
      - phase accumulators, sine table, quadrant fold, complex multiply,
@@ -724,8 +749,8 @@ The units meet at these signals. All are registered at their source.
    * - ``tbtx_ctrl``
      - ``tbtx_apb``
      - ``arm_ack``, ``arm_hold``, ``tbl_ack``, ``tbl_open``, ``cnt_req``
-       (levels); ``cnt_data`` (16 bits, held while ``cnt_req`` differs from
-       ``cnt_ack``)
+       (levels); ``cnt_data`` (16 bits) and ``cnt_lost``, held while
+       ``cnt_req`` differs from ``cnt_ack``
    * - ``tbtx_ctrl``
      - tone and sample units
      - ``go`` (one-cycle pulse at a taken start), the active set, table
@@ -746,8 +771,80 @@ The units meet at these signals. All are registered at their source.
    * - ``tbtx_rotator``
      - ``tbtx_ctrl``
      - ``fe_last``: high with the PPDU's last front-end sample
+   * - ``tbtx_seq``
+     - ``tbtx_ctrl``
+     - ``slot_lost``: high in the cycle after a lost slot of either stream
 
 Every synchronizer sits in the receiving unit.
+
+Start count and lost slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Refused starts are counted in ``refused_pending`` on the ``clk`` side and
+sent to ``tbtx_apb`` in batches over a four-phase handshake. A batch is
+launched when the handshake is idle on the ``clk`` side and there is
+something to send. The launch loads ``cnt_data`` with the count and
+``cnt_lost`` with the lost-slot flag, clears the count and raises
+``cnt_req``. ``tbtx_apb`` takes the batch when it sees ``cnt_req``, adds
+``cnt_data`` to REFUSED, sets LOST if ``cnt_lost`` is high, and raises
+``cnt_ack``. ``cnt_req`` falls when the ``clk`` side sees the
+acknowledge, and the next batch waits until it has seen ``cnt_ack`` fall.
+
+::
+
+   launch    = ~cnt_req & ~cnt_ack_seen & ((refused_pending != 0) | lost_flag) & ~rst
+   lost_flag <= ~rst & (slot_lost | (lost_flag & ~(cnt_req & cnt_ack_seen & cnt_lost)))
+   lost      <= ~prst & ((cnt_take & cnt_lost) | (lost & ~arm_apply))
+
+``cnt_ack_seen`` is ``cnt_ack`` after its synchronizer, ``cnt_take`` is the
+``pclk`` cycle that takes a batch, and ``arm_apply`` the cycle in which an
+ARM write is taken, which also clears COMMITTED. A lost slot in the cycle
+that acknowledges a batch keeps the flag set for the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - clock
+     - set or loaded
+     - cleared
+   * - ``started`` (one per stream)
+     - ``tbtx_seq_stream``
+     - the stream's control gate
+     - the stream's first forwarded sample
+     - ``clk`` reset, ``go``
+   * - ``slot_lost``
+     - ``tbtx_seq``
+     - the pacer's control gate
+     - a lost slot of either stream
+     - ``clk`` reset, a cycle without one
+   * - ``lost_flag``
+     - ``tbtx_ctrl``
+     - ``clk``, ungated
+     - ``slot_lost``
+     - ``clk`` reset, the acknowledge of a batch that carried it
+   * - ``cnt_lost``
+     - ``tbtx_ctrl``
+     - the batch gate, beside ``cnt_data``
+     - ``lost_flag`` at each launch
+     - no reset
+   * - ``lost`` (STATUS bit 8)
+     - ``tbtx_apb``
+     - ``pclk``, ungated
+     - a batch taken with ``cnt_lost`` high
+     - ``pclk`` reset, a taken ARM write
+
+``cnt_req``, ``cnt_data`` and ``cnt_lost`` have no reset, and the
+synchronizer of ``cnt_ack`` keeps tracking through a ``clk`` reset, so a
+batch in flight finishes and a ``clk`` reset loses only the refusals and the
+lost-slot flag not yet sent. ``tbtx_apb`` holds ``cnt_ack`` high in its own
+reset, which ends a batch in flight without adding it.
+
+The change adds no clock gate, because the spare cells hold none, and
+changes no existing gate's enable other than through ``launch``.
+``lost_flag`` and ``lost`` take the ungated clock of their domain, and the
+other three registers share gates that are already open when they change.
 
 Power
 -----
@@ -757,8 +854,8 @@ Clock gates are instantiated through ``tbtx_clock_gate``
 a whole while it has no work, and each pipeline stage and register bank by
 its own valid or write enable. Null tones do not load the CORDIC or
 multiplier stages. In idle, only the receive pipe's valid flops, the
-synchronizers and the start logic run, and the receive data stages are
-gated by valid.
+synchronizers, the start logic and the two ungated registers of the
+lost-slot status run, and the receive data stages are gated by valid.
 
 The transmit units (tone mapper, training generator, pre-corrector,
 sequencer and rotator, with their SRAMs) take their clock from one more
@@ -849,3 +946,6 @@ short rows between the SRAMs unconnected. M5 straps also cross each SRAM's
 M4 supply pins. Static IR drop is at
 most 3% per rail with 1.2 mW per SRAM. SRAM clock pins hang on the register
 tree below the transmit gate.
+
+Spare cells for later metal-only changes are placed in groups on a grid
+over the standard-cell area (Auklet-TBTX floorplan, Spare cells).
