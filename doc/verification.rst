@@ -206,6 +206,71 @@ cleared at the second (interface description, Resets). The run fails if
 ``ifft_tone_last`` is low before the reset, since the check would then see
 nothing, and if the reset never happened.
 
+Lost slots of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the LOST bit of STATUS (interface description, Lost slots).
+The change sits in ``eco/lost_slot.patch``, which make applies after the tone
+plan's patch to a second copy of the sources. The sign-off command allows
+twelve bench runs and the bench has twelve, so the lost slots join
+``test=stalls``, which now has six PPDUs.
+
+The case generator withholds chosen IFFT samples past their slots.
+``hold.hex`` lists each withheld sample and the cycle from which the
+testbench's IFFT offers it, and ``gap.hex`` lists the pacer slots that then
+pass without a sample, each marked lost or not by the model. ``setup.hex``
+gives the count of lost slots of each stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PPDU of ``test=stalls``
+     - withheld samples
+     - expected
+   * - two streams, full PPDU
+     - one sample of each stream held past one or two slots in the STF, an
+       LTF and a data symbol, and the last sample that can be lost; the next
+       set is armed before the first lost slot and started at once
+     - no front-end sample in each lost slot; LOST reads 1 after the PPDU and
+       stays 1 across the next start and a refused ARM write until the next
+       taken ARM
+   * - one of the old stall PPDUs
+     - stream 1 a slot late, replays with empty skid buffers
+     - nothing lost, LOST reads 0
+   * - short PPDU, ``rst_n`` 12 cycles after a lost slot
+     - one stream-1 sample
+     - the event is in flight and still sets LOST, and ``presetn`` then
+       clears it
+   * - short PPDU behind a refusal's batch, then ``rst_n``
+     - one stream-0 sample
+     - the event is not yet sent and the reset drops it, LOST reads 0
+   * - short PPDU behind a refusal's batch
+     - three stream-1 slots in a data symbol
+     - LOST reads 1 after the PPDU and at the end of the run
+
+Every run reads STATUS after each PPDU and compares LOST with the model. A
+read that may fall within 12 ``pclk`` cycles of the latest lost slot, ARM
+write or ``presetn`` is not compared, because either value is allowed there.
+``test=partial`` (one stream) reads LOST 0 after every PPDU, so stream 1's
+slots set nothing.
+
+The run on the doubly patched copy (``signoff run
+signoff/auklet_tbtx_metal.toml --only lock,design,bench``) passed all
+twelve runs, with 24.6 s of RTL simulation and 571.4 front-end samples per
+1000 cycles.
+
+These limits of the lost-slot tests are known:
+
+* An ARM write taken in the same ``pclk`` cycle as a batch with the event
+  cannot be placed from the ports, so the rule that the event wins is not
+  exercised.
+* The PPDU's last slot cannot be lost, because the last front-end samples
+  are replayed guard samples. The last sample that can be lost is withheld
+  instead, at least G slots before the end, so the 12-cycle bound is not
+  read at its tightest point.
+* The ``reset_clk`` and ``reset_apb`` runs compare LOST only on the STATUS
+  reads that they already make.
+
 Results and RTL freeze
 ----------------------
 
