@@ -8,7 +8,8 @@ BUILD      := build
 export FLOW_HOME ?= /opt/orfs/flow
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
-.PHONY: all cases model-check tone-plan-check bench lint tone-plan-bench ci ci-signoff ci-flow signoff signoff-run signoff-checks views views-checked clean
+.PHONY: all cases model-check tone-plan-check bench lint tone-plan-bench ci ci-signoff ci-flow signoff signoff-run \
+	signoff-spare-run signoff-metal-run signoff-spare-checks signoff-metal-checks release-compare views views-checked clean
 
 all: bench
 
@@ -59,10 +60,10 @@ CI_RESULTS := $(BUILD)/flow/results/asap7/$(TOP)/ci
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.result
-	-$(MAKE) -j3 ci-signoff ci-flow ci-eco
+	-$(MAKE) -j4 ci-signoff ci-flow ci-eco ci-metal
 	@passed=$$(grep -l pass $(BUILD)/ci/*.result 2>/dev/null | wc -l); \
 	 failed=$$(grep -L pass $(BUILD)/ci/*.result 2>/dev/null | wc -l); \
-	 expected=5; missing=$$((expected - passed - failed)); \
+	 expected=7; missing=$$((expected - passed - failed)); \
 	 for file in $(BUILD)/ci/*.result; do echo "$$(basename $$file .result): $$(cat $$file)"; done; \
 	 echo "$$passed passed, $$((failed + missing)) failed"; \
 	 test $$failed -eq 0 -a $$missing -eq 0
@@ -80,6 +81,15 @@ ci-eco:
 		&& $(MAKE) tone-plan-bench RTL=$(BUILD)/eco/src/rtl MODEL=$(BUILD)/eco/src/model/tbtx_model.py \
 		&& echo pass > $(BUILD)/ci/eco.result || echo fail > $(BUILD)/ci/eco.result
 
+# release 1.3: the spare configuration's lock, and the metal configuration's
+# sources checks on the doubly patched copy
+ci-metal:
+	signoff run $(SPARE_CONFIG) --only lock --out $(BUILD)/signoff/ci_spare \
+		&& echo pass > $(BUILD)/ci/spare.result || echo fail > $(BUILD)/ci/spare.result
+	$(MAKE) -f eco/lost.mk lost-source \
+		&& signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_metal \
+		&& echo pass > $(BUILD)/ci/metal.result || echo fail > $(BUILD)/ci/metal.result
+
 ci-flow:
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=ci detail-place \
 		&& echo pass > $(BUILD)/ci/flow.result || echo fail > $(BUILD)/ci/flow.result
@@ -90,6 +100,8 @@ ci-flow:
 
 include scripts/checks.mk
 include eco/tone.mk
+include eco/spare.mk
+include eco/lost.mk
 
 # port proof of mutant 102 (formal) and the same proof on a change that it
 # must fail (formal-fail); each copy of the pre-corrector is flattened and its
@@ -123,23 +135,33 @@ PICTURE_VARIANT ?= base_eco_leak_tone
 runs/%.png: $(BUILD)/flow/reports/asap7/$(TOP)/$(PICTURE_VARIANT)/%.png
 	convert $< -resize 400x -colors 64 $@
 
-# full sign-off from a clean checkout: release 1.1's database (the flow to
-# GDS, its ECO and leakage recovery), the tone plan ECO on it, both
-# configurations of the sign-off command, the project's own checks and the
-# views of the ECO's database
+# full sign-off from a clean checkout: release 1.2's database (the flow to
+# GDS, its ECO, leakage recovery and the tone plan ECO), the spare cells
+# placed into it, the lost-slot status as a metal-only ECO on them, the three
+# configurations of the sign-off command on their databases, the project's
+# own checks on the spare and metal databases and the views of the metal
+# ECO's database
 SIGNOFF_VARIANT ?= base
 SIGNOFF_BASE_LAYOUT = $(SIGNOFF_VARIANT)_eco_leak
 SIGNOFF_LAYOUT = $(SIGNOFF_BASE_LAYOUT)_tone
+SPARE_LAYOUT = $(SIGNOFF_LAYOUT)_spare
+METAL_LAYOUT = $(SPARE_LAYOUT)_metal
 ECO_CONFIG := signoff/$(TOP)_eco.toml
+SPARE_CONFIG := signoff/$(TOP)_spare.toml
+METAL_CONFIG := signoff/$(TOP)_metal.toml
 
-# The patched copy is synthesized beside the flow. The sign-off runs, the
-# project's checks and the views only read the final databases, so they run
-# side by side (about 17 threads at their peak).
+# Both patched copies are synthesized beside the flow. The sign-off runs,
+# the project's checks and the views only read the final databases, so they
+# run side by side.
 signoff:
-	$(MAKE) -j2 signoff-base-flow eco-cones
+	$(MAKE) -j3 signoff-base-flow eco-cones lost-synth
 	$(MAKE) -j1 -f eco/tone.mk eco-stage TONE_BASE=$(SIGNOFF_VARIANT)
-	$(MAKE) -k -j4 signoff-run signoff-base-run signoff-checks views-checked; status=$$?; \
-		$(MAKE) eco-compare eco-except-check eco-checks-fail && exit $$status
+	$(MAKE) -j1 -f eco/spare.mk spare-stage SPARE_BASE=$(SIGNOFF_VARIANT)
+	$(MAKE) -j1 -f eco/lost.mk metal-stage METAL_BASE=$(SIGNOFF_VARIANT)
+	$(MAKE) -k -j6 signoff-run signoff-spare-run signoff-metal-run signoff-spare-checks signoff-metal-checks \
+		views-checked; status=$$?; \
+		$(MAKE) -k release-compare eco-except-check spare-except-check metal-except-check metal-checks-fail \
+		&& exit $$status
 
 # The flow's stages run one after the other, whatever the job count above.
 signoff-base-flow:
@@ -147,30 +169,65 @@ signoff-base-flow:
 	$(MAKE) -j1 -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) eco
 	$(MAKE) -j1 -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) leakage
 
+# release 1.2's configuration on its rebuilt database
 signoff-run:
-	signoff run $(ECO_CONFIG) -j 6 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) \
+	signoff run $(ECO_CONFIG) -j 3 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_LAYOUT) \
 		-D start=$(SIGNOFF_BASE_LAYOUT) --out $(BUILD)/signoff/$(TOP)_eco
 
-# release 1.1's configuration on the rebuilt database that the ECO starts from
-signoff-base-run:
-	signoff run $(CONFIG) -j 3 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SIGNOFF_BASE_LAYOUT) --out $(BUILD)/signoff/$(TOP)
+signoff-spare-run:
+	signoff run $(SPARE_CONFIG) -j 4 -D variant=$(SIGNOFF_VARIANT) -D layout=$(SPARE_LAYOUT) \
+		-D start=$(SIGNOFF_LAYOUT) --out $(BUILD)/signoff/$(TOP)_spare
 
-signoff-checks:
-	$(MAKE) fourstate VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT) RTL_DIR=$(abspath build/eco/src/rtl)
-	$(MAKE) gated-flops vt-mix scan-shift VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT)
-	$(MAKE) power VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SIGNOFF_LAYOUT) POWER_CONFIG=$(ECO_CONFIG) \
-		POWER_CASES=",cases=cases" POWER_OUT=build/signoff/power_tone
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_LAYOUT) clock-report
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) check-floorplan
-	$(MAKE) tone-plan-check MODEL=build/eco/src/model/tbtx_model.py
-	$(MAKE) tone-plan-bench RTL=build/eco/src/rtl MODEL=build/eco/src/model/tbtx_model.py
-	$(MAKE) tx-gate
-	$(MAKE) formal formal-fail FORMAL_RTL=build/eco/src/rtl
+signoff-metal-run:
+	signoff run $(METAL_CONFIG) -j 4 -D variant=$(SIGNOFF_VARIANT) -D layout=$(METAL_LAYOUT) \
+		-D start=$(SPARE_LAYOUT) --out $(BUILD)/signoff/$(TOP)_metal
+
+# project checks on the spare database
+SPARE_CHECKS_OUT := $(BUILD)/checks/spare
+SPARE_CHECKS = VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SPARE_LAYOUT) CHECKS_OUT=$(SPARE_CHECKS_OUT)
+signoff-spare-checks:
+	$(MAKE) gated-flops vt-mix $(SPARE_CHECKS)
+	CHECK_DIR=$(abspath $(SPARE_CHECKS_OUT))/scan_shift $(MAKE) scan-shift $(SPARE_CHECKS)
+	$(MAKE) power $(SPARE_CHECKS) POWER_CONFIG=$(SPARE_CONFIG) POWER_CASES=",cases=cases" \
+		POWER_OUT=$(BUILD)/signoff/power_spare
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SPARE_LAYOUT) clock-report
+	$(MAKE) -f eco/spare.mk spare-floorplan spare-check spare-check-fail SPARE_BASE=$(SIGNOFF_VARIANT)
+
+# project checks on the metal ECO's database and on the doubly patched RTL
+METAL_CHECKS_OUT := $(BUILD)/checks/metal
+METAL_CHECKS = VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(METAL_LAYOUT) CHECKS_OUT=$(METAL_CHECKS_OUT)
+signoff-metal-checks:
+	$(MAKE) fourstate $(METAL_CHECKS) RTL_DIR=$(abspath $(BUILD)/lost/src/rtl)
+	$(MAKE) gated-flops vt-mix $(METAL_CHECKS)
+	CHECK_DIR=$(abspath $(METAL_CHECKS_OUT))/scan_shift $(MAKE) scan-shift $(METAL_CHECKS)
+	$(MAKE) power $(METAL_CHECKS) POWER_CONFIG=$(METAL_CONFIG) POWER_CASES=",cases=cases" \
+		POWER_OUT=$(BUILD)/signoff/power_metal
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(METAL_LAYOUT) clock-report
+	$(MAKE) -f eco/spare.mk spare-floorplan spare-check SPARE_BASE=$(SIGNOFF_VARIANT) SPARE_VARIANT=$(METAL_LAYOUT) \
+		SPARE_CHECK_OUT=$(abspath $(METAL_CHECKS_OUT))
+	$(MAKE) tone-plan-check MODEL=$(BUILD)/lost/src/model/tbtx_model.py
+	$(MAKE) tone-plan-bench RTL=$(BUILD)/lost/src/rtl MODEL=$(BUILD)/lost/src/model/tbtx_model.py
+	$(MAKE) tx-gate CHECKS_OUT=$(METAL_CHECKS_OUT)
+	$(MAKE) formal formal-fail FORMAL_RTL=$(BUILD)/lost/src/rtl
+
+# the spare and metal databases' figures against release 1.2's
+release-compare:
+	@mkdir -p $(BUILD)/checks
+	set -o pipefail; for step in spare metal; do \
+		python3 eco/compare.py --against 1.2 --label $$step --report $(BUILD)/signoff/$(TOP)_$$step/report.json \
+			--power $(BUILD)/signoff/power_$$step --vt-mix $(BUILD)/checks/$$step/vt_mix.log \
+			--gated-flops $(BUILD)/checks/$$step/gated_flops.log || exit 1; \
+	done | tee $(BUILD)/checks/release_compare.log
 
 views:
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEW_VARIANT=$(SIGNOFF_LAYOUT) views
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEW_VARIANT=$(METAL_LAYOUT) views
 
 # the views, then the views check on two broken copies of them
 views-checked:
 	$(MAKE) views
 	$(MAKE) check-views-fail
+
+# checks of release 1.3 that are not written yet; each fails until it is
+.PHONY: spare-except-check metal-except-check metal-checks-fail
+spare-except-check metal-except-check metal-checks-fail:
+	@echo "$@: not written yet, so it fails"; exit 1
