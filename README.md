@@ -81,6 +81,57 @@ route-10 (4aaef0a), whose pins had moved and whose VSS drop was 0.0003
 points above release 1.0's, and route-12 (83491a2), whose clock report
 failed.
 
+## Release 1.3 (in progress, not released)
+
+Release 1.3 is to place spare cells into release 1.2's routed database and
+add the LOST bit of STATUS (interface description, Lost slots) as a
+metal-only ECO on them. It has not been reached. Release 1.2 (f144864,
+route-16) is the released design, and every figure above is release
+1.2's.
+
+Closed for release 1.3:
+
+- The interface description, the specification, the floorplan document
+  (spare cell plan, with its figures still to come from a spare run) and
+  design review cases 31 to 40.
+- eco/lost_slot.patch (model, RTL, case generator, testbench), applied after
+  the tone plan's patch to build/lost/src by `make -f eco/lost.mk
+  lost-source`, and its synthesis (`lost-synth`), which ran. On that copy
+  `signoff run signoff/auklet_tbtx_metal.toml --only
+  lock,design,bench,coverage,mutants` passed: twelve bench runs with 24.6 s
+  of RTL simulation and 571.4 samples per 1000 cycles, lines 99.73% and
+  branches 99.36% (every new line and branch covered), mutants 30 of 30 and
+  19 of 20 (the survivor is release 1.2's tone FIFO mutant). The lock check
+  of the spare configuration passes.
+
+Open for release 1.3, each with its reason:
+
+- The spare cell stage (eco/spare.mk, eco/spare_cells.tcl,
+  eco/spare_timing.tcl) and the spare measurement script
+  (scripts/spare_cells.tcl) are written and have not been run on a
+  database. Its bad-input case (one group removed) has no script yet, so
+  `make spare-check-fail` fails.
+- The metal-only ECO (eco/metal_map.py with eco/netsim.py, which maps the
+  patch's equations onto spare functions and was run only on release 1.2's
+  netlist, and eco/metal_eco.tcl, eco/metal_timing.tcl) has not been run,
+  since it needs the spare database.
+- signoff/auklet_tbtx_spare.toml and signoff/auklet_tbtx_metal.toml are
+  valid but their `except` lists are empty, so `frozen` cannot pass until
+  the stages have run. The except-list checks and the metal timing check on
+  a database with a real violation are not written; their make targets fail.
+- No release run of release 1.3 has been made, so none of its targets
+  (timing, power within 2% of release 1.2's, SLVT, gated-flop and IR shares
+  within 0.05 points, scan shift, clock report, floorplan check, views,
+  runs/signoff.csv) is measured. `make signoff` at this commit runs the
+  release 1.3 sequence and fails at the first open item above.
+- The transmit gate monitor (`make tx-gate`) runs release 1.1's RTL and
+  bench, not the doubly patched copy.
+- Known limits of the lost-slot tests (verification document, Lost slots of
+  release 1.3): the ARM and event collision cannot be placed from the ports,
+  the PPDU's last slot cannot be lost, so the 12-cycle bound is not read at
+  its tightest point, and the reset runs compare LOST only on their existing
+  reads.
+
 ## Status
 
 Figures are from run route-16: `make signoff` in a new clone of commit
@@ -169,14 +220,14 @@ the pictures, Python 3 with NumPy, rsync, patch, and the `signoff` command, whic
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants for both configurations (the ECO's on its patched copy, with the tone plan check and unit bench), beside the flow through placement (global, then detailed, since keep-outs hold only on a legal placement) with the early sign-off and the floorplan check; it closes with a line `N passed, N failed` |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants for both configurations (the ECO's on its patched copy, with the tone plan check and unit bench), the spare configuration's lock, the metal configuration's lock, design, bench, coverage and mutants on the doubly patched copy, beside the flow through placement (global, then detailed, since keep-outs hold only on a legal placement) with the early sign-off and the floorplan check; it closes with a line `N passed, N failed` |
 | `make cases` | model checks and testbench vectors |
 | `make bench` | the testbench through the sign-off command |
 | `make -f flow/flow.mk all` | the flow from synthesis to GDS; single stages are `synth floorplan place cts route finish`, then `eco`, `leakage` and `views`; `pin-positions` writes the pin list from release 1.0's commit |
 | `make fourstate tx-gate gated-flops vt-mix power scan-shift` | project checks (`VARIANT`, `LAYOUT` pick the flow variant) |
 | `make power-groups` | the three power runs' standard-cell power by place on the clock tree and Vt, for the run records |
 | `make checks-fail`, `make scan-shift-broken NETLIST=...` | each project check run on a bad input, which it must fail |
-| `make signoff` | release 1.1's database (flow to GDS, ECO, leakage recovery) and the patched copy's synthesis side by side, the tone plan ECO, then side by side both configurations of the sign-off command, the project checks, and the views of the ECO's database with their check on two broken copies; last the ECO's figures against release 1.1's |
+| `make signoff` | release 1.3's sequence (not yet passing): release 1.2's database (flow to GDS, ECO, leakage recovery, tone plan ECO) with both patched copies synthesized beside it, the spare cell stage, the metal-only ECO, then side by side the release 1.2, spare and metal configurations, the project checks on the spare and metal databases and the views of the metal ECO's database; last the spare and metal figures against release 1.2's. Release 1.2 is signed off by `make signoff` at its own commit, f144864 |
 | `make -f eco/tone.mk eco-source`, `eco-synth`, `eco-cones`, `eco-stage` | the patched copy, its synthesis, the cones of the changed registers, and the ECO on the rebuilt database (`tone-timing` reads its setup and hold after the final report) |
 | `make tone-plan-check MODEL=...`, `make tone-plan-bench RTL=... MODEL=...` | a model's tone classes against the typed-in EHT tables; the tone plan modules against a model's table, every tone of every RU |
 | `make eco-compare`, `make eco-except-check`, `make eco-checks-fail` | the ECO's figures against release 1.1's, its except list against its change list, and those checks and the timing check on bad inputs |
