@@ -110,7 +110,14 @@ Open for release 1.3, each with its reason:
   eco/spare_timing.tcl) and the spare measurement script
   (scripts/spare_cells.tcl) are written and have not been run on a
   database. Its bad-input case (one group removed) has no script yet, so
-  `make spare-check-fail` fails.
+  `make spare-check-fail` fails. A first try of `make -f eco/spare.mk
+  spare-stage` on the rebuilt release 1.2 database placed 56 groups (7 x 8
+  grid, pitch 17.03 x 19.41 um, 784 cells, 633 fill and decap cells taken
+  out) and shared the 112 spare flops among the clk chains within 3 flops
+  (16 16 15 16 15 15 19), then stopped with FLW-0953 ("no free host for
+  spare_g24_flop_1 on chain 1"): two spare flops chose the same host, and
+  the six candidates that the script keeps on each chain were all taken. The
+  host choice must consider hosts already used before balancing.
 - The metal-only ECO (eco/metal_map.py with eco/netsim.py, which maps the
   patch's equations onto spare functions and was run only on release 1.2's
   netlist, and eco/metal_eco.tcl, eco/metal_timing.tcl) has not been run,
