@@ -72,20 +72,21 @@ ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci \
 		&& echo pass > $(BUILD)/ci/signoff.result || echo fail > $(BUILD)/ci/signoff.result
 
-# the ECO's patched copy: its configuration's sources checks, the tone plan
+# the ECO's patched copy: the spare configuration's lock and design on it
+# (its design description is the ECO's), its own configuration's sources checks, the tone plan
 # against the transcribed tables and the unit bench of the tone plan
 ci-eco:
 	$(MAKE) -f eco/tone.mk eco-source \
+		&& { signoff run $(SPARE_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_spare \
+			&& echo pass > $(BUILD)/ci/spare.result || echo fail > $(BUILD)/ci/spare.result; } \
 		&& signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_eco \
 		&& $(MAKE) tone-plan-check MODEL=$(BUILD)/eco/src/model/tbtx_model.py \
 		&& $(MAKE) tone-plan-bench RTL=$(BUILD)/eco/src/rtl MODEL=$(BUILD)/eco/src/model/tbtx_model.py \
 		&& echo pass > $(BUILD)/ci/eco.result || echo fail > $(BUILD)/ci/eco.result
 
-# release 1.3: the spare configuration's lock, and the metal configuration's
-# sources checks on the doubly patched copy
+# release 1.3: the metal configuration's sources checks on the doubly
+# patched copy
 ci-metal:
-	signoff run $(SPARE_CONFIG) --only lock --out $(BUILD)/signoff/ci_spare \
-		&& echo pass > $(BUILD)/ci/spare.result || echo fail > $(BUILD)/ci/spare.result
 	$(MAKE) -f eco/lost.mk lost-source \
 		&& signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_metal \
 		&& echo pass > $(BUILD)/ci/metal.result || echo fail > $(BUILD)/ci/metal.result

@@ -600,17 +600,31 @@ for {set index 0} {$index < [llength $spare_flops]} {incr index} {
   lassign [lindex $spare_flops $index] flop choices
   set position [dict get $choice $index]
   set candidate [lindex $choices $position]
-  # a host serves one spare flop; take the next free one on the same chain
+  # a host serves one spare flop; a spare flop whose host is taken gets the
+  # nearest free host of the same chain with slack in hand, from all hosts,
+  # within 40 um
   if {[dict exists $used_hosts [[lindex $candidate 1] getName]]} {
+    set wanted [lindex $candidate 2]
+    lassign [$flop getLocation] x y
     set candidate ""
-    foreach other $choices {
-      if {[lindex $other 2] == [lindex $choices $position 2] && ![dict exists $used_hosts [[lindex $other 1] getName]]} {
-        set candidate $other
-        break
+    set best_distance [ord::microns_to_dbu 40.0]
+    foreach host_entry $hosts {
+      lassign $host_entry host_x host_y inst
+      if {[dict get $chain_of [$inst getName]] != $wanted || [dict exists $used_hosts [$inst getName]]} {
+        continue
+      }
+      set distance [expr {hypot($host_x - $x, $host_y - $y)}]
+      if {$distance > $best_distance} {
+        continue
+      }
+      lassign [leaf_slack [[$inst findITerm CLK] getNet]] setup hold
+      if {$setup >= $setup_floor && $hold >= $hold_floor} {
+        set best_distance $distance
+        set candidate [list $distance $inst $wanted]
       }
     }
     if {$candidate eq ""} {
-      utl::error FLW 953 "no free host for [$flop getName] on chain [lindex $choices $position 2]"
+      utl::error FLW 953 "no free host within 40 um for [$flop getName] on chain $wanted"
     }
   }
   lassign $candidate distance host chain
