@@ -228,7 +228,15 @@ views-checked:
 	$(MAKE) views
 	$(MAKE) check-views-fail
 
-# checks of release 1.3 that are not written yet; each fails until it is
-.PHONY: spare-except-check metal-except-check metal-checks-fail
-spare-except-check metal-except-check metal-checks-fail:
-	@echo "$@: not written yet, so it fails"; exit 1
+# the except lists of the spare and metal configurations against their
+# stages' reports, each also seen to fail on a copy with one entry dropped
+.PHONY: spare-except-check metal-except-check
+spare-except-check:
+	$(MAKE) -f eco/spare.mk spare-except-check
+metal-except-check:
+	$(MAKE) -f eco/lost.mk metal-except-check
+
+# the metal ECO's timing check on a database with a real setup violation
+.PHONY: metal-checks-fail
+metal-checks-fail:
+	$(MAKE) -f eco/lost.mk metal-timing-fail

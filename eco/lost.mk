@@ -22,7 +22,7 @@ METAL_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(METAL_FLOW_WOR
 	WORK_HOME=$(METAL_FLOW_WORK) LANES=1 NUM_CORES=8 \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' FLOW_VARIANT=$(METAL_VARIANT)
 
-.PHONY: lost-source lost-synth metal-plan metal-stage metal-timing
+.PHONY: lost-source lost-synth metal-plan metal-stage metal-timing metal-except metal-except-check metal-timing-fail
 
 # The doubly patched copy is staged from scratch and synchronized by
 # content, apart from release 1.2's copy in build/eco/src.
@@ -63,3 +63,40 @@ metal-timing:
 		$(METAL_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(LOST_ROOT)/eco/metal_timing.tcl \
 			RUN_LOG_NAME_STEM=9_metal_timing_$$corner || exit 1; \
 	done
+
+# the [frozen] except list of the metal configuration from the ECO's change
+# list (metal-except writes it), and its check, which must fail on a copy of
+# the configuration with the list's first entry dropped
+METAL_CONFIG_FILE := $(LOST_ROOT)/signoff/auklet_tbtx_metal.toml
+METAL_BAD := $(LOST_ROOT)/build/checks/metal/bad
+metal-except:
+	python3 $(LOST_ROOT)/eco/spare_except.py metal $(METAL_REPORTS)/eco_metal_changes.txt $(METAL_CONFIG_FILE)
+metal-except-check:
+	@mkdir -p $(METAL_BAD)
+	python3 $(LOST_ROOT)/eco/spare_except.py --check metal $(METAL_REPORTS)/eco_metal_changes.txt $(METAL_CONFIG_FILE)
+	awk 'dropped == 0 && /^  "/ {dropped = 1; next} {print}' $(METAL_CONFIG_FILE) > $(METAL_BAD)/metal_one_dropped.toml
+	if python3 $(LOST_ROOT)/eco/spare_except.py --check metal $(METAL_REPORTS)/eco_metal_changes.txt \
+		$(METAL_BAD)/metal_one_dropped.toml; then echo "the except check passed a list with one entry dropped"; exit 1; fi
+	@echo "except check failed as expected on a list with one entry dropped"
+
+# the ECO's timing check on a copy of its database with a real setup
+# violation (the worst path's cells at the regular threshold), in a flow
+# variant of its own; the check must fail there and read a negative slack
+METAL_BAD_VARIANT = $(METAL_VARIANT)_slow_path
+METAL_BAD_RESULTS = $(METAL_FLOW_WORK)/results/asap7/auklet_tbtx/$(METAL_BAD_VARIANT)
+METAL_BAD_REPORTS = $(METAL_FLOW_WORK)/reports/asap7/auklet_tbtx/$(METAL_BAD_VARIANT)
+METAL_BAD_LOGS = $(METAL_FLOW_WORK)/logs/asap7/auklet_tbtx/$(METAL_BAD_VARIANT)
+metal-timing-fail:
+	rm -rf $(METAL_BAD_RESULTS) $(METAL_BAD_REPORTS) $(METAL_BAD_LOGS)
+	mkdir -p $(METAL_BAD_RESULTS) $(METAL_BAD_REPORTS)
+	cp $(METAL_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.spef $(METAL_BAD_RESULTS)/
+	cp $(METAL_REPORTS)/eco_metal_changes.txt $(METAL_BAD_REPORTS)/
+	$(METAL_FLOW) CORNERS=slow run RUN_SCRIPT=$(LOST_ROOT)/tests/checks/slow_path.tcl \
+		RUN_LOG_NAME_STEM=9_slow_path BAD_ODB=$(METAL_BAD_RESULTS)/6_final.odb
+	if $(METAL_FLOW) FLOW_VARIANT=$(METAL_BAD_VARIANT) CORNERS=slow run RUN_SCRIPT=$(LOST_ROOT)/eco/metal_timing.tcl \
+		RUN_LOG_NAME_STEM=9_metal_timing_slow; then \
+		echo "the metal timing check passed a database with a real setup violation"; exit 1; fi
+	grep -q '^METAL TIMING FAIL' $(METAL_BAD_LOGS)/9_metal_timing_slow.log
+	awk '/^FIGURE metal_setup_slow_ps/ {found = 1; if ($$3 >= 0) bad = 1} END {exit !(found && !bad)}' \
+		$(METAL_BAD_LOGS)/9_metal_timing_slow.log
+	@echo "metal timing check failed as expected on a real setup violation"

@@ -15,7 +15,7 @@ SPARE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SPARE_FLOW_WOR
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' FLOW_VARIANT=$(SPARE_VARIANT)
 SPARE_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: spare-stage spare-timing spare-check spare-check-fail spare-floorplan
+.PHONY: spare-grid-trial spare-stage spare-timing spare-check spare-check-fail spare-floorplan spare-except spare-except-check
 
 # the groups on the tone stage's database; the stock final report and GDS
 # merge then write 6_final.odb, .gds, .v and .spef
@@ -60,3 +60,33 @@ spare-floorplan:
 	cd $(SPARE_ROOT) && PLACED_ODB=$(SPARE_RESULTS)/6_final.odb \
 		FLOORPLAN_ODB=$(SPARE_FLOW_WORK)/results/asap7/auklet_tbtx/$(SPARE_BASE)/2_floorplan.odb \
 		$(SPARE_OPENROAD) scripts/check_floorplan.tcl
+
+# the [frozen] except list of the spare configuration from the stage's report
+# (spare-except writes it), and its check, which must fail on a copy of the
+# configuration with the list's first entry dropped
+SPARE_CONFIG_FILE := $(SPARE_ROOT)/signoff/auklet_tbtx_spare.toml
+spare-except:
+	python3 $(SPARE_ROOT)/eco/spare_except.py spare $(SPARE_REPORTS)/spare_cells.txt $(SPARE_CONFIG_FILE)
+spare-except-check:
+	@mkdir -p $(SPARE_BAD)
+	python3 $(SPARE_ROOT)/eco/spare_except.py --check spare $(SPARE_REPORTS)/spare_cells.txt $(SPARE_CONFIG_FILE)
+	awk 'dropped == 0 && /^  "/ {dropped = 1; next} {print}' $(SPARE_CONFIG_FILE) > $(SPARE_BAD)/spare_one_dropped.toml
+	if python3 $(SPARE_ROOT)/eco/spare_except.py --check spare $(SPARE_REPORTS)/spare_cells.txt \
+		$(SPARE_BAD)/spare_one_dropped.toml; then echo "the except check passed a list with one entry dropped"; exit 1; fi
+	@echo "except check failed as expected on a list with one entry dropped"
+
+# a grid of SPARE_COLUMNS x SPARE_ROWS groups placed alone (nothing connected
+# or routed) on the start database, and the spare cell check's distance
+# figure on it; the floorplan document's choice of grid comes from these
+SPARE_COLUMNS ?= 6
+SPARE_ROWS ?= 8
+SPARE_TRIAL = $(SPARE_ROOT)/build/checks/spare_grid/grid_$(SPARE_COLUMNS)x$(SPARE_ROWS)
+spare-grid-trial:
+	@mkdir -p $(SPARE_TRIAL)
+	$(SPARE_ORFS) FLOW_VARIANT=$(SPARE_VARIANT)_grid_$(SPARE_COLUMNS)x$(SPARE_ROWS) run \
+		RUN_SCRIPT=$(SPARE_ROOT)/eco/spare_cells.tcl RUN_LOG_NAME_STEM=9_spare_grid \
+		SPARE_SOURCE=$(SPARE_SOURCE_RESULTS) SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) \
+		SPARE_GRID_TRIAL=$(SPARE_TRIAL)/placed.odb
+	-ODB=$(SPARE_TRIAL)/placed.odb $(SPARE_OPENROAD) $(SPARE_ROOT)/scripts/spare_cells.tcl 2>&1 \
+		| grep -v 'ORD-2011' > $(SPARE_TRIAL)/spare_cells.log
+	grep -E '^(FIGURE|PASS|FAIL) (spare_|groups|distance)' $(SPARE_TRIAL)/spare_cells.log

@@ -17,8 +17,8 @@ utl::info FLW 940 [format "start database: setup %.1f ps, hold %.1f ps" $start_s
 # group mix and grid
 # The grid's pitch is about 17 um across and 19 um up, so a site is at most
 # 13 um from a grid point before the groups are drawn out of the macros.
-set columns 7
-set grid_rows 8
+set columns [expr {[info exists ::env(SPARE_COLUMNS)] ? $::env(SPARE_COLUMNS) : 7}]
+set grid_rows [expr {[info exists ::env(SPARE_ROWS)] ? $::env(SPARE_ROWS) : 8}]
 set mix {
   flop_0 SDFHx1 flop_1 SDFHx1 xor2 XOR2x1 aoi22 AOI22x1 oai22 OAI22x1
   nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1 buf BUFx2
@@ -79,7 +79,8 @@ foreach row $row_list {
   if {$cursor < $x_high} {
     lappend runs [list $cursor $x_high]
   }
-  dict set free $y [list $x_low $orient $runs]
+  # rows split by a macro share their y: each part is keyed by y and x
+  dict set free "$y,$x_low" [list $x_low $orient $runs]
 }
 
 # site for one cell: the free run point nearest the target, one site clear
@@ -94,7 +95,7 @@ proc nearest_slot {target_x target_y width reach} {
     if {abs($center_y - $target_y) > $reach} {
       continue
     }
-    lassign [dict get $free $y] row_x orient runs
+    lassign [dict get $free "$y,$x_low"] row_x orient runs
     foreach run $runs {
       lassign $run low high
       set low [expr {$low + $site_width}]
@@ -114,16 +115,16 @@ proc nearest_slot {target_x target_y width reach} {
       set distance [expr {hypot($x + $width / 2.0 - $target_x, $center_y - $target_y)}]
       if {$distance < $best_distance} {
         set best_distance $distance
-        set best [list $x $y $orient]
+        set best [list $x $y $orient "$y,$x_low"]
       }
     }
   }
   return $best
 }
 
-proc take_slot {x y width} {
+proc take_slot {x key width} {
   global free
-  lassign [dict get $free $y] row_x orient runs
+  lassign [dict get $free $key] row_x orient runs
   set kept {}
   foreach run $runs {
     lassign $run low high
@@ -138,7 +139,7 @@ proc take_slot {x y width} {
       lappend kept $run
     }
   }
-  dict set free $y [list $row_x $orient $kept]
+  dict set free $key [list $row_x $orient $kept]
 }
 
 # grid points, each drawn to the nearest site run that holds a whole group
@@ -164,24 +165,32 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set prefix [format "spare_g%02d" $group]
     set target_x [expr {[$core xMin] + $pitch_x * ($column + 0.5)}]
     set target_y [expr {[$core yMin] + $pitch_y * ($row + 0.5)}]
-    # the point itself may lie in a macro or its halo
-    set anchor [nearest_slot $target_x $target_y $group_width 1e9]
+    # the point itself may lie in a macro or its halo: the group then
+    # gathers round the free site nearest to it
+    set anchor [nearest_slot $target_x $target_y [[master_of SDFHx1] getWidth] 1e9]
     if {$anchor eq ""} {
-      utl::error FLW 943 "no free run for group $group"
+      utl::error FLW 943 "no free site for group $group"
     }
     lassign $anchor anchor_x anchor_y
-    set target_x [expr {$anchor_x + $group_width / 2.0}]
+    set target_x [expr {$anchor_x + [[master_of SDFHx1] getWidth] / 2.0}]
     set target_y [expr {$anchor_y + $row_height / 2.0}]
     set members {}
     foreach {kind cell} $mix {
       set master [master_of $cell]
       set width [$master getWidth]
-      set slot [nearest_slot $target_x $target_y $width [ord::microns_to_dbu 4.0]]
+      # the nearest free site within 3 um up or down, else 6 or 12
+      set slot ""
+      foreach reach {3.0 6.0 12.0} {
+        set slot [nearest_slot $target_x $target_y $width [ord::microns_to_dbu $reach]]
+        if {$slot ne ""} {
+          break
+        }
+      }
       if {$slot eq ""} {
         utl::error FLW 944 "no free site for $prefix\_$kind"
       }
-      lassign $slot x y orient
-      take_slot $x $y $width
+      lassign $slot x y orient key
+      take_slot $x $key $width
       # fill and decap under the cell go
       set kept {}
       foreach entry [expr {[dict exists $fill_by_row $y] ? [dict get $fill_by_row $y] : {}}] {
@@ -205,6 +214,13 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   }
 }
 utl::info FLW 945 "[llength $groups] groups, [llength $spare_insts] spare cells, [llength $removed_fill] fill and decap cells taken out"
+
+# a trial of the grid alone: the groups placed, nothing connected, written
+# for the spare cell check's distance figure, and the session ends
+if {[info exists ::env(SPARE_GRID_TRIAL)]} {
+  orfs_write_db $::env(SPARE_GRID_TRIAL)
+  exit 0
+}
 
 # nets whose pins change, for rerouting
 set ::touched {}
@@ -660,6 +676,9 @@ foreach entry $groups {
 }
 foreach line $host_report {
   puts $stream "flop $line"
+}
+foreach inst $spare_insts {
+  puts $stream "spare cell [$inst getName]"
 }
 foreach name [lsort $removed_fill] {
   puts $stream "removed fill $name"
