@@ -470,19 +470,23 @@ Grid
 No standard-cell site may lie farther than 15 um from the nearest group. A
 square grid of pitch p leaves no point farther than p/sqrt(2) from a grid
 point, so p must be at most 21.2 um. The core of 119.232 x 155.25 um then
-needs at least 6 columns and 8 rows. At exactly that count the pitch is
-19.87 um across and 19.41 um up, the farthest point of a cell lies 13.9 um
-from its centre, and a group can sit a little over 1 um off its grid point
-on free sites. That gives 48 groups of 14 cells, 672 cells or 1.6% of
-release 1.2's 42,208 placed cells.
+needs at least 6 columns and 8 rows: a pitch of 19.87 um across and 19.41 um
+up, with the farthest point 13.9 um from a grid point on the plain grid.
 
-A group takes free sites near its grid point. Fill cells are removed where
-it goes and put back in the gaps after, and every other cell is held in
-place. A grid point on a macro or its halo moves to free sites beside it,
-and a group is added where one moved group leaves sites beyond 15 um. The
-grid points of the east column's first and last rows fall inside the
-receive fences, which are exclusive, so their groups sit just outside the
-fences.
+A group takes free sites near its grid point: the free site nearest the
+point, and round it the nearest free site of each cell within 3 um up or
+down (6 or 12 um where the rows there are full). Fill cells are removed
+where a cell goes and put back in the gaps after, and every other cell is
+held in place. A grid point on a macro or its halo moves to the free site
+nearest it, which draws its group off the plain grid.
+
+Placed so on release 1.2's database, with nothing connected (the grid
+trial, ``make -f eco/spare.mk spare-grid-trial``, measured by the spare cell
+check), 6 columns and 8 rows left the south-east corner site 15.73 um from
+the nearest group, over the limit, and 7 columns and 8 rows left the
+farthest site 13.92 um away. The block therefore has 7 columns and 8 rows:
+56 groups of 14 cells, 784 cells, against the 48 of the smallest grid. The
+pitch is 17.03 um across and 19.41 um up.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~
@@ -501,9 +505,11 @@ clocked on ``pclk`` joins chain 7. The others are shared among chains 0 to
 and a later change may take one flop out of a ``clk`` chain and still pass
 the floorplan check's limit of 4.
 
-With 48 groups the 96 spare flops raise the gated share from 99.3914%
-(7,839 of 7,887) to 99.3987% (7,935 of 7,983). A change that moves two of
-them onto ungated clocks brings it to 99.3737%.
+With 56 groups the 112 spare flops raise the gated share from 99.3914%
+(7,839 of 7,887) to 99.3999% (7,951 of 7,999), within the 0.05 points that
+release 1.3 allows. The metal-only ECO of release 1.3 puts two of them on
+ungated clocks (the lost flag on ``clk`` and LOST on ``pclk``), which brings
+it to 99.3749% (7,949 of 7,999).
 
 Count and area
 ~~~~~~~~~~~~~~

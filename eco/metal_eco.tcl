@@ -450,7 +450,8 @@ puts $changes "nets rerouted $rerouted"
 close $changes
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/7_metal_drc.rpt -verbose 1
+source [file join $eco_dir route_retry.tcl]
+eco_detailed_route $::env(REPORTS_DIR)/7_metal_drc.rpt
 global_connect
 check_placement -verbose
 

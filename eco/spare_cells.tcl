@@ -83,7 +83,7 @@ foreach row $row_list {
   dict set free "$y,$x_low" [list $x_low $orient $runs]
 }
 
-# site for one cell: the free run point nearest the target, one site clear
+# site for one cell: the free run point nearest the target, two sites clear
 # of any neighbour so that pin access next to it stays as routed
 proc nearest_slot {target_x target_y width reach} {
   global free site_width row_list
@@ -98,8 +98,8 @@ proc nearest_slot {target_x target_y width reach} {
     lassign [dict get $free "$y,$x_low"] row_x orient runs
     foreach run $runs {
       lassign $run low high
-      set low [expr {$low + $site_width}]
-      set high [expr {$high - $site_width}]
+      set low [expr {$low + 2 * $site_width}]
+      set high [expr {$high - 2 * $site_width}]
       if {$high - $low < $width} {
         continue
       }
@@ -235,6 +235,78 @@ source [file join $eco_dir .. flow route_layers.tcl]
 if {[catch {global_route -start_incremental} message]} {
   utl::error FLW 946 "incremental global routing did not start: $message"
 }
+
+# existing wires on M1 and M2 over a spare cell, or within one M2 track of
+# it, short or crowd its pins and obstructions (the flop and XOR2 masters
+# have M2 shapes): those nets are routed again too
+set track [ord::microns_to_dbu 0.036]
+set bucket_size [ord::microns_to_dbu 2.0]
+set buckets {}
+foreach inst $spare_insts {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $track}]
+  set y_low [expr {[$box yMin] - $track}]
+  set x_high [expr {[$box xMax] + $track}]
+  set y_high [expr {[$box yMax] + $track}]
+  for {set bx [expr {$x_low / $bucket_size}]} {$bx <= $x_high / $bucket_size} {incr bx} {
+    for {set by [expr {$y_low / $bucket_size}]} {$by <= $y_high / $bucket_size} {incr by} {
+      dict lappend buckets $bx,$by [list $x_low $y_low $x_high $y_high]
+    }
+  }
+}
+proc over_spare {x_low y_low x_high y_high} {
+  global buckets bucket_size
+  for {set bx [expr {$x_low / $bucket_size}]} {$bx <= $x_high / $bucket_size} {incr bx} {
+    for {set by [expr {$y_low / $bucket_size}]} {$by <= $y_high / $bucket_size} {incr by} {
+      if {![dict exists $buckets $bx,$by]} {
+        continue
+      }
+      foreach box [dict get $buckets $bx,$by] {
+        lassign $box a b c d
+        if {$x_low < $c && $x_high > $a && $y_low < $d && $y_high > $b} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set low_layers {M1 M2 V1}
+set crossing 0
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set hit 0
+  $path_itr begin $wire
+  while {!$hit && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] in $low_layers
+            && [over_spare [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set hit 1
+        }
+      } elseif {[[$shape getTechLayer] getName] in $low_layers
+                && [over_spare [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set hit 1
+      }
+      if {$hit} {
+        break
+      }
+    }
+  }
+  if {$hit} {
+    touch $net
+    incr crossing
+  }
+}
+utl::info FLW 956 "$crossing existing nets have M1 or M2 wires over a spare cell and are routed again"
 
 # ties
 foreach entry $groups {
@@ -495,7 +567,7 @@ foreach entry $groups {
 
 # each spare flop on its nearest host, then moves to shorter clk chains until
 # they differ by no more than the floorplan check allows
-set balance 4
+set balance 3
 set added [lrepeat 8 0]
 set choice {}
 for {set index 0} {$index < [llength $spare_flops]} {incr index} {
@@ -696,7 +768,8 @@ dict for {name flag} $::touched {
 }
 utl::info FLW 954 "$rerouted nets rerouted"
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_spare.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/7_spare_drc.rpt -verbose 1
+source [file join $eco_dir route_retry.tcl]
+eco_detailed_route $::env(REPORTS_DIR)/7_spare_drc.rpt
 
 # fill into what the groups left of the runs
 filler_placement $::env(FILL_CELLS)
