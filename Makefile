@@ -160,7 +160,7 @@ signoff:
 	$(MAKE) -j1 -f eco/spare.mk spare-stage SPARE_BASE=$(SIGNOFF_VARIANT)
 	$(MAKE) -j1 -f eco/lost.mk metal-stage METAL_BASE=$(SIGNOFF_VARIANT)
 	$(MAKE) -k -j6 signoff-run signoff-spare-run signoff-metal-run signoff-spare-checks signoff-metal-checks \
-		views-checked; status=$$?; \
+		signoff-spare-timing signoff-metal-timing views-checked; status=$$?; \
 		$(MAKE) -k release-compare eco-except-check spare-except-check metal-except-check metal-checks-fail \
 		&& exit $$status
 
@@ -186,6 +186,12 @@ signoff-metal-run:
 # project checks on the spare database
 SPARE_CHECKS_OUT := $(BUILD)/checks/spare
 SPARE_CHECKS = VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(SPARE_LAYOUT) CHECKS_OUT=$(SPARE_CHECKS_OUT)
+# the stages' own timing checks, setup at SS at least +10 ps and hold at FF
+signoff-spare-timing:
+	$(MAKE) -f eco/spare.mk spare-timing SPARE_BASE=$(SIGNOFF_VARIANT)
+signoff-metal-timing:
+	$(MAKE) -f eco/lost.mk metal-timing METAL_BASE=$(SIGNOFF_VARIANT)
+
 signoff-spare-checks:
 	$(MAKE) gated-flops vt-mix $(SPARE_CHECKS)
 	CHECK_DIR=$(abspath $(SPARE_CHECKS_OUT))/scan_shift $(MAKE) scan-shift $(SPARE_CHECKS)
@@ -205,7 +211,8 @@ signoff-metal-checks:
 		POWER_OUT=$(BUILD)/signoff/power_metal
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=$(METAL_LAYOUT) clock-report
 	$(MAKE) -f eco/spare.mk spare-floorplan spare-check SPARE_BASE=$(SIGNOFF_VARIANT) SPARE_VARIANT=$(METAL_LAYOUT) \
-		SPARE_CHECK_OUT=$(abspath $(METAL_CHECKS_OUT))
+		SPARE_CHECK_OUT=$(abspath $(METAL_CHECKS_OUT)) \
+		SPARE_CHANGES=$(abspath $(BUILD))/flow/reports/asap7/$(TOP)/$(METAL_LAYOUT)/eco_metal_changes.txt
 	$(MAKE) tone-plan-check MODEL=$(BUILD)/lost/src/model/tbtx_model.py
 	$(MAKE) tone-plan-bench RTL=$(BUILD)/lost/src/rtl MODEL=$(BUILD)/lost/src/model/tbtx_model.py
 	$(MAKE) tx-gate CHECKS_OUT=$(METAL_CHECKS_OUT)

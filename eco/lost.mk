@@ -55,14 +55,13 @@ metal-stage: metal-plan
 	$(METAL_FLOW) run RUN_SCRIPT=$(LOST_ROOT)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=9_metal \
 		METAL_SOURCE=$(METAL_SOURCE_RESULTS) METAL_PLAN=$(LOST_PLAN)
 	$(METAL_FLOW) do-6_report do-gds elapsed
-	$(MAKE) -f $(LOST_ROOT)/eco/lost.mk metal-timing
 
 # setup and hold from the ECO's own extraction, one corner a session
 metal-timing:
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
 		$(METAL_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(LOST_ROOT)/eco/metal_timing.tcl \
-			RUN_LOG_NAME_STEM=9_metal_timing_$$corner || exit 1; \
-	done
+			RUN_LOG_NAME_STEM=9_metal_timing_$$corner || status=1; \
+	done; exit $$status
 
 # the [frozen] except list of the metal configuration from the ECO's change
 # list (metal-except writes it), and its check, which must fail on a copy of

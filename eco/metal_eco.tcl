@@ -6,6 +6,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set ::block $block
 
+# timing of the spare database from its own extraction, for the choice of
+# the loads that move behind a tap buffer
+set ::env(TIMING_SPEF) $::env(METAL_SOURCE)/6_final.spef
+source [file join $eco_dir .. flow eco_timing.tcl]
+
 # the plan: metal_gates, metal_registers, metal_rewires, metal_inputs
 source $::env(METAL_PLAN)
 
@@ -256,20 +261,169 @@ proc mean_place {places} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# the rerouting starts before the first connection changes, so that the
+# incremental global router sees every net that the ECO touches
+source [file join $eco_dir .. flow route_layers.tcl]
+if {[catch {global_route -start_incremental} message]} {
+  utl::error FLW 989 "incremental global routing did not start: $message"
+}
+
 # loads that the plan's outputs reach: rewired pins and new flops' D
 foreach rewire $metal_rewires {
   lassign $rewire cell pin net
   set ::net_place($net) [center [find_inst $cell]]
 }
 
+# every existing net that the new logic reads gets a single new load: a
+# spare buffer near the net's driver, whose output carries the net's value
+# to the new gates and to the net's loads that have setup slack to spare.
+# A gate far from a driver would otherwise hang a long wire on the existing
+# net; on the clk reset synchronizer's output that took the path into a
+# clock gate's enable from +10.6 to -36.1 ps, and a tap buffer alone still
+# left -34.1 ps behind the x1 flop of the count request.
+set used {}
+# a load moves behind a tap buffer if its setup slack at SS is at least this
+# (ps): the buffer and its wire cost about 75 ps at SS, and a path may pass
+# two tapped nets (at 80 ps, a path through two taps read -13.2 ps)
+set ::tap_move_slack 200.0
+set ::tap_of {}
+set ::taps {}
+
+# the nearest free spare cell of any of the kinds
+proc take_nearest {kinds place} {
+  set best ""
+  set best_kind ""
+  set best_distance ""
+  foreach kind $kinds {
+    if {![dict exists $::free $kind]} {
+      continue
+    }
+    foreach inst [dict get $::free $kind] {
+      set d [distance [center $inst] $place]
+      if {$best eq "" || $d < $best_distance} {
+        set best $inst
+        set best_kind $kind
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 986 "no free spare cell of $kinds left"
+  }
+  dict set ::free $best_kind [lsearch -all -inline -not -exact [dict get $::free $best_kind] $best]
+  return [list $best $best_distance $best_kind]
+}
+
+# existing nets that the gates read, the one with least setup slack first,
+# so that it gets the spare cells nearest its driver
+set reads {}
+foreach gate $metal_gates {
+  lassign $gate kind pins
+  dict for {pin name} $pins {
+    if {$pin ne "Y" && $name ni {TIELO TIEHI} && ![string match eco_lost_* $name] && ![dict exists $reads $name]} {
+      set existing [find_net $name]
+      if {$existing eq "NULL"} {
+        utl::error FLW 988 "the plan reads a net $name that the database lacks"
+      }
+      set slack 1e9
+      set driver [driver_of $existing]
+      if {$driver ne "NULL"} {
+        set driver_pin [get_pins -quiet [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+        if {$driver_pin ne ""} {
+          set value [get_property $driver_pin slack_max]
+          if {[string is double -strict $value]} {
+            set slack $value
+          }
+        }
+      }
+      dict set reads $name [list $existing $slack]
+    }
+  }
+}
+set order {}
+dict for {name entry} $reads {
+  lappend order [list $name {*}$entry]
+}
+# A tap is a spare buffer, or two inverting spare cells in series (an
+# inverter, or a NAND2 or NOR2 whose other input stays on its tie), where
+# the first of them lies more than 3 um nearer the driver than any free
+# buffer: a group has one buffer but six inverting cells.
+foreach entry [lsort -real -index 2 $order] {
+  lassign $entry name existing slack
+  set place [net_place $existing]
+  set tap_name [format "eco_lost_tap%d" [dict size $::tap_of]]
+  set tap [odb::dbNet_create $block $tap_name]
+  puts $changes "net new $tap_name"
+  set buffer_distance 1e12
+  set nearest_buffer ""
+  foreach inst [expr {[dict exists $::free BUF] ? [dict get $::free BUF] : {}}] {
+    set d [distance [center $inst] $place]
+    if {$d < $buffer_distance} {
+      set buffer_distance $d
+      set nearest_buffer $inst
+    }
+  }
+  lassign [take_nearest {INV NAND2 NOR2} $place] first first_distance first_kind
+  if {$nearest_buffer ne "" && $buffer_distance <= $first_distance + [ord::microns_to_dbu 3.0]} {
+    dict lappend ::free $first_kind $first
+    set buffer [lindex [take_nearest BUF $place] 0]
+    set cells [list $buffer]
+    lappend used $buffer
+    set ::net_place($tap_name) [center $buffer]
+  } else {
+    set second [lindex [take_nearest {INV NAND2 NOR2} [center $first]] 0]
+    set middle [odb::dbNet_create $block "${tap_name}_n"]
+    puts $changes "net new ${tap_name}_n"
+    set cells [list $first $second $middle]
+    lappend used $first $second
+    set ::net_place($tap_name) [center $second]
+  }
+  set ::placeholder($tap_name) $tap
+  dict set ::tap_of $name $tap_name
+  # the existing loads with setup slack to spare move behind the tap too, so
+  # that the net's driver carries less than before
+  set moved {}
+  foreach iterm [$existing getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set load_pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$load_pin eq ""} {
+      continue
+    }
+    set load_slack [get_property $load_pin slack_max]
+    if {![string is double -strict $load_slack] || $load_slack >= $::tap_move_slack} {
+      lappend moved $iterm
+    }
+  }
+  lappend ::taps [list $cells $existing $tap $moved]
+  puts $changes [format "tap %s (setup slack %.1f ps) on %s -> %s, %d loads moved" $name $slack \
+    [join [lmap cell [lrange $cells 0 1] {$cell getName}] " and "] \
+    $tap_name [llength $moved]]
+}
+
+set tapped_gates {}
+foreach gate $metal_gates {
+  lassign $gate kind pins
+  set new_pins {}
+  dict for {pin name} $pins {
+    if {[dict exists $::tap_of $name] && $pin ne "Y"} {
+      set name [dict get $::tap_of $name]
+    }
+    dict set new_pins $pin $name
+  }
+  lappend tapped_gates [list $kind $new_pins]
+}
+set metal_gates $tapped_gates
+utl::info FLW 987 "[dict size $::tap_of] existing nets read through a tap near their driver"
+
 # new registers first, each on a spare flop near its clock gate's leaves
 # and the logic it reads
-set used {}
 foreach register $metal_registers {
   lassign $register name gate root d_net qn_net near
   if {$gate ne ""} {
-    set gate_inst [find_inst $gate]
-    set leaves [clock_leaves [[$gate_inst findITerm GCLK] getNet]]
+    set gate_cell [find_inst $gate]
+    set leaves [clock_leaves [[$gate_cell findITerm GCLK] getNet]]
   } else {
     set port_net [[$block findBTerm $root] getNet]
     set leaves [clock_leaves $port_net]
@@ -344,6 +498,22 @@ foreach register $metal_registers {
   lassign $register name gate root d_net qn_net near
   move_pin $::register_flop($name) D [plan_net $d_net]
 }
+foreach entry $::taps {
+  lassign $entry cells existing tap moved
+  if {[llength $cells] == 1} {
+    move_pin [lindex $cells 0] A $existing
+    move_pin [lindex $cells 0] Y $tap
+  } else {
+    lassign $cells first second middle
+    move_pin $first A $existing
+    move_pin $first Y $middle
+    move_pin $second A $middle
+    move_pin $second Y $tap
+  }
+  foreach iterm $moved {
+    move_pin [$iterm getInst] [[$iterm getMTerm] getName] $tap
+  }
+}
 foreach rewire $metal_rewires {
   lassign $rewire cell pin net
   move_pin [find_inst $cell] $pin [plan_net $net]
@@ -378,10 +548,36 @@ proc scan_next {flop} {
   return NULL
 }
 
+# A used spare flop now takes its clock from another leaf than the flop
+# before it in its chain, whose scan path then misses hold at FF (metal-5:
+# -18.3 ps into the lost flag's flop on the ungated branch). Such a flop
+# moves to follow the nearest flop of its own leaf, one whose next flop is
+# on that leaf too where there is one, and its old neighbours are joined.
+proc scan_previous {flop} {
+  set net [[$flop findITerm SI] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
 foreach register $metal_registers {
   lassign $register name gate root d_net qn_net near
   set flop $::register_flop($name)
-  if {$::register_from_root($name) eq $root} {
+  set leaf [[$flop findITerm CLK] getNet]
+  set before [scan_previous $flop]
+  if {$before ne "NULL" && [[$before findITerm CLK] getNet] eq $leaf} {
     continue
   }
   set si [$flop findITerm SI]
@@ -391,34 +587,35 @@ foreach register $metal_registers {
     utl::error FLW 996 "[$flop getName] ends a chain; the ECO does not move such a flop"
   }
   move_pin [$next getInst] SI $previous_net
-  # nearest flop of the new clock with a scan flop after it
+  # nearest flop of the same leaf with a scan flop after it, one whose next
+  # flop shares the leaf first
   set best ""
-  set best_distance ""
-  foreach inst [$block getInsts] {
-    if {$inst eq $flop || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
+  set best_rank ""
+  foreach sink [$leaf getITerms] {
+    set inst [$sink getInst]
+    if {$inst eq $flop || [[$sink getMTerm] getName] ne "CLK" || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
       continue
     }
-    set d [distance [center $inst] [center $flop]]
-    if {$best ne "" && $d >= $best_distance} {
+    set after [scan_next $inst]
+    if {$after eq "NULL"} {
       continue
     }
-    if {[clock_root $inst] ne $root} {
-      continue
+    set shared [expr {[[[$after getInst] findITerm CLK] getNet] eq $leaf}]
+    set rank [list [expr {1 - $shared}] [distance [center $inst] [center $flop]]]
+    if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
+        ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+      set best $inst
+      set best_rank $rank
     }
-    if {[scan_next $inst] eq "NULL"} {
-      continue
-    }
-    set best $inst
-    set best_distance $d
   }
   if {$best eq ""} {
-    utl::error FLW 997 "no flop of $root to follow in a chain"
+    utl::error FLW 997 "no flop of leaf [$leaf getName] to follow in a chain"
   }
   set after [scan_next $best]
   set link [[$best findITerm QN] getNet]
   move_pin $flop SI $link
   move_pin [$after getInst] SI [[$flop findITerm QN] getNet]
-  puts $changes "chain [$flop getName] moved from a chain of $::register_from_root($name) to follow [$best getName] on $root"
+  puts $changes "chain [$flop getName] moved to follow [$best getName] on its leaf [$leaf getName]"
 }
 
 set counts [dict create]
@@ -449,7 +646,7 @@ utl::info FLW 998 "[llength $used] spare cells used, $rerouted nets rerouted"
 puts $changes "nets rerouted $rerouted"
 close $changes
 
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt -verbose
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt
 source [file join $eco_dir route_retry.tcl]
 eco_detailed_route $::env(REPORTS_DIR)/7_metal_drc.rpt
 global_connect

@@ -31,6 +31,7 @@ set worst [expr {1e12 * [sta::worst_slack_cmd $kind]}]
 # slack properties are in the libraries' unit, ps
 set into [expr {double([get_property [lindex [find_timing_paths -path_delay $kind -to $pins] 0] slack])}]
 set from [expr {double([get_property [lindex [find_timing_paths -path_delay $kind -from [get_cells $registers]] 0] slack])}]
+report_checks -path_delay $kind -format full_clock_expanded -digits 4 -group_path_count 3 -endpoint_path_count 1
 report_checks -path_delay $kind -to $pins -format full_clock_expanded -digits 4
 report_checks -path_delay $kind -from [get_cells $registers] -format full_clock_expanded -digits 4
 puts [format "FIGURE metal_%s_%s_ps %.2f (into the new registers %.2f, from them %.2f)" \

@@ -26,21 +26,23 @@ spare-stage:
 	$(SPARE_ORFS) run RUN_SCRIPT=$(SPARE_ROOT)/eco/spare_cells.tcl RUN_LOG_NAME_STEM=9_spare \
 		SPARE_SOURCE=$(SPARE_SOURCE_RESULTS)
 	$(SPARE_ORFS) do-6_report do-gds elapsed
-	$(MAKE) -f $(SPARE_ROOT)/eco/spare.mk spare-timing
 
 # setup and hold from the database's own extraction, one corner a session
 spare-timing:
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
 		$(SPARE_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(SPARE_ROOT)/eco/spare_timing.tcl \
-			RUN_LOG_NAME_STEM=9_spare_timing_$$corner || exit 1; \
-	done
+			RUN_LOG_NAME_STEM=9_spare_timing_$$corner || status=1; \
+	done; exit $$status
 
 # the spare cells as placed, and a copy with one group taken out, which the
-# measurement must fail
+# measurement must fail; on the metal ECO's database SPARE_CHANGES names its
+# change list, whose used cells are then left out of the tie and clock checks
 SPARE_CHECK_OUT := $(SPARE_ROOT)/build/checks
+SPARE_CHANGES ?=
 spare-check:
 	@mkdir -p $(SPARE_CHECK_OUT)
-	set -o pipefail; ODB=$(SPARE_RESULTS)/6_final.odb $(SPARE_OPENROAD) $(SPARE_ROOT)/scripts/spare_cells.tcl 2>&1 \
+	set -o pipefail; ODB=$(SPARE_RESULTS)/6_final.odb CHANGES=$(SPARE_CHANGES) \
+		$(SPARE_OPENROAD) $(SPARE_ROOT)/scripts/spare_cells.tcl 2>&1 \
 		| grep -v 'ORD-2011' | tee $(SPARE_CHECK_OUT)/spare_cells.log
 
 SPARE_BAD := $(SPARE_CHECK_OUT)/bad

@@ -426,7 +426,8 @@ for {set index 0} {$index < 8} {incr index} {
     }
     lassign [lindex $hops 0] iterm kind target pure
     if {$length > 0} {
-      dict set hop_of [$previous getName] [list $iterm $pure]
+      set next_name [expr {$kind eq "port" ? $target : [$target getName]}]
+      dict set hop_of [$previous getName] [list $iterm $pure $next_name]
     }
     if {$kind eq "port"} {
       break
@@ -684,6 +685,7 @@ utl::info FLW 952 "spare flops by chain: $added, clk chains differ by $spread"
 # scan enable, and hand the host's link on to it
 set used_hosts {}
 set host_report {}
+set chain_next {}
 for {set index 0} {$index < [llength $spare_flops]} {incr index} {
   lassign [lindex $spare_flops $index] flop choices
   set position [dict get $choice $index]
@@ -733,6 +735,8 @@ for {set index 0} {$index < [llength $spare_flops]} {incr index} {
   }
   lappend host_report [format "%s chain %d host %s %.1f um leaf %s gate %s" [$flop getName] $chain \
     [$host getName] [ord::dbu_to_microns [expr {round($distance)}]] [$clock getName] [clock_origin $clock]]
+  # the flop or port after the host in its chain now reads the spare flop
+  lappend chain_next [lindex [dict get $hop_of [$host getName]] 2]
 }
 
 # supplies of the new cells, and legality with every start cell where it was
@@ -748,6 +752,9 @@ foreach entry $groups {
 }
 foreach line $host_report {
   puts $stream "flop $line"
+}
+foreach name $chain_next {
+  puts $stream "chain next [string map {\\ {}} $name]"
 }
 foreach inst $spare_insts {
   puts $stream "spare cell [$inst getName]"

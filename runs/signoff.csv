@@ -33,3 +33,20 @@ auklet_tbtx_eco,setup_slack_ns,0.011004
 auklet_tbtx_eco,synth_cells,37157
 auklet_tbtx_eco,timed_endpoints,33354
 auklet_tbtx_eco,wire_length_um,243882
+auklet_tbtx_spare,bench_fe_latency_cycles,11
+auklet_tbtx_spare,bench_fe_samples_per_kcycle,571.4
+auklet_tbtx_spare,bench_power_from_ns,80260.2
+auklet_tbtx_spare,bench_power_to_ns,143658
+auklet_tbtx_spare,cell_area_um2,6636.48
+auklet_tbtx_spare,core_area_um2,18510.8
+auklet_tbtx_spare,die_area_um2,19108.3
+auklet_tbtx_spare,excepted_endpoints,2228
+auklet_tbtx_spare,exceptions,16
+auklet_tbtx_spare,hold_slack_ns,0.010872
+auklet_tbtx_spare,max_delays_ns,10.8928
+auklet_tbtx_spare,period_ns,0.8928
+auklet_tbtx_spare,power_mw,37.9341
+auklet_tbtx_spare,setup_slack_ns,0.010576
+auklet_tbtx_spare,synth_cells,37157
+auklet_tbtx_spare,timed_endpoints,33578
+auklet_tbtx_spare,wire_length_um,245607

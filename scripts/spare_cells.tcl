@@ -12,6 +12,29 @@ set mix {
 set held_high {nand2_0 nand2_1 oai22}
 set failures 0
 
+# after a metal-only ECO: the spare cells that it used, from its change list
+# ("used cell NAME" lines); their connections are the ECO's, and the check
+# of ties, open outputs and clocks covers the cells left free
+set used {}
+if {[info exists ::env(CHANGES)] && $::env(CHANGES) ne ""} {
+  if {![file exists $::env(CHANGES)]} {
+    puts "FAIL: no change list $::env(CHANGES)"
+    exit 1
+  }
+  set stream [open $::env(CHANGES)]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^used cell (\S+)$} $line -> name]} {
+      dict set used [string map {\\ {}} $name] 1
+    }
+  }
+  close $stream
+  if {[dict size $used] == 0} {
+    puts "FAIL: the change list $::env(CHANGES) names no used cell"
+    exit 1
+  }
+  puts "spare cells used by the ECO: [dict size $used]"
+}
+
 proc report {ok text} {
   global failures
   if {$ok} {
@@ -206,7 +229,7 @@ dict for {group members} $groups {
     }
   }
   dict for {kind inst} $members {
-    if {[string match tie* $kind]} {
+    if {[string match tie* $kind] || [dict exists $used [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -259,6 +282,36 @@ dict for {group members} $groups {
   }
 }
 report [expr {[llength $faults] == 0}] "connections: [llength $faults] faults [lrange $faults 0 4]"
+
+# the spare map: each group's place and its free cells, and the free cells
+# by master
+set free_masters {}
+dict for {group members} $groups {
+  set free_kinds {}
+  set x_low 1e30
+  set y_low 1e30
+  set x_high -1e30
+  set y_high -1e30
+  dict for {kind inst} $members {
+    set box [$inst getBBox]
+    set x_low [expr {min($x_low, [$box xMin])}]
+    set y_low [expr {min($y_low, [$box yMin])}]
+    set x_high [expr {max($x_high, [$box xMax])}]
+    set y_high [expr {max($y_high, [$box yMax])}]
+    if {[string match tie* $kind] || [dict exists $used [$inst getName]]} {
+      continue
+    }
+    lappend free_kinds $kind
+    dict incr free_masters [[$inst getMaster] getName]
+  }
+  puts [format "MAP spare_g%s centre %.2f %.2f free %d: %s" $group \
+    [microns [expr {round(($x_low + $x_high) / 2.0)}]] [microns [expr {round(($y_low + $y_high) / 2.0)}]] \
+    [llength $free_kinds] [lsort $free_kinds]]
+}
+puts "free spare cells by master:"
+dict for {master count} [lsort -stride 2 $free_masters] {
+  puts [format "  %-24s %4d" $master $count]
+}
 
 puts [expr {$failures == 0 ? "SPARE CELLS PASS" : "SPARE CELLS FAIL: $failures"}]
 exit [expr {$failures == 0 ? 0 : 1}]
