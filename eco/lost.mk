@@ -63,9 +63,10 @@ metal-timing:
 			RUN_LOG_NAME_STEM=9_metal_timing_$$corner || status=1; \
 	done; exit $$status
 
-# the [frozen] except list of the metal configuration from the ECO's change
-# list (metal-except writes it), and its check, which must fail on a copy of
-# the configuration with the list's first entry dropped
+# the [frozen] except list and the lost count's crossing entry of the metal
+# configuration from the ECO's change list (metal-except writes them), and
+# their check, which must fail on a copy of the configuration whose crossing
+# names another spare flop
 METAL_CONFIG_FILE := $(LOST_ROOT)/signoff/auklet_tbtx_metal.toml
 METAL_BAD := $(LOST_ROOT)/build/checks/metal/bad
 metal-except:
@@ -73,10 +74,12 @@ metal-except:
 metal-except-check:
 	@mkdir -p $(METAL_BAD)
 	python3 $(LOST_ROOT)/eco/spare_except.py --check metal $(METAL_REPORTS)/eco_metal_changes.txt $(METAL_CONFIG_FILE)
-	awk 'dropped == 0 && /^  "/ {dropped = 1; next} {print}' $(METAL_CONFIG_FILE) > $(METAL_BAD)/metal_one_dropped.toml
+	sed 's/^from = \["spare_g[0-9]*_flop_[0-9]"\]$$/from = ["spare_g99_flop_9"]/' $(METAL_CONFIG_FILE) \
+		> $(METAL_BAD)/metal_other_flop.toml
+	! cmp -s $(METAL_CONFIG_FILE) $(METAL_BAD)/metal_other_flop.toml
 	if python3 $(LOST_ROOT)/eco/spare_except.py --check metal $(METAL_REPORTS)/eco_metal_changes.txt \
-		$(METAL_BAD)/metal_one_dropped.toml; then echo "the except check passed a list with one entry dropped"; exit 1; fi
-	@echo "except check failed as expected on a list with one entry dropped"
+		$(METAL_BAD)/metal_other_flop.toml; then echo "the except check passed a crossing of another flop"; exit 1; fi
+	@echo "except check failed as expected on a crossing of another flop"
 
 # the ECO's timing check on a copy of its database with a real setup
 # violation (the worst path's cells at the regular threshold), in a flow

@@ -596,6 +596,10 @@ foreach register $metal_registers {
     if {$inst eq $flop || [[$sink getMTerm] getName] ne "CLK" || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
       continue
     }
+    # a synchronizer's first stage feeds its second stage only
+    if {[regexp {\.u_sync_\w+\.meta} [$inst getName]]} {
+      continue
+    }
     set after [scan_next $inst]
     if {$after eq "NULL"} {
       continue

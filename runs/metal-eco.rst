@@ -55,4 +55,57 @@ global router, and reads setup and hold from the final report's extraction
      - taps of the least slack first, each a buffer or two inverting spare
        cells in series (an inverter, or a NAND2 or NOR2 whose other input
        stays on its tie), whichever lies nearer the driver
-     - (from metal-5)
+     - +9.20 ps, limited by the clk reset synchronizer's x1 flop (its only
+       load is on a path into a clock gate's enable, its nearest spare cell
+       5.3 um away, 24 ps lost); hold at FF -18.28 ps on the scan input of
+       the lost flag's spare flop, whose clock moved from its chain
+       neighbour's gated leaf to the ungated branch
+   * - metal-6
+     - a used spare flop whose clock leaf differs from its chain
+       neighbour's moves to follow the nearest flop of its own leaf
+     - stopped by hand: LOST's flop would have followed a synchronizer's
+       first stage
+   * - metal-7
+     - synchronizer first stages are not followed
+     - +10.29 ps; hold +10.93 ps at FF; figures below
+
+The timing check (eco/metal_timing.tcl) fails on a copy of metal-7 whose
+worst setup path has its 14 cells at the regular threshold: setup -120.76
+ps (``make metal-checks-fail``).
+
+metal-7
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - spare cells used, by master
+     - 77: 23 INVx1, 20 NOR2x1, 19 NAND2x1, 7 BUFx2, 6 SDFHx1, 1 AOI22x1,
+       1 OAI22x1 (40 for the logic, 6 flops, 31 in 19 taps)
+   * - spare cells used, by group
+     - g00 5, g01 6, g02 2, g07 8, g08 8, g09 7, g14 6, g15 7, g16 9,
+       g22 3, g23 8, g24 7, g30 1
+   * - new registers on spare flops
+     - ``started`` of stream 0 on spare_g16_flop_1 and of stream 1 on
+       spare_g16_flop_0, ``u_seq.slot_lost`` on spare_g22_flop_1,
+       ``u_ctrl.lost_flag`` on spare_g07_flop_0 (ungated ``clk``),
+       ``u_ctrl.cnt_lost`` on spare_g09_flop_0, ``u_apb.lost`` on
+       spare_g08_flop_0 (ungated ``pclk``); five moved in their chains to
+       follow a flop of their own clock leaf
+   * - nets changed
+     - 140 nets rerouted, 71 of them new; 246 pins moved
+   * - wire added by layer (um, all signal wires of metal-7 less those of
+       spare-4)
+     - M2 +173.2, M3 +549.0, M4 +623.7, M5 +462.5, M6 +125.7, M7 +110.1;
+       none on M8 and M9
+   * - global routing overflow
+     - 0 on every layer
+   * - router violations after detailed routing
+     - 0 (353 after the first pass)
+   * - setup at SS, hold at FF (the database's own extraction)
+     - +10.29 ps and +10.93 ps over all paths; into the new registers
+       +578.89 ps and +26.69 ps, out of them +578.89 ps and +38.31 ps
+   * - time of the stage
+     - 6 min 13 s at 8 threads, 9.9 GB peak

@@ -83,54 +83,62 @@ failed.
 
 ## Release 1.3 (in progress, not released)
 
-Release 1.3 is to place spare cells into release 1.2's routed database and
-add the LOST bit of STATUS (interface description, Lost slots) as a
-metal-only ECO on them. It has not been reached. Release 1.2 (f144864,
-route-16) is the released design, and every figure above is release
-1.2's.
+Release 1.3 places spare cells into release 1.2's routed database and adds
+the LOST bit of STATUS (interface description, Lost slots) as a metal-only
+ECO on them. It has not been released: release 1.2 (f144864, route-16) is
+the released design, and every figure above this section is release 1.2's.
+The figures below come from the runs named with them, on this machine's
+rebuild of release 1.2's database (setup +11.00 ps, hold +10.79 ps, as in
+route-16); runs/spare-cells.rst and runs/metal-eco.rst are their records.
 
 Closed for release 1.3:
 
-- The interface description, the specification, the floorplan document
-  (spare cell plan, with its figures still to come from a spare run) and
-  design review cases 31 to 40.
-- eco/lost_slot.patch (model, RTL, case generator, testbench), applied after
-  the tone plan's patch to build/lost/src by `make -f eco/lost.mk
-  lost-source`, and its synthesis (`lost-synth`), which ran. On that copy
-  `signoff run signoff/auklet_tbtx_metal.toml --only
-  lock,design,bench,coverage,mutants` passed: twelve bench runs with 24.6 s
-  of RTL simulation and 571.4 samples per 1000 cycles, lines 99.73% and
-  branches 99.36% (every new line and branch covered), mutants 30 of 30 and
-  19 of 20 (the survivor is release 1.2's tone FIFO mutant). The lock check
-  of the spare configuration passes.
+- Documents: interface description and specification (LOST), floorplan
+  document (spare cell plan with the grid trial's figures: 6 x 8 groups
+  left a site 15.73 um from a group, 7 x 8 left 13.92 um, so 56 groups),
+  design review cases 31 to 40, verification document (lost-slot runs).
+- eco/lost_slot.patch on a second copy of the sources (build/lost/src): the
+  metal configuration's lock, design, bench, coverage and mutants pass there
+  (twelve runs, 24.6 s of RTL simulation, 571.4 samples per 1000 cycles,
+  lines 99.73%, branches 99.36%, mutants 30 of 30 and 19 of 20).
+- The spare stage (spare-4): 56 groups, 784 RVT cells, every site within
+  13.98 um of a group, 112 spare flops below idle-closed clock gates and in
+  the chains (clk chains within 3 flops), global routing overflow 0, no
+  router violation, setup +10.58 ps at SS and hold +10.87 ps at FF from the
+  database's own extraction, gated share 99.3999%, power 11.8701, 0.9191
+  and 4.8746 mW (within 0.5% of release 1.2's). The spare cell check passes
+  and fails on a copy with one group removed. `signoff run
+  signoff/auklet_tbtx_spare.toml`: SIGNOFF OPEN, 27 passed, `frozen`
+  passing with its generated except list, open only on the two 'tool:' rows
+  below; its figures are recorded in runs/signoff.csv.
+- CI runs the spare configuration's lock and design on the ECO copy (a
+  lock-only run in a clean clone judged nothing and failed).
 
 Open for release 1.3, each with its reason:
 
-- The spare cell stage (eco/spare.mk, eco/spare_cells.tcl,
-  eco/spare_timing.tcl) and the spare measurement script
-  (scripts/spare_cells.tcl) are written and have not been run on a
-  database. Its bad-input case (one group removed) has no script yet, so
-  `make spare-check-fail` fails. A first try of `make -f eco/spare.mk
-  spare-stage` on the rebuilt release 1.2 database placed 56 groups (7 x 8
-  grid, pitch 17.03 x 19.41 um, 784 cells, 633 fill and decap cells taken
-  out) and shared the 112 spare flops among the clk chains within 3 flops
-  (16 16 15 16 15 15 19), then stopped with FLW-0953 ("no free host for
-  spare_g24_flop_1 on chain 1"): two spare flops chose the same host, and
-  the six candidates that the script keeps on each chain were all taken. The
-  host choice must consider hosts already used before balancing.
-- The metal-only ECO (eco/metal_map.py with eco/netsim.py, which maps the
-  patch's equations onto spare functions and was run only on release 1.2's
-  netlist, and eco/metal_eco.tcl, eco/metal_timing.tcl) has not been run,
-  since it needs the spare database.
-- signoff/auklet_tbtx_spare.toml and signoff/auklet_tbtx_metal.toml are
-  valid but their `except` lists are empty, so `frozen` cannot pass until
-  the stages have run. The except-list checks and the metal timing check on
-  a database with a real violation are not written; their make targets fail.
-- No release run of release 1.3 has been made, so none of its targets
-  (timing, power within 2% of release 1.2's, SLVT, gated-flop and IR shares
-  within 0.05 points, scan shift, clock report, floorplan check, views,
-  runs/signoff.csv) is measured. `make signoff` at this commit runs the
-  release 1.3 sequence and fails at the first open item above.
+- `equiv` and `rtl` of the spare configuration stand in signoff/pending as
+  'tool:' rows. With the 112 unused spare flops present, `equiv` leaves 3
+  of 8,003 registers undecided (all of them unused spare flops) and `rtl`
+  reads 66 registers of the tone mapper, which the spare stage does not
+  change, as differing; on release 1.2's database both pass (22 s and
+  179 s). The spare cell check (each spare flop's data input on its
+  group's tie-low cell, its scan enable on scan_en, its output only on the
+  next scan input) and `frozen`'s logic item stand in.
+- The spare configuration's except list names the 112 spare flops and the
+  112 flops or scan outputs after them in their chains, whose scan input
+  changed, not only the spare cells: stitching a flop into a chain changes
+  its successor's input, and the frozen check counts no change for the
+  spare gates, tie cells and removed fill, so it fails a list that names
+  them.
+- The metal-only ECO has not met its timing target: five runs read setup
+  -36.1, -34.1, -13.2, -3.0 and +9.20 ps at SS (runs/metal-eco.rst), the
+  last 0.8 ps short of +10 ps, limited by the clk reset synchronizer's x1
+  flop, whose only other load is on a path into a clock gate's enable and
+  whose nearest spare cell lies 5.3 um away. The fifth run also missed
+  hold at FF by 18.3 ps on the scan input of a used spare flop whose clock
+  moved to another leaf; the stage now moves such a flop to follow a flop
+  of its own leaf.
+- No release run of release 1.3 has been made.
 - The transmit gate monitor (`make tx-gate`) runs release 1.1's RTL and
   bench, not the doubly patched copy.
 - Known limits of the lost-slot tests (verification document, Lost slots of
@@ -138,6 +146,13 @@ Open for release 1.3, each with its reason:
   the PPDU's last slot cannot be lost, so the 12-cycle bound is not read at
   its tightest point, and the reset runs compare LOST only on their existing
   reads.
+- The metal plan finds the existing signals by random simulation, which is
+  no proof: on the spare database it lists as equal to the clk reset nets
+  that are not (an enable of a FIFO entry, and an inverter's output whose
+  input is an AOI21 of the reset with two other signals). The plan takes
+  the candidate that sorts first (a net not driven by a buffer first), which
+  for the reset is the synchronizer's own output; `equiv`, `rtl` and the
+  gate-level bench judge the result.
 
 ## Status
 
@@ -197,7 +212,7 @@ Open, or weak:
   flow sets no pin constraints.
 * Power and IR drop are estimates (above).
 
-signoff/pending is empty.
+signoff/pending lists the spare configuration's two 'tool:' rows (Release 1.3, above).
 
 ## Layout of the repository
 
