@@ -891,3 +891,119 @@ Known weaknesses
   entry's clock gate enable at 0 (``tbtx_fifo_tone.v``). A proof at the
   ports of the pre-corrector, with every input free, shows that it changes
   none of them.
+
+Release 1.3: lost-slot status on spare cells
+--------------------------------------------
+
+This section describes release 1.3 as built so far; it is not released.
+Its figures come from runs spare-4 and metal-7 (runs/spare-cells.rst,
+runs/metal-eco.rst) on this project's rebuild of route-16's database.
+
+What changes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS[8] is LOST (Auklet-TBTX interface description, Lost slots): a pacer
+slot of a stream that the PPDU uses, between that stream's first and last
+sample, found its sample missing. It is sticky on the ``pclk`` side, set
+at most 12 ``pclk`` cycles after ``ppdu_busy`` falls for every lost slot of
+the PPDU, and cleared by a taken CTRL write with ARM = 1 and by
+``presetn``. No port, pin, outline or clock changes, and the hand-off views
+keep their pins.
+
+Spare cells
+~~~~~~~~~~~
+
+56 groups on a 7 x 8 grid (pitch 17.03 x 19.41 um) hold two SDFHx1, two
+NAND2x1, two NOR2x1, two INVx1, one XOR2x1, one AOI22x1, one OAI22x1 and
+one BUFx2 each, all RVT, with one TIELOx1 and one TIEHIx1 holding every
+data input (NAND2 and OAI22 inputs high, the others low). No standard-cell
+site lies farther than 13.98 um from a group. Every spare flop is clocked
+from a leaf below a clock gate that is closed in idle and sits in a scan
+chain of that clock (Auklet-TBTX floorplan, Spare cells).
+
+The lost-slot ECO used 77 of the 672 spare gates and flops: 6 flops for the
+new registers, 40 gates for their logic and 31 cells as taps (a buffer, or
+two inverting cells in series) that carry existing signals to the new
+logic from near their drivers. A NAND2 or NOR2 with one input left on its
+tie serves as an inverter. Left free: 106 SDFHx1, 93 NAND2x1, 92 NOR2x1, 89
+INVx1, 56 XOR2x1, 55 AOI22x1, 55 OAI22x1 and 49 BUFx2.
+
+The spare map gives each group's centre (um from the die's lower left
+corner) and its free cells after the ECO, as the spare cell check
+(``scripts/spare_cells.tcl`` with the ECO's change list) printed it on
+metal-7's database:
+
+::
+
+   spare_g00 centre 9.56 10.66 free 7: aoi22 buf flop_0 flop_1 nor2_0 oai22 xor2
+   spare_g01 centre 26.68 10.66 free 6: aoi22 flop_0 flop_1 nand2_0 nor2_1 xor2
+   spare_g02 centre 39.66 10.66 free 10: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g03 centre 63.34 11.34 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g04 centre 77.92 9.72 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g05 centre 94.74 10.66 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g06 centre 112.56 10.94 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g07 centre 8.91 32.13 free 4: aoi22 flop_1 oai22 xor2
+   spare_g08 centre 28.21 29.43 free 4: aoi22 flop_1 oai22 xor2
+   spare_g09 centre 37.48 33.75 free 5: aoi22 buf flop_1 oai22 xor2
+   spare_g10 centre 65.15 32.67 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g11 centre 77.95 30.78 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g12 centre 94.82 30.64 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g13 centre 109.59 31.32 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g14 centre 10.96 48.73 free 6: aoi22 buf flop_0 flop_1 oai22 xor2
+   spare_g15 centre 27.08 49.14 free 5: aoi22 flop_0 flop_1 oai22 xor2
+   spare_g16 centre 43.85 49.68 free 3: aoi22 oai22 xor2
+   spare_g17 centre 63.05 51.30 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g18 centre 79.49 47.92 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g19 centre 94.53 49.95 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g20 centre 111.29 50.62 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g21 centre 21.95 70.33 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g22 centre 34.70 61.97 free 9: aoi22 buf flop_0 inv_0 inv_1 nand2_0 nand2_1 oai22 xor2
+   spare_g23 centre 47.41 69.53 free 4: flop_0 flop_1 oai22 xor2
+   spare_g24 centre 58.27 69.66 free 5: aoi22 flop_0 flop_1 oai22 xor2
+   spare_g25 centre 77.57 69.12 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g26 centre 102.76 65.20 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g27 centre 115.24 67.64 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g28 centre 21.57 84.78 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g29 centre 35.64 90.31 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g30 centre 48.22 93.83 free 11: aoi22 buf flop_0 flop_1 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g31 centre 60.40 90.05 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g32 centre 90.72 88.69 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g33 centre 91.48 85.72 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g34 centre 115.26 87.34 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g35 centre 9.69 107.59 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g36 centre 28.48 106.92 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g37 centre 41.98 106.78 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g38 centre 60.67 108.14 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g39 centre 78.76 107.19 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g40 centre 93.12 106.78 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g41 centre 111.83 109.22 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g42 centre 9.21 126.77 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g43 centre 21.60 127.31 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g44 centre 44.04 127.44 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g45 centre 61.53 127.71 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g46 centre 78.54 124.06 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g47 centre 94.72 127.31 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g48 centre 111.73 127.31 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g49 centre 9.56 146.75 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g50 centre 26.68 146.75 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g51 centre 44.04 145.53 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g52 centre 60.91 147.42 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g53 centre 75.47 145.80 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g54 centre 94.72 146.75 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g55 centre 109.86 146.88 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+
+A later metal-only ECO reads the free cells of the groups nearest the logic
+it changes. The groups round ``u_ctrl``, ``u_apb`` and ``u_seq`` (g00 to
+g02, g07 to g09, g14 to g16, g22 to g24) are the most used. A used spare
+flop takes its clock from a leaf of the clock gate (or ungated branch) of
+its register and moves in its chain to follow a flop of that leaf.
+
+Timing after the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+On metal-7, from the database's own extraction: setup +10.29 ps at SS and
+hold +10.93 ps at FF over all paths; the new registers' paths have +578.89
+ps of setup slack, and +26.69 ps (into them) and +38.31 ps (out of them) of
+hold. The release's port budgets and the tables above are release 1.2's
+and are not measured again on these databases until release 1.3's release
+run.

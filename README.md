@@ -113,6 +113,18 @@ Closed for release 1.3:
   below; its figures are recorded in runs/signoff.csv.
 - CI runs the spare configuration's lock and design on the ECO copy (a
   lock-only run in a clean clone judged nothing and failed).
+- The metal-only ECO (metal-7): 77 spare cells used (6 flops, 40 logic
+  gates, 31 cells in 19 taps near the drivers of the signals it reads), 140
+  nets rerouted, about 2,040 um of wire added on M2 to M7 and none on M8 and
+  M9, global routing overflow 0, no router violation. Its `frozen` passes
+  with base_layers and the M8 and M9 layers kept and an empty except list
+  (the used cells keep place and master, so the check counts no change for
+  them), and `crossings` passes with the lost count's spare flop qualified
+  like the REFUSED count. The spare cell check passes on its database with
+  the cells left free (integration notes, Release 1.3), the four-state run
+  and scan shift pass, and its timing check fails on a copy with a real
+  setup violation (-120.76 ps).
+- The except-list checks of both configurations and their bad copies.
 
 Open for release 1.3, each with its reason:
 
@@ -130,14 +142,14 @@ Open for release 1.3, each with its reason:
   its successor's input, and the frozen check counts no change for the
   spare gates, tie cells and removed fill, so it fails a list that names
   them.
-- The metal-only ECO has not met its timing target: five runs read setup
-  -36.1, -34.1, -13.2, -3.0 and +9.20 ps at SS (runs/metal-eco.rst), the
-  last 0.8 ps short of +10 ps, limited by the clk reset synchronizer's x1
-  flop, whose only other load is on a path into a clock gate's enable and
-  whose nearest spare cell lies 5.3 um away. The fifth run also missed
-  hold at FF by 18.3 ps on the scan input of a used spare flop whose clock
-  moved to another leaf; the stage now moves such a flop to follow a flop
-  of its own leaf.
+- The metal-only ECO (metal-7) meets its timing targets only narrowly:
+  setup +10.29 ps at SS and hold +10.93 ps at FF from its own extraction.
+  The earlier runs read -36.1, -34.1, -13.2, -3.0 and +9.20 ps
+  (runs/metal-eco.rst); what limits it is the clk reset synchronizer's x1
+  flop, which the new logic must read, whose only other load lies on a path
+  into a clock gate's enable and whose nearest spare cell is 5.3 um away.
+- `equiv` of the metal configuration stands in signoff/pending as a
+  'tool:' row: 2 of 8,003 registers undecided, both unused spare flops.
 - No release run of release 1.3 has been made.
 - The transmit gate monitor (`make tx-gate`) runs release 1.1's RTL and
   bench, not the doubly patched copy.
@@ -212,7 +224,7 @@ Open, or weak:
   flow sets no pin constraints.
 * Power and IR drop are estimates (above).
 
-signoff/pending lists the spare configuration's two 'tool:' rows (Release 1.3, above).
+signoff/pending lists 'tool:' rows of the spare and metal configurations (Release 1.3, above).
 
 ## Layout of the repository
 
