@@ -384,7 +384,10 @@ foreach entry [lsort -real -index 2 $order] {
   # that the net's driver carries less than before
   set moved {}
   foreach iterm [$existing getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+    # clock pins stay, and so do scan inputs: a chain's link passes no tap
+    # (metal-7 put one behind a tap, and the floorplan check lost chain 0
+    # after u_ctrl.u_sync_cnt.q)
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SI SE}} {
       continue
     }
     set load_pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]

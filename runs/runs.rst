@@ -549,3 +549,33 @@ prints no congestion figures, so its overflow is not given.
      - 10,503
      - 56.7
      - eco-tone-plan.rst
+   * - spare-4
+     - aa5ec5b
+     - spare cells
+     - all of the spare configuration
+     - +10.58
+     -
+     - +10.87
+     - 0
+     - 0
+     - 0
+     - 42,208 and 784 spare
+     - 6,636
+     -
+     -
+     - spare-cells.rst
+   * - metal-7
+     - a3165cf
+     - metal-only ECO
+     - all of the metal configuration
+     - +10.29
+     -
+     - +10.93
+     - 0
+     - 0
+     - (from the sign-off run)
+     - 42,208 and 784 spare
+     -
+     -
+     -
+     - metal-eco.rst
