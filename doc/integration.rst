@@ -896,7 +896,7 @@ Release 1.3: lost-slot status on spare cells
 --------------------------------------------
 
 This section describes release 1.3 as built so far; it is not released.
-Its figures come from runs spare-4 and metal-7 (runs/spare-cells.rst,
+Its figures come from runs spare-4 and metal-8 (runs/spare-cells.rst,
 runs/metal-eco.rst) on this project's rebuild of route-16's database.
 
 What changes at the ports
@@ -931,7 +931,7 @@ INVx1, 56 XOR2x1, 55 AOI22x1, 55 OAI22x1 and 49 BUFx2.
 The spare map gives each group's centre (um from the die's lower left
 corner) and its free cells after the ECO, as the spare cell check
 (``scripts/spare_cells.tcl`` with the ECO's change list) printed it on
-metal-7's database:
+metal-8's database:
 
 ::
 
@@ -1001,9 +1001,9 @@ its register and moves in its chain to follow a flop of that leaf.
 Timing after the ECO
 ~~~~~~~~~~~~~~~~~~~~
 
-On metal-7, from the database's own extraction: setup +10.29 ps at SS and
-hold +10.93 ps at FF over all paths; the new registers' paths have +578.89
-ps of setup slack, and +26.69 ps (into them) and +38.31 ps (out of them) of
-hold. The release's port budgets and the tables above are release 1.2's
+On metal-8, from the database's own extraction: setup +9.71 ps at SS,
+0.29 ps short of the release's +10 ps, and hold +10.94 ps at FF over all
+paths; the new registers' paths have +578.93 ps of setup slack, and +26.69
+ps (into them) and +38.19 ps (out of them) of hold. The release's port budgets and the tables above are release 1.2's
 and are not measured again on these databases until release 1.3's release
 run.

@@ -67,14 +67,27 @@ global router, and reads setup and hold from the final report's extraction
        first stage
    * - metal-7
      - synchronizer first stages are not followed
-     - +10.29 ps; hold +10.93 ps at FF; figures below
+     - +10.29 ps; hold +10.93 ps at FF; but a scan input had moved behind a
+       tap, and the floorplan check lost chain 0 after
+       ``u_ctrl.u_sync_cnt.q`` (scan shift still passed)
+   * - metal-8
+     - scan inputs and enables never move behind a tap
+     - +9.71 ps, 0.29 ps short of the +10 ps target, on the clk reset
+       synchronizer's path into a clock gate's enable (its tap's wire);
+       hold +10.94 ps at FF; figures below
 
 The timing check (eco/metal_timing.tcl) fails on a copy of metal-7 whose
 worst setup path has its 14 cells at the regular threshold: setup -120.76
 ps (``make metal-checks-fail``).
 
-metal-7
+metal-8
 -------
+
+metal-8 is the database of release 1.3 as built so far. Its setup slack
+misses the release's +10 ps by 0.29 ps; the eight runs above show what
+limits it (the reset synchronizer's x1 flop, whose nearest spare cell lies
+5.3 um away, costs 16 to 24 ps however the tap is built), and the miss
+stands in signoff/pending and the README.
 
 .. list-table::
    :header-rows: 1
@@ -95,17 +108,18 @@ metal-7
        spare_g08_flop_0 (ungated ``pclk``); five moved in their chains to
        follow a flop of their own clock leaf
    * - nets changed
-     - 140 nets rerouted, 71 of them new; 246 pins moved
-   * - wire added by layer (um, all signal wires of metal-7 less those of
+     - 140 nets rerouted, 71 of them new; 244 pins moved, 42 of them
+       existing loads moved behind taps
+   * - wire added by layer (um, all signal wires of metal-8 less those of
        spare-4)
-     - M2 +173.2, M3 +549.0, M4 +623.7, M5 +462.5, M6 +125.7, M7 +110.1;
-       none on M8 and M9
+     - M2 +178.5, M3 +546.6, M4 +619.6, M5 +464.9, M6 +138.6, M7 +110.1
+       (2,058 in all); none on M8 and M9
    * - global routing overflow
      - 0 on every layer
    * - router violations after detailed routing
-     - 0 (353 after the first pass)
+     - 0 (350 after the first pass)
    * - setup at SS, hold at FF (the database's own extraction)
-     - +10.29 ps and +10.93 ps over all paths; into the new registers
-       +578.89 ps and +26.69 ps, out of them +578.89 ps and +38.31 ps
+     - +9.71 ps and +10.94 ps over all paths; into the new registers
+       +578.93 ps and +26.69 ps, out of them +578.93 ps and +38.19 ps
    * - time of the stage
-     - 6 min 13 s at 8 threads, 9.9 GB peak
+     - 7 min 49 s at 8 threads, 10.0 GB peak

@@ -113,10 +113,10 @@ Closed for release 1.3:
   below; its figures are recorded in runs/signoff.csv.
 - CI runs the spare configuration's lock and design on the ECO copy (a
   lock-only run in a clean clone judged nothing and failed).
-- The metal-only ECO (metal-7): 77 spare cells used (6 flops, 40 logic
+- The metal-only ECO (metal-8): 77 spare cells used (6 flops, 40 logic
   gates, 31 cells in 19 taps near the drivers of the signals it reads), 140
-  nets rerouted, about 2,040 um of wire added on M2 to M7 and none on M8 and
-  M9, global routing overflow 0, no router violation. Its `frozen` passes
+  nets rerouted, 2,058 um of wire added on M2 to M7 and none on M8 and M9,
+  global routing overflow 0, no router violation. Its `frozen` passes
   with base_layers and the M8 and M9 layers kept and an empty except list
   (the used cells keep place and master, so the check counts no change for
   them), and `crossings` passes with the lost count's spare flop qualified
@@ -142,12 +142,16 @@ Open for release 1.3, each with its reason:
   its successor's input, and the frozen check counts no change for the
   spare gates, tie cells and removed fill, so it fails a list that names
   them.
-- The metal-only ECO (metal-7) meets its timing targets only narrowly:
-  setup +10.29 ps at SS and hold +10.93 ps at FF from its own extraction.
-  The earlier runs read -36.1, -34.1, -13.2, -3.0 and +9.20 ps
-  (runs/metal-eco.rst); what limits it is the clk reset synchronizer's x1
-  flop, which the new logic must read, whose only other load lies on a path
-  into a clock gate's enable and whose nearest spare cell is 5.3 um away.
+- The metal-only ECO misses its setup target by 0.29 ps: metal-8 reads
+  setup +9.71 ps at SS (target +10 ps) and hold +10.94 ps at FF from its
+  own extraction, so `make -f eco/lost.mk metal-timing` fails and `make
+  signoff` ends with an error. Eight runs read -36.1, -34.1, -13.2, -3.0,
+  +9.20, (stopped), +10.29 and +9.71 ps (runs/metal-eco.rst); metal-7's
+  +10.29 ps came with a scan link behind a tap, which the floorplan check
+  failed. What limits it is the clk reset synchronizer's x1 flop, which the
+  new logic must read: its only other load lies on a path into a clock
+  gate's enable, and its nearest spare cell is 5.3 um away, so any tap
+  costs 16 to 24 ps of its 33 ps. The row stands in signoff/pending.
 - `equiv` of the metal configuration stands in signoff/pending as a
   'tool:' row: 2 of 8,003 registers undecided, both unused spare flops.
 - No release run of release 1.3 has been made.
