@@ -102,3 +102,11 @@ metal-timing-fail:
 	awk '/^FIGURE metal_setup_slow_ps/ {found = 1; if ($$3 >= 0) bad = 1} END {exit !(found && !bad)}' \
 		$(METAL_BAD_LOGS)/9_metal_timing_slow.log
 	@echo "metal timing check failed as expected on a real setup violation"
+
+# picture of the spare cells on the metal ECO's database, the used ones in
+# a second colour (runs/spare-map.png is made by this target)
+METAL_IMAGE ?= $(LOST_ROOT)/build/checks/metal/spare-map.png
+metal-image:
+	@mkdir -p $(dir $(METAL_IMAGE))
+	ODB=$(METAL_RESULTS)/6_final.odb CHANGES=$(METAL_REPORTS)/eco_metal_changes.txt IMAGE=$(METAL_IMAGE) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash $(LOST_ROOT)/eco/spare_image.tcl

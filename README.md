@@ -91,6 +91,13 @@ The figures below come from the runs named with them, on this machine's
 rebuild of release 1.2's database (setup +11.00 ps, hold +10.79 ps, as in
 route-16); runs/spare-cells.rst and runs/metal-eco.rst are their records.
 
+![spare cells of metal-8](runs/spare-map.png)
+
+The picture shows metal-8's cells and macros without their wires, the 56
+spare groups highlighted and the 77 spare cells that the metal-only ECO
+used in a second colour (`make -f eco/lost.mk metal-image
+METAL_IMAGE=runs/spare-map.png`).
+
 Closed for release 1.3:
 
 - Documents: interface description and specification (LOST), floorplan
