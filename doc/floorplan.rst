@@ -475,9 +475,12 @@ up, with the farthest point 13.9 um from a grid point on the plain grid.
 
 A group takes free sites near its grid point: the free site nearest the
 point, and round it the nearest free site of each cell within 3 um up or
-down (6 or 12 um where the rows there are full). Fill cells are removed
-where a cell goes and put back in the gaps after, and every other cell is
-held in place. A grid point on a macro or its halo moves to the free site
+down (6 or 12 um where the rows there are full), two sites clear of any
+other cell. Fill cells are removed where a cell goes and put back in the
+gaps after, and every other cell is held in place. Existing wires on M1 and
+M2 over a spare cell would short its pins and the flop's and XOR2's M2
+shapes, so those nets are routed again with the tie nets and the new clock
+and scan links. A grid point on a macro or its halo moves to the free site
 nearest it, which draws its group off the plain grid.
 
 Placed so on release 1.2's database, with nothing connected (the grid
@@ -519,29 +522,32 @@ Count and area
 
    * - item
      - plan
-     - spare database
+     - spare database (run spare-4)
    * - grid
-     - 6 columns, 8 rows, pitch 19.87 x 19.41 um
-     - (from the spare run)
+     - 7 columns, 8 rows, pitch 17.03 x 19.41 um (after the grid trial)
+     - 7 x 8, each group round the free site nearest its grid point
    * - groups
-     - 48
-     - (from the spare run)
+     - 56
+     - 56
    * - cells by master
-     - 96 flops, NAND2, NOR2 and inverters each, 48 of each other cell
-     - (from the spare run)
+     - 112 flops, NAND2, NOR2 and inverters each, 56 of each other cell
+     - 112 SDFHx1, NAND2x1, NOR2x1 and INVx1 each; 56 XOR2x1, AOI22x1,
+       OAI22x1, BUFx2, TIELOx1 and TIEHIx1 each; 784 in all, all RVT
    * - area of a group
      - about 1.8 um2 (6.6 um of row at the smallest drive that the flow
        allows)
-     - (from the spare run)
+     - 1.79 um2 (6.64 um of row)
    * - area of all groups
-     - about 86 um2, 0.47% of the core
-     - (from the spare run)
+     - about 100 um2, 0.54% of the core
+     - 100.4 um2, 0.54% of the core; standard-cell area 6,636.5 um2
+       against release 1.2's 6,536.1
    * - farthest standard-cell site from a group
-     - 13.9 um on the plain grid, at most 15 um
-     - (from the spare run)
+     - at most 15 um
+     - 13.98 um, at 120.28, 156.19 um
    * - spare flops on ``clk`` and on ``pclk``
-     - 96 in all
-     - (from the spare run)
+     - 112 in all
+     - 106 on ``clk`` (15 14 17 17 14 14 15 on chains 0 to 6) and 6 on
+       ``pclk`` (chain 7)
 
 Checks
 ------
