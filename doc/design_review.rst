@@ -486,3 +486,37 @@ chains through the plan cycle by cycle and site by site.
        fence, within the 15 um rule.
      - the spare cell script's largest distance, and the gate of every
        spare flop listed in the spare run's record
+   * - 41
+     - Existing M1 and M2 wires run over the free sites that spare cells
+       take, and the spare flops and XOR2 have M2 shapes: the router left
+       368 shorts and spacing errors through 64 passes (spare-3).
+     - high
+     - Every existing net with an M1 or M2 wire over a spare cell, or
+       within one M2 track of it, is routed again with the spare stage.
+     - router violations after detailed routing and the sign-off ``drc``
+       and ``routing`` checks on the spare database (spare-4)
+   * - 42
+     - The new logic must read existing signals, some driven by x1 cells on
+       paths with little slack; a new load far from such a driver cost up
+       to 46 ps of setup (metal-1).
+     - high
+     - Each signal is read through a tap of spare cells near its driver,
+       least slack first, and the driver's loads with 200 ps or more of
+       slack move behind the tap. The clk reset synchronizer still loses 16
+       to 24 ps, and metal-8 misses the +10 ps target by 0.29 ps.
+     - the metal ECO's timing check at SS (runs/metal-eco.rst)
+   * - 43
+     - A used spare flop takes its register's clock leaf, so its scan
+       input, driven from its old neighbour's leaf, missed hold at FF by
+       18.3 ps (metal-5).
+     - high
+     - Such a flop moves in its chain to follow a flop of its own leaf
+       (never a synchronizer's first stage).
+     - the metal ECO's timing check at FF, scan shift and the sign-off
+       ``slack`` check in the ``shift`` mode on the metal database
+   * - 44
+     - A scan input moved behind a tap keeps scan shift working but leaves
+       a chain link that the floorplan check does not trace (metal-7).
+     - medium
+     - Clock, scan input and scan enable pins never move behind a tap.
+     - the floorplan check on the metal database
