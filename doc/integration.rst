@@ -896,7 +896,7 @@ Release 1.3: lost-slot status on spare cells
 --------------------------------------------
 
 This section describes release 1.3 as built so far; it is not released.
-Its figures come from runs spare-4 and metal-8 (runs/spare-cells.rst,
+Its figures come from runs spare-4 and metal-9 (runs/spare-cells.rst,
 runs/metal-eco.rst) on this project's rebuild of route-16's database.
 
 What changes at the ports
@@ -925,25 +925,25 @@ The lost-slot ECO used 77 of the 672 spare gates and flops: 6 flops for the
 new registers, 40 gates for their logic and 31 cells as taps (a buffer, or
 two inverting cells in series) that carry existing signals to the new
 logic from near their drivers. A NAND2 or NOR2 with one input left on its
-tie serves as an inverter. Left free: 106 SDFHx1, 93 NAND2x1, 92 NOR2x1, 89
+tie serves as an inverter. Left free: 106 SDFHx1, 94 NOR2x1, 93 NAND2x1, 87
 INVx1, 56 XOR2x1, 55 AOI22x1, 55 OAI22x1 and 49 BUFx2.
 
 The spare map gives each group's centre (um from the die's lower left
 corner) and its free cells after the ECO, as the spare cell check
 (``scripts/spare_cells.tcl`` with the ECO's change list) printed it on
-metal-8's database:
+metal-9's database:
 
 ::
 
-   spare_g00 centre 9.56 10.66 free 7: aoi22 buf flop_0 flop_1 nor2_0 oai22 xor2
-   spare_g01 centre 26.68 10.66 free 6: aoi22 flop_0 flop_1 nand2_0 nor2_1 xor2
-   spare_g02 centre 39.66 10.66 free 10: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g00 centre 9.56 10.66 free 9: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 nor2_0 oai22 xor2
+   spare_g01 centre 26.68 10.66 free 6: aoi22 flop_0 flop_1 nor2_1 oai22 xor2
+   spare_g02 centre 39.66 10.66 free 9: aoi22 buf flop_0 flop_1 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g03 centre 63.34 11.34 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g04 centre 77.92 9.72 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g05 centre 94.74 10.66 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g06 centre 112.56 10.94 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g07 centre 8.91 32.13 free 4: aoi22 flop_1 oai22 xor2
-   spare_g08 centre 28.21 29.43 free 4: aoi22 flop_1 oai22 xor2
+   spare_g08 centre 28.21 29.43 free 3: aoi22 flop_1 xor2
    spare_g09 centre 37.48 33.75 free 5: aoi22 buf flop_1 oai22 xor2
    spare_g10 centre 65.15 32.67 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g11 centre 77.95 30.78 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
@@ -951,13 +951,13 @@ metal-8's database:
    spare_g13 centre 109.59 31.32 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g14 centre 10.96 48.73 free 6: aoi22 buf flop_0 flop_1 oai22 xor2
    spare_g15 centre 27.08 49.14 free 5: aoi22 flop_0 flop_1 oai22 xor2
-   spare_g16 centre 43.85 49.68 free 3: aoi22 oai22 xor2
-   spare_g17 centre 63.05 51.30 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g16 centre 43.85 49.68 free 4: aoi22 nor2_1 oai22 xor2
+   spare_g17 centre 63.05 51.30 free 11: aoi22 buf flop_0 flop_1 inv_0 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g18 centre 79.49 47.92 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g19 centre 94.53 49.95 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g20 centre 111.29 50.62 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g21 centre 21.95 70.33 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g22 centre 34.70 61.97 free 9: aoi22 buf flop_0 inv_0 inv_1 nand2_0 nand2_1 oai22 xor2
+   spare_g22 centre 34.70 61.97 free 9: aoi22 buf flop_0 inv_1 nand2_0 nand2_1 nor2_1 oai22 xor2
    spare_g23 centre 47.41 69.53 free 4: flop_0 flop_1 oai22 xor2
    spare_g24 centre 58.27 69.66 free 5: aoi22 flop_0 flop_1 oai22 xor2
    spare_g25 centre 77.57 69.12 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
@@ -994,16 +994,16 @@ metal-8's database:
 
 A later metal-only ECO reads the free cells of the groups nearest the logic
 it changes. The groups round ``u_ctrl``, ``u_apb`` and ``u_seq`` (g00 to
-g02, g07 to g09, g14 to g16, g22 to g24) are the most used. A used spare
+g02, g07 to g09, g14 to g17, g22 to g24) are the most used. A used spare
 flop takes its clock from a leaf of the clock gate (or ungated branch) of
 its register and moves in its chain to follow a flop of that leaf.
 
 Timing after the ECO
 ~~~~~~~~~~~~~~~~~~~~
 
-On metal-8, from the database's own extraction: setup +9.71 ps at SS,
-0.29 ps short of the release's +10 ps, and hold +10.94 ps at FF over all
-paths; the new registers' paths have +578.93 ps of setup slack, and +26.69
-ps (into them) and +38.19 ps (out of them) of hold. The release's port budgets and the tables above are release 1.2's
+On metal-9, from the database's own extraction: setup +10.47 ps at SS and
+hold +10.91 ps at FF over all paths; the new registers' paths have +561.76
+ps of setup slack, and +27.05 ps (into them) and +37.79 ps (out of them) of
+hold. The release's port budgets and the tables above are release 1.2's
 and are not measured again on these databases until release 1.3's release
 run.

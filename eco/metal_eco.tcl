@@ -289,18 +289,23 @@ set ::tap_move_slack 200.0
 set ::tap_of {}
 set ::taps {}
 
-# the nearest free spare cell of any of the kinds
+# the nearest free spare cell of any of the kinds; a NAND2 or NOR2 input
+# (0.92 to 0.94 fF) loads a driver more than an inverter's (0.58 fF), about
+# as much as 2 um of wire, so those count 2 um farther
 proc take_nearest {kinds place} {
   set best ""
   set best_kind ""
   set best_distance ""
+  set best_rank ""
   foreach kind $kinds {
     if {![dict exists $::free $kind]} {
       continue
     }
+    set penalty [expr {$kind in {NAND2 NOR2} ? [ord::microns_to_dbu 2.0] : 0}]
     foreach inst [dict get $::free $kind] {
       set d [distance [center $inst] $place]
-      if {$best eq "" || $d < $best_distance} {
+      if {$best eq "" || $d + $penalty < $best_rank} {
+        set best_rank [expr {$d + $penalty}]
         set best $inst
         set best_kind $kind
         set best_distance $d

@@ -74,20 +74,24 @@ global router, and reads setup and hold from the final report's extraction
      - scan inputs and enables never move behind a tap
      - +9.71 ps, 0.29 ps short of the +10 ps target, on the clk reset
        synchronizer's path into a clock gate's enable (its tap's wire);
-       hold +10.94 ps at FF; figures below
+       hold +10.94 ps at FF
+
+   * - metal-9
+     - the first cell of a two-cell tap prefers an inverter (0.58 fF of
+       input) to a NAND2 or NOR2 (0.92 to 0.94 fF) unless those lie 2 um
+       nearer: the reset synchronizer's tap now starts with an inverter
+     - +10.47 ps; hold +10.91 ps at FF; figures below
 
 The timing check (eco/metal_timing.tcl) fails on a copy of metal-7 whose
 worst setup path has its 14 cells at the regular threshold: setup -120.76
 ps (``make metal-checks-fail``).
 
-metal-8
+metal-9
 -------
 
-metal-8 is the database of release 1.3 as built so far. Its setup slack
-misses the release's +10 ps by 0.29 ps; the eight runs above show what
-limits it (the reset synchronizer's x1 flop, whose nearest spare cell lies
-5.3 um away, costs 16 to 24 ps however the tap is built), and the miss
-stands in signoff/pending and the README.
+metal-9 is the database of release 1.3 as built so far; metal-8 missed the
++10 ps setup target by 0.29 ps on the reset synchronizer's tap, which
+metal-9's inverter first stage relieves.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +99,12 @@ stands in signoff/pending and the README.
    * - figure
      - value
    * - spare cells used, by master
-     - 77: 23 INVx1, 20 NOR2x1, 19 NAND2x1, 7 BUFx2, 6 SDFHx1, 1 AOI22x1,
-       1 OAI22x1 (40 for the logic, 6 flops, 31 in 19 taps)
+     - 77: 25 INVx1, 19 NAND2x1, 18 NOR2x1, 7 BUFx2, 6 SDFHx1, 1 AOI22x1,
+       1 OAI22x1 (40 for the logic, 6 flops, 31 in 19 taps: 7 buffers and
+       12 pairs of inverting cells)
    * - spare cells used, by group
-     - g00 5, g01 6, g02 2, g07 8, g08 8, g09 7, g14 6, g15 7, g16 9,
-       g22 3, g23 8, g24 7, g30 1
+     - g00 3, g01 6, g02 3, g07 8, g08 9, g09 7, g14 6, g15 7, g16 8,
+       g17 1, g22 3, g23 8, g24 7, g30 1
    * - new registers on spare flops
      - ``started`` of stream 0 on spare_g16_flop_1 and of stream 1 on
        spare_g16_flop_0, ``u_seq.slot_lost`` on spare_g22_flop_1,
@@ -108,18 +113,18 @@ stands in signoff/pending and the README.
        spare_g08_flop_0 (ungated ``pclk``); five moved in their chains to
        follow a flop of their own clock leaf
    * - nets changed
-     - 140 nets rerouted, 71 of them new; 244 pins moved, 42 of them
+     - 141 nets rerouted, 71 of them new; 244 pins moved, 42 of them
        existing loads moved behind taps
-   * - wire added by layer (um, all signal wires of metal-8 less those of
-       spare-4)
-     - M2 +178.5, M3 +546.6, M4 +619.6, M5 +464.9, M6 +138.6, M7 +110.1
-       (2,058 in all); none on M8 and M9
+   * - wire added by layer (um, all signal wires of metal-9 less those of
+       spare-4, by ``eco/wire_by_layer.tcl``)
+     - M2 +189.4, M3 +497.5, M4 +638.7, M5 +489.8, M6 +34.0, M7 +36.6
+       (1,886 in all); none on M8 and M9
    * - global routing overflow
      - 0 on every layer
    * - router violations after detailed routing
-     - 0 (350 after the first pass)
+     - 0 (374 after the first pass)
    * - setup at SS, hold at FF (the database's own extraction)
-     - +9.71 ps and +10.94 ps over all paths; into the new registers
-       +578.93 ps and +26.69 ps, out of them +578.93 ps and +38.19 ps
+     - +10.47 ps and +10.91 ps over all paths; into the new registers
+       +561.76 ps and +27.05 ps, out of them +561.76 ps and +37.79 ps
    * - time of the stage
-     - 7 min 49 s at 8 threads, 10.0 GB peak
+     - 9 min 25 s at 8 threads, 10.0 GB peak, beside other runs

@@ -91,9 +91,9 @@ The figures below come from the runs named with them, on this machine's
 rebuild of release 1.2's database (setup +11.00 ps, hold +10.79 ps, as in
 route-16); runs/spare-cells.rst and runs/metal-eco.rst are their records.
 
-![spare cells of metal-8](runs/spare-map.png)
+![spare cells of metal-9](runs/spare-map.png)
 
-The picture shows metal-8's cells and macros without their wires, the 56
+The picture shows metal-9's cells and macros without their wires, the 56
 spare groups highlighted and the 77 spare cells that the metal-only ECO
 used in a second colour (`make -f eco/lost.mk metal-image
 METAL_IMAGE=runs/spare-map.png`).
@@ -120,17 +120,21 @@ Closed for release 1.3:
   below; its figures are recorded in runs/signoff.csv.
 - CI runs the spare configuration's lock and design on the ECO copy (a
   lock-only run in a clean clone judged nothing and failed).
-- The metal-only ECO (metal-8): 77 spare cells used (6 flops, 40 logic
-  gates, 31 cells in 19 taps near the drivers of the signals it reads), 140
-  nets rerouted, 2,058 um of wire added on M2 to M7 and none on M8 and M9,
+- The metal-only ECO (metal-9): 77 spare cells used (6 flops, 40 logic
+  gates, 31 cells in 19 taps near the drivers of the signals it reads), 141
+  nets rerouted, 1,886 um of wire added on M2 to M7 and none on M8 and M9,
+  setup +10.47 ps at SS and hold +10.91 ps at FF from its own extraction,
   global routing overflow 0, no router violation. Its `frozen` passes
   with base_layers and the M8 and M9 layers kept and an empty except list
   (the used cells keep place and master, so the check counts no change for
   them), and `crossings` passes with the lost count's spare flop qualified
-  like the REFUSED count. The spare cell check passes on its database with
-  the cells left free (integration notes, Release 1.3), the four-state run
-  and scan shift pass, and its timing check fails on a copy with a real
-  setup violation (-120.76 ps).
+  like the REFUSED count (both read on metal-8 and again on metal-9). On
+  metal-9 the spare cell check passes with the cells left free
+  (integration notes, Release 1.3), and the four-state run, scan shift, the
+  floorplan check (clk chains within 2 flops), the clock report, the tone
+  plan check and bench, the transmit gate monitor and the formal checks
+  pass. The timing check fails on a copy of metal-7 with a real setup
+  violation (-120.76 ps).
 - The except-list checks of both configurations and their bad copies.
 - `make release-compare` on spare-4 and metal-8 against release 1.2's
   figures: power 11.8701, 0.9191, 4.8746 mW (spare) and 11.8826, 0.9214,
@@ -157,16 +161,14 @@ Open for release 1.3, each with its reason:
   its successor's input, and the frozen check counts no change for the
   spare gates, tie cells and removed fill, so it fails a list that names
   them.
-- The metal-only ECO misses its setup target by 0.29 ps: metal-8 reads
-  setup +9.71 ps at SS (target +10 ps) and hold +10.94 ps at FF from its
-  own extraction, so `make -f eco/lost.mk metal-timing` fails and `make
-  signoff` ends with an error. Eight runs read -36.1, -34.1, -13.2, -3.0,
-  +9.20, (stopped), +10.29 and +9.71 ps (runs/metal-eco.rst); metal-7's
-  +10.29 ps came with a scan link behind a tap, which the floorplan check
-  failed. What limits it is the clk reset synchronizer's x1 flop, which the
-  new logic must read: its only other load lies on a path into a clock
-  gate's enable, and its nearest spare cell is 5.3 um away, so any tap
-  costs 16 to 24 ps of its 33 ps. The row stands in signoff/pending.
+- The metal-only ECO meets its setup target by 0.47 ps only. Nine stage
+  runs read -36.1, -34.1, -13.2, -3.0, +9.20, (stopped), +10.29 (with a
+  scan link behind a tap, which the floorplan check failed), +9.71 and
+  +10.47 ps (runs/metal-eco.rst). What limits it is the clk reset
+  synchronizer's x1 flop, which the new logic must read: its only other
+  load lies on a path into a clock gate's enable, with 33 ps of slack
+  before the ECO, and the tap of spare cells nearest it (5.3 um away)
+  costs 16 to 24 ps.
 - `equiv` and `rtl` of the metal configuration stand in signoff/pending as
   'tool:' rows, as on the spare database: 2 of 8,003 registers undecided
   (both unused spare flops), and the same 66 tone mapper registers read as
