@@ -136,14 +136,18 @@ Closed for release 1.3:
   pass. The timing check fails on a copy of metal-7 with a real setup
   violation (-120.76 ps).
 - The except-list checks of both configurations and their bad copies.
-- `make release-compare` on spare-4 and metal-8 against release 1.2's
-  figures: power 11.8701, 0.9191, 4.8746 mW (spare) and 11.8826, 0.9214,
-  4.8805 mW (metal) against 11.8180, 0.9170, 4.8550 (all within 0.6%); SLVT
-  share 1.6887% against 1.7156%; gated share 99.3999% and 99.3749%
-  against 99.3914%; IR drop VDD 1.8606% and 1.8608% against 1.8554%, VSS
-  1.8098% as before; idle 7.75% and partial 41.07% of full load; hold
-  +10.9 ps at FF in both modes. It fails only on the metal database's
-  setup, +9.7 ps at SS in sign-off's reading (below).
+- `make release-compare` on spare-4 and metal-9 against release 1.2's
+  figures passes for both: power 11.8701, 0.9191, 4.8746 mW (spare) and
+  11.8821, 0.9213, 4.8800 mW (metal) against 11.8180, 0.9170, 4.8550 (all
+  within 0.6%); SLVT share 1.6887% against 1.7156%; gated share 99.3999%
+  and 99.3749% against 99.3914%; IR drop VDD 1.8606% and 1.8608% against
+  1.8554%, VSS 1.8098% as before; idle 7.74% and 7.75%, partial 41.07% of
+  full load; sign-off's slack +10.6 and +10.5 ps setup at SS, +10.9 ps hold
+  at FF in both modes.
+- `signoff run signoff/auklet_tbtx_metal.toml` on metal-9: SIGNOFF OPEN,
+  27 passed (`frozen`, `slack`, `crossings`, `bench`, `gatesim`,
+  `coverage`, `mutants`, `drc` and `power` among them), open only on the
+  two 'tool:' rows below; its figures are recorded in runs/signoff.csv.
 
 Open for release 1.3, each with its reason:
 
@@ -172,11 +176,8 @@ Open for release 1.3, each with its reason:
 - `equiv` and `rtl` of the metal configuration stand in signoff/pending as
   'tool:' rows, as on the spare database: 2 of 8,003 registers undecided
   (both unused spare flops), and the same 66 tone mapper registers read as
-  differing from the RTL. `signoff run signoff/auklet_tbtx_metal.toml` on
-  metal-8: 27 passed (`frozen`, `slack`, `crossings`, `bench`, `gatesim`,
-  `coverage`, `mutants`, `drc` and `power` among them), `rtl` failed, `equiv`
-  open; its figures are recorded in runs/signoff.csv. With the `rtl` row
-  added after that run, the configuration is SIGNOFF OPEN at best, not PASS.
+  differing from the RTL. Both configurations are therefore SIGNOFF OPEN,
+  not PASS.
 - No release run of release 1.3 has been made: runs/signoff.csv's rows for
   the spare and metal configurations come from the runs above, not from a
   run of a clean clone. A dry run of `make signoff` in a clean clone of
