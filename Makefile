@@ -215,7 +215,8 @@ signoff-metal-checks:
 		SPARE_CHANGES=$(abspath $(BUILD))/flow/reports/asap7/$(TOP)/$(METAL_LAYOUT)/eco_metal_changes.txt
 	$(MAKE) tone-plan-check MODEL=$(BUILD)/lost/src/model/tbtx_model.py
 	$(MAKE) tone-plan-bench RTL=$(BUILD)/lost/src/rtl MODEL=$(BUILD)/lost/src/model/tbtx_model.py
-	$(MAKE) tx-gate CHECKS_OUT=$(METAL_CHECKS_OUT)
+	DESIGN=eco/lost_design.json TB_DIR=$(BUILD)/lost/src/tb RTL_DIR=$(abspath $(BUILD)/lost/src/rtl) \
+		OUT=$(abspath $(BUILD))/txgate/lost $(MAKE) tx-gate CHECKS_OUT=$(METAL_CHECKS_OUT)
 	$(MAKE) formal formal-fail FORMAL_RTL=$(BUILD)/lost/src/rtl
 
 # the spare and metal databases' figures against release 1.2's

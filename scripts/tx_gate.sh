@@ -1,10 +1,14 @@
 #!/bin/bash
 # usage: scripts/tx_gate.sh    (every run of the testbench with the transmit gate monitor bound in)
 # RTL_DIR=DIR takes the RTL from another folder and OUT=DIR writes elsewhere, which is how a broken copy is shown to fail
+# DESIGN=FILE and TB_DIR=DIR take the runs and the testbench of a patched copy (release 1.3: eco/lost_design.json,
+# build/lost/src/tb, with RTL_DIR=build/lost/src/rtl)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
+design=${DESIGN:-design.json}
+tb_dir=${TB_DIR:-tb}
 out=${OUT:-$root/build/txgate/check}
 threads=4
 cd "$root"
@@ -22,7 +26,7 @@ out=$(cd "$out" && pwd)
 rm -rf "$out/obj" "$out"/run.*.log "$out/runs.txt"
 
 # runs and clock period as the sign-off takes them
-python3 - design.json > "$out/runs.txt" << 'EOF' || fail "design.json has no bench runs or clock period"
+python3 - "$design" > "$out/runs.txt" << 'EOF' || fail "$design has no bench runs or clock period"
 import json
 import sys
 design = json.load(open(sys.argv[1]))
@@ -37,7 +41,8 @@ mapfile -t runs < <(tail -n +2 "$out/runs.txt")
 names=()
 for plusargs in "${runs[@]}"; do
   name=${plusargs//+/}
-  names+=("${name// /,}")
+  name=${name// /,}
+  names+=("${name//\//_}")
 done
 
 # memory models
@@ -60,8 +65,8 @@ start=$(date +%s)
 timeout 600 verilator --cc --exe --main --timing --timescale 1ns/1ps -j $threads \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
-  --top-module tb_auklet_tbtx --prefix Vbench -Mdir "$out/obj" -o bench -Itb \
-  "$out"/models/*.v tests/gating/clock_gate_cell.v "${sources[@]}" tests/gating/txgate_monitor.sv tb/tb_auklet_tbtx.sv \
+  --top-module tb_auklet_tbtx --prefix Vbench -Mdir "$out/obj" -o bench -I"$tb_dir" \
+  "$out"/models/*.v tests/gating/clock_gate_cell.v "${sources[@]}" tests/gating/txgate_monitor.sv "$tb_dir"/tb_auklet_tbtx.sv \
   > "$out/build.log" 2>&1 || { grep -E '%Error' "$out/build.log" | head -20; fail "verilator could not read the design (see $out/build.log)"; }
 largest=$(cd "$out/obj" && ls -S Vbench___024root__[0-9]*.cpp 2> /dev/null | grep -v Slow | head -1)
 [ -n "$largest" ] || fail "no model sources in $out/obj"

@@ -136,6 +136,9 @@ Closed for release 1.3:
   pass. The timing check fails on a copy of metal-7 with a real setup
   violation (-120.76 ps).
 - The except-list checks of both configurations and their bad copies.
+- The transmit gate monitor runs the doubly patched copy's RTL and its
+  twelve bench runs in the metal checks (DESIGN, TB_DIR and RTL_DIR of
+  scripts/tx_gate.sh): TXGATE PASS and TXSCAN PASS.
 - `make release-compare` on spare-4 and metal-9 against release 1.2's
   figures passes for both: power 11.8701, 0.9191, 4.8746 mW (spare) and
   11.8821, 0.9213, 4.8800 mW (metal) against 11.8180, 0.9170, 4.8550 (all
@@ -183,8 +186,6 @@ Open for release 1.3, each with its reason:
   run of a clean clone. A dry run of `make signoff` in a clean clone of
   c1f16cb was started; it cannot pass `record` for the metal configuration,
   whose rows were recorded after that commit.
-- The transmit gate monitor (`make tx-gate`) runs release 1.1's RTL and
-  bench, not the doubly patched copy.
 - Known limits of the lost-slot tests (verification document, Lost slots of
   release 1.3): the ARM and event collision cannot be placed from the ports,
   the PPDU's last slot cannot be lost, so the 12-cycle bound is not read at
