@@ -184,8 +184,18 @@ Open for release 1.3, each with its reason:
 - No release run of release 1.3 has been made: runs/signoff.csv's rows for
   the spare and metal configurations come from the runs above, not from a
   run of a clean clone. A dry run of `make signoff` in a clean clone of
-  c1f16cb was started; it cannot pass `record` for the metal configuration,
-  whose rows were recorded after that commit.
+  c1f16cb (before metal-9 and before the metal rows of runs/signoff.csv),
+  with an empty environment and home folder, took 2 h 19 min and exited 2.
+  It rebuilt release 1.2's database, reproduced spare-4 (855 fill cells
+  taken out, the same spare flops by chain, 1,641 nets) and metal-8 (setup
+  +9.71 ps, so its timing check failed), and gave SIGNOFF PASS for release
+  1.2's configuration (30 passed), SIGNOFF OPEN for the spare configuration
+  (28 passed with `record` and `frozen`, open on its two 'tool:' rows) and
+  SIGNOFF FAIL for the metal one (`record` without rows and `rtl` without
+  its row at that commit). The except-list checks passed on the stages' own
+  reports and failed on their bad copies, and the spare cell, views and
+  metal timing checks failed on their bad inputs as they must. Its
+  `--release` run was stopped unfinished.
 - Known limits of the lost-slot tests (verification document, Lost slots of
   release 1.3): the ARM and event collision cannot be placed from the ports,
   the PPDU's last slot cannot be lost, so the 12-cycle bound is not read at
