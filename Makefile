@@ -89,6 +89,7 @@ ci-eco:
 ci-metal:
 	$(MAKE) -f eco/lost.mk lost-source \
 		&& signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_metal \
+		&& $(MAKE) reset-enables reset-enables-fail CHECKS_OUT=$(BUILD)/ci/checks \
 		&& echo pass > $(BUILD)/ci/metal.result || echo fail > $(BUILD)/ci/metal.result
 
 ci-flow:
@@ -205,6 +206,7 @@ METAL_CHECKS_OUT := $(BUILD)/checks/metal
 METAL_CHECKS = VARIANT=$(SIGNOFF_VARIANT) LAYOUT=$(METAL_LAYOUT) CHECKS_OUT=$(METAL_CHECKS_OUT)
 signoff-metal-checks:
 	$(MAKE) fourstate $(METAL_CHECKS) RTL_DIR=$(abspath $(BUILD)/lost/src/rtl)
+	$(MAKE) reset-enables reset-enables-fail CHECKS_OUT=$(METAL_CHECKS_OUT)
 	$(MAKE) gated-flops vt-mix $(METAL_CHECKS)
 	CHECK_DIR=$(abspath $(METAL_CHECKS_OUT))/scan_shift $(MAKE) scan-shift $(METAL_CHECKS)
 	$(MAKE) power $(METAL_CHECKS) POWER_CONFIG=$(METAL_CONFIG) POWER_CASES=",cases=cases" \

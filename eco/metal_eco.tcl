@@ -274,9 +274,10 @@ foreach rewire $metal_rewires {
   set ::net_place($net) [center [find_inst $cell]]
 }
 
-# every existing net that the new logic reads gets a single new load: a
-# spare buffer near the net's driver, whose output carries the net's value
-# to the new gates and to the net's loads that have setup slack to spare.
+# every existing net with little slack that the new logic reads gets a
+# single new load: a spare buffer near the net's driver, whose output carries
+# the net's value to the new gates and to the net's loads that have setup
+# slack to spare.
 # A gate far from a driver would otherwise hang a long wire on the existing
 # net; on the clk reset synchronizer's output that took the path into a
 # clock gate's enable from +10.6 to -36.1 ps, and a tap buffer alone still
@@ -322,7 +323,12 @@ proc take_nearest {kinds place} {
 # existing nets that the gates read, the one with least setup slack first,
 # so that it gets the spare cells nearest its driver
 set reads {}
-foreach gate $metal_gates {
+set register_reads {}
+foreach register $metal_registers {
+  lassign $register name gate root d_net qn_net near
+  lappend register_reads "D[llength $register_reads]" $d_net
+}
+foreach gate [concat $metal_gates [list [list FLOP $register_reads]]] {
   lassign $gate kind pins
   dict for {pin name} $pins {
     if {$pin ne "Y" && $name ni {TIELO TIEHI} && ![string match eco_lost_* $name] && ![dict exists $reads $name]} {
@@ -355,6 +361,12 @@ dict for {name entry} $reads {
 # buffer: a group has one buffer but six inverting cells.
 foreach entry [lsort -real -index 2 $order] {
   lassign $entry name existing slack
+  # a net with this much slack is read directly: a tap would only take the
+  # spare cells near its driver from the logic (metal-11 tapped 39 nets and
+  # put gates up to 56 um from their targets)
+  if {$slack >= $::tap_move_slack} {
+    continue
+  }
   set place [net_place $existing]
   set tap_name [format "eco_lost_tap%d" [dict size $::tap_of]]
   set tap [odb::dbNet_create $block $tap_name]
@@ -453,34 +465,107 @@ foreach register $metal_registers {
   puts $changes "register $name on [$flop getName] ([[$flop getMaster] getName]), clock [$leaf getName] below [expr {$gate ne "" ? $gate : $root}], was on $had_root"
 }
 
-# gates: repeatedly place the one with most known neighbours
-set pending $metal_gates
-while {[llength $pending] > 0} {
-  set best_index -1
-  set best_known -1
-  set index 0
-  foreach gate $pending {
-    lassign $gate kind pins
-    set known 0
-    dict for {pin net} $pins {
-      if {[known_place $net] ne {}} {
-        incr known
-      }
-    }
-    if {$known > $best_known} {
-      set best_known $known
-      set best_index $index
-    }
-    incr index
-  }
-  set gate [lindex $pending $best_index]
-  set pending [lreplace $pending $best_index $best_index]
+# gates: each gate's target is the mean place of what drives its inputs and
+# of what its output reaches, found by repeated averaging over the new logic,
+# and the gates of the longest chains take their spare cells first. Placing
+# gates one by one at their inputs alone spread a nine-gate chain over eight
+# groups (metal-10, -591 ps).
+set gate_count [llength $metal_gates]
+set driver_gate {}
+set readers {}
+set index 0
+foreach gate $metal_gates {
   lassign $gate kind pins
+  dict set driver_gate [dict get $pins Y] $index
+  incr index
+}
+set index 0
+foreach gate $metal_gates {
+  lassign $gate kind pins
+  dict for {pin net} $pins {
+    if {$pin ne "Y"} {
+      dict lappend readers $net $index
+    }
+  }
+  incr index
+}
+set sinks {}
+foreach rewire $metal_rewires {
+  lassign $rewire cell pin net
+  dict lappend sinks $net [center [find_inst $cell]]
+}
+foreach register $metal_registers {
+  lassign $register name gate root d_net qn_net near
+  dict lappend sinks $d_net [center $::register_flop($name)]
+}
+
+proc gate_places {index targets} {
+  global metal_gates driver_gate readers sinks
+  lassign [lindex $metal_gates $index] kind pins
   set places {}
   dict for {pin net} $pins {
-    lappend places [known_place $net]
+    if {$pin eq "Y"} {
+      if {[dict exists $sinks $net]} {
+        lappend places {*}[dict get $sinks $net]
+      }
+      if {[dict exists $readers $net]} {
+        foreach reader [dict get $readers $net] {
+          lappend places [lindex $targets $reader]
+        }
+      }
+    } elseif {[dict exists $driver_gate $net]} {
+      lappend places [lindex $targets [dict get $driver_gate $net]]
+    } else {
+      lappend places [known_place $net]
+    }
   }
-  set anchor [mean_place $places]
+  return $places
+}
+
+set targets [lrepeat $gate_count {}]
+for {set pass 0} {$pass < 60} {incr pass} {
+  set next {}
+  for {set index 0} {$index < $gate_count} {incr index} {
+    lappend next [mean_place [gate_places $index $targets]]
+  }
+  set targets $next
+}
+
+# chain length through each gate: gates before it plus gates after it
+set level [lrepeat $gate_count 0]
+set height [lrepeat $gate_count 0]
+for {set pass 0} {$pass < $gate_count} {incr pass} {
+  set changed 0
+  for {set index 0} {$index < $gate_count} {incr index} {
+    lassign [lindex $metal_gates $index] kind pins
+    dict for {pin net} $pins {
+      if {$pin ne "Y" && [dict exists $driver_gate $net]} {
+        set from [dict get $driver_gate $net]
+        if {[lindex $level $from] + 1 > [lindex $level $index]} {
+          lset level $index [expr {[lindex $level $from] + 1}]
+          set changed 1
+        }
+        if {[lindex $height $index] + 1 > [lindex $height $from]} {
+          lset height $from [expr {[lindex $height $index] + 1}]
+          set changed 1
+        }
+      }
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set order {}
+for {set index 0} {$index < $gate_count} {incr index} {
+  lappend order [list $index [expr {[lindex $level $index] + [lindex $height $index]}] [lindex $level $index]]
+}
+set order [lsort -integer -index 2 [lsort -integer -decreasing -index 1 $order]]
+set order [lsort -integer -decreasing -index 1 $order]
+foreach entry $order {
+  set index [lindex $entry 0]
+  lassign [lindex $metal_gates $index] kind pins
+  set anchor [lindex $targets $index]
   if {$anchor eq {}} {
     set anchor [center [lindex $used end]]
   }
@@ -488,7 +573,8 @@ while {[llength $pending] > 0} {
   lappend used $spare
   set ::net_place([dict get $pins Y]) [center $spare]
   set ::gate_inst([dict get $pins Y]) $spare
-  puts $changes "gate $kind on [$spare getName] ([[$spare getMaster] getName])"
+  puts $changes [format "gate %s on %s (%s), %.1f um from its target, chain of %d" $kind [$spare getName] \
+    [[$spare getMaster] getName] [ord::dbu_to_microns [distance [center $spare] $anchor]] [lindex $entry 1]]
 }
 
 # connections
@@ -504,6 +590,9 @@ foreach gate $metal_gates {
 }
 foreach register $metal_registers {
   lassign $register name gate root d_net qn_net near
+  if {[dict exists $::tap_of $d_net]} {
+    set d_net [dict get $::tap_of $d_net]
+  }
   move_pin $::register_flop($name) D [plan_net $d_net]
 }
 foreach entry $::taps {

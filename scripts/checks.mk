@@ -13,7 +13,8 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 4
 # the logs are written through tee, so a failing tool must still fail the target
 SHELL := /bin/bash
 
-.PHONY: fourstate tx-gate gated-flops vt-mix power power-groups scan-shift scan-shift-broken check-views check-views-fail
+.PHONY: fourstate tx-gate gated-flops vt-mix power power-groups scan-shift scan-shift-broken check-views check-views-fail \
+	reset-enables reset-enables-fail
 
 # the RTL always, and the netlist unless NETLIST is given empty
 fourstate:
@@ -24,6 +25,25 @@ fourstate:
 tx-gate:
 	@mkdir -p $(CHECKS_OUT)
 	set -o pipefail; scripts/tx_gate.sh 2>&1 | tee $(CHECKS_OUT)/tx_gate.log
+
+# Enables of clock gates over registers without reset that the internal
+# reset can close. The release 1.3 RTL must be staged first
+# (make -f eco/lost.mk lost-source).
+RESET_RTL ?= $(BUILD)/lost/src/rtl
+reset-enables:
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; python3 scripts/reset_enables.py $(RESET_RTL) --out $(CHECKS_OUT)/reset_enables 2>&1 \
+		| tee $(CHECKS_OUT)/reset_enables.log
+
+# the same check on a copy whose batch launch takes the plain reset again
+RESET_BAD = $(BAD)/reset_enable_split
+reset-enables-fail:
+	rm -rf $(RESET_BAD)
+	mkdir -p $(RESET_BAD)
+	cp -r $(RESET_RTL) $(RESET_BAD)/rtl
+	patch -s -d $(RESET_BAD) -p1 --no-backup-if-mismatch < tests/checks/reset_enable_split.patch
+	$(EXPECT_FAIL) $(RESET_BAD).log '^FAIL u_ctrl\.u_cg_batch: the clk reset closes the enable ' \
+		'^RESET ENABLES FAIL: 1$$' -- python3 scripts/reset_enables.py $(RESET_BAD)/rtl --out $(RESET_BAD)
 
 gated-flops:
 	@mkdir -p $(CHECKS_OUT)
