@@ -198,7 +198,8 @@ are faults of the older text that the review of the new gate found.
        same was claimed for ``rx_out_data``.
      - medium
      - The interface description states that these three outputs may change
-       during a ``clk`` reset and hold again from the first cycle after it.
+       during a ``clk`` reset and at the first edges after its release, while
+       the internal reset still holds their gates open.
        The receive pipe's data gates follow valid alone, so ``rx_out_data``
        holds (no fault there).
      - ``reset_clk``: valids low through the reset and the next PPDU

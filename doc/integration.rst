@@ -542,15 +542,16 @@ specified in the interface description (Resets).
    * - ``rst_n`` rises
      - the internal reset falls at the second ``clk`` edge, or the third
        if the release comes close to an edge
-   * - second cycle after that
-     - ``ifft_flush`` rises and stays high until ``ifft_flush_ack`` is seen
-       high
-   * - ``ifft_flush_ack`` seen high
-     - ``ifft_flush`` falls, and the block waits for ``ifft_flush_ack`` to be
-       seen low
-   * - ``ifft_flush_ack`` seen low
-     - ``ppdu_busy`` falls, pending table loads are written, and a start is
-       taken again if the set is armed
+   * - fourth ``clk`` edge after the rise, or the fifth
+     - ``ifft_flush`` is first high and stays high until ``ifft_flush_ack``
+       is seen high
+   * - the first cycle with ``ifft_flush_ack`` high, from the cycle before
+       ``ifft_flush`` is first high
+     - ``ifft_flush`` is low from the second cycle after it, and the block
+       waits for ``ifft_flush_ack`` to be low
+   * - the next cycle with ``ifft_flush_ack`` low
+     - ``ppdu_busy`` is low from the second cycle after it, pending table
+       loads are written, and a start is taken again if the set is armed
 
 The transmit gate is closed when ``rst_n`` falls between PPDUs, and its
 state after power-up is not known. It then opens at the first ``clk`` edge
@@ -566,15 +567,23 @@ clear one edge later than the table shows.
      - what follows
    * - ``presetn`` falls
      - ``apb_pready`` falls at once, and an access in progress ends without
-       completing
+       completing. A write that it cuts off may or may not take effect.
    * - next ``pclk`` edge
-     - ``apb_prdata`` clears, and ARMED, COMMITTED, LOAD_PENDING,
-       ALL_WRITTEN and REFUSED clear, while the shadow and staging
-       registers keep their values
+     - ``apb_pslverr`` and ``apb_prdata`` clear, and ARMED, COMMITTED,
+       LOAD_PENDING, ALL_WRITTEN, REFUSED and LOST clear, while the shadow
+       and staging registers keep their values. A batch of the start count
+       that this edge finds already seen is dropped with its lost-slot
+       event.
+   * - while ``presetn`` is low
+     - later batches are held, and dropped instead while the ``clk`` reset
+       is seen through its synchronizer as well
    * - ``presetn`` rises
-     - the internal reset falls at the second ``pclk`` edge, and an access
-       whose setup phase is in the first ``pclk`` cycle after the rise
+     - the internal reset falls at the second ``pclk`` edge, or the third
+       if the release comes close to an edge, and an access whose setup
+       phase is sampled at the first ``pclk`` edge after the rise, or later,
        completes normally
+   * - 12 ``pclk`` cycles after the rise
+     - REFUSED and LOST hold the batches that were held
    * - before the next arm
      - every shadow register must be written again
 
@@ -594,8 +603,15 @@ The engine must:
   the STF), and the PPDU's first stream-1 sample must be taken no later
   than the cycle after the first stream-0 sample.
 * answer ``ifft_flush`` by dropping every tone and sample of this block's
-  streams that it holds, and keep ``ifft_flush_ack`` high until the flush
-  request falls.
+  streams that it holds, keep ``ifft_flush_ack`` high until the flush
+  request falls, and then lower it.
+* accept a flush request that it finds already acknowledged. After a ``clk``
+  reset during a flush, ``ifft_flush`` can rise again while the engine still
+  holds ``ifft_flush_ack`` high from the request before. The block takes
+  that level as the acknowledge and keeps ``ifft_flush`` high for a single
+  cycle. The engine has nothing of this block to drop for it, since the
+  block has sent nothing since, and lowers ``ifft_flush_ack`` as after any
+  flush.
 
 The engine may take either stream's tones in any order, one stream's whole
 block first included.
@@ -620,16 +636,17 @@ their pins.
 MAC
 ---
 
-After power-up both resets are released, in either order, and the MAC
-waits until ``ppdu_busy`` is low and TABLES_OPEN reads 1. It loads the
-training and sine tables while TABLES_OPEN is high, writes the shadow set
-and arms it, and then pulses ``ppdu_start`` at the SIFS boundary. A start
-is taken only while ``ppdu_busy`` is low and the set is armed, and any
+After power-up both resets are released, in either order once they have been
+low together as the interface description requires (Resets, ``pclk`` reset
+alone), and the MAC waits until ``ppdu_busy`` is low and TABLES_OPEN reads 1.
+It loads the training and sine tables while TABLES_OPEN is high, writes the
+shadow set and arms it, and then pulses ``ppdu_start`` at the SIFS boundary. A
+start is taken only while ``ppdu_busy`` is low and the set is armed, and any
 other start is refused and counted. The MAC can withdraw an armed set with
 DISARM. The block does not check that the starting stream index plus the
 number of streams is at most N_LTF, which the standard's training needs, so
-the MAC must keep to it. The register map and every error outcome are in
-the interface description (APB).
+the MAC must keep to it. The register map and every error outcome are in the
+interface description (APB).
 
 Power
 -----
@@ -892,11 +909,11 @@ Known weaknesses
   ports of the pre-corrector, with every input free, shows that it changes
   none of them.
 
-Release 1.3: lost-slot status on spare cells
---------------------------------------------
+Release 1.3: spare cells and a metal-only ECO
+---------------------------------------------
 
 This section describes release 1.3 as built so far; it is not released.
-Its figures come from runs spare-4 and metal-9 (runs/spare-cells.rst,
+Its figures come from runs spare-4 and metal-14 (runs/spare-cells.rst,
 runs/metal-eco.rst) on this project's rebuild of route-16's database.
 
 What changes at the ports
@@ -907,8 +924,20 @@ slot of a stream that the PPDU uses, between that stream's first and last
 sample, found its sample missing. It is sticky on the ``pclk`` side, set
 at most 12 ``pclk`` cycles after ``ppdu_busy`` falls for every lost slot of
 the PPDU, and cleared by a taken CTRL write with ARM = 1 and by
-``presetn``. No port, pin, outline or clock changes, and the hand-off views
-keep their pins.
+``presetn``. The same ECO changes three behaviours at the ports:
+
+* The data pilots of 26-, 52- and 106-tone RUs follow the HE pilot mapping
+  of their pilot count (specification, Pilot tones of data symbols).
+* At a ``presetn`` reset only the start-count batch that the ``pclk`` side
+  had already seen is dropped, and refusals and lost slots made later
+  arrive after the release. Both resets must be low together over at least
+  two ``pclk`` edges at power-up (interface description, ``pclk`` reset
+  alone).
+* A ``clk`` reset asserted at any phase lets a taken start's copy of the
+  set, a batch launch and a table write happen whole or not at all.
+
+No port, pin, outline or clock changes, and the hand-off views keep their
+pins.
 
 Spare cells
 ~~~~~~~~~~~
@@ -921,51 +950,52 @@ site lies farther than 13.98 um from a group. Every spare flop is clocked
 from a leaf below a clock gate that is closed in idle and sits in a scan
 chain of that clock (Auklet-TBTX floorplan, Spare cells).
 
-The lost-slot ECO used 77 of the 672 spare gates and flops: 6 flops for the
-new registers, 40 gates for their logic and 31 cells as taps (a buffer, or
-two inverting cells in series) that carry existing signals to the new
-logic from near their drivers. A NAND2 or NOR2 with one input left on its
-tie serves as an inverter. Left free: 106 SDFHx1, 94 NOR2x1, 93 NAND2x1, 87
-INVx1, 56 XOR2x1, 55 AOI22x1, 55 OAI22x1 and 49 BUFx2.
+The metal-only ECO used 107 of the 672 spare gates and flops: 10 flops for
+the new registers, 78 gates for their logic and 19 cells as taps (a buffer,
+or two inverting cells in series) that carry existing signals with less
+than 200 ps of setup slack to the new logic from near their drivers. A
+NAND2 or NOR2 with one input left on its tie serves as an inverter. Left
+free: 102 SDFHx1, 90 NAND2x1, 84 NOR2x1, 82 INVx1, 51 XOR2x1, 54 AOI22x1,
+53 OAI22x1 and 49 BUFx2.
 
 The spare map gives each group's centre (um from the die's lower left
 corner) and its free cells after the ECO, as the spare cell check
 (``scripts/spare_cells.tcl`` with the ECO's change list) printed it on
-metal-9's database:
+metal-14's database:
 
 ::
 
-   spare_g00 centre 9.56 10.66 free 9: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 nor2_0 oai22 xor2
-   spare_g01 centre 26.68 10.66 free 6: aoi22 flop_0 flop_1 nor2_1 oai22 xor2
-   spare_g02 centre 39.66 10.66 free 9: aoi22 buf flop_0 flop_1 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g03 centre 63.34 11.34 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g00 centre 9.56 10.66 free 4: aoi22 buf flop_1 oai22
+   spare_g01 centre 26.68 10.66 free 3: aoi22 oai22 xor2
+   spare_g02 centre 39.66 10.66 free 8: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 oai22 xor2
+   spare_g03 centre 63.34 11.34 free 11: aoi22 buf flop_0 flop_1 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g04 centre 77.92 9.72 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g05 centre 94.74 10.66 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g06 centre 112.56 10.94 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g07 centre 8.91 32.13 free 4: aoi22 flop_1 oai22 xor2
-   spare_g08 centre 28.21 29.43 free 3: aoi22 flop_1 xor2
-   spare_g09 centre 37.48 33.75 free 5: aoi22 buf flop_1 oai22 xor2
-   spare_g10 centre 65.15 32.67 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g07 centre 8.91 32.13 free 2: buf flop_1
+   spare_g08 centre 28.21 29.43 free 0:
+   spare_g09 centre 37.48 33.75 free 4: aoi22 buf flop_1 oai22
+   spare_g10 centre 65.15 32.67 free 10: aoi22 buf flop_0 flop_1 inv_1 nand2_0 nand2_1 nor2_0 oai22 xor2
    spare_g11 centre 77.95 30.78 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g12 centre 94.82 30.64 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g13 centre 109.59 31.32 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g14 centre 10.96 48.73 free 6: aoi22 buf flop_0 flop_1 oai22 xor2
+   spare_g14 centre 10.96 48.73 free 4: aoi22 flop_0 flop_1 oai22
    spare_g15 centre 27.08 49.14 free 5: aoi22 flop_0 flop_1 oai22 xor2
-   spare_g16 centre 43.85 49.68 free 4: aoi22 nor2_1 oai22 xor2
-   spare_g17 centre 63.05 51.30 free 11: aoi22 buf flop_0 flop_1 inv_0 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g16 centre 43.85 49.68 free 2: aoi22 xor2
+   spare_g17 centre 63.05 51.30 free 9: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 nor2_1 oai22 xor2
    spare_g18 centre 79.49 47.92 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g19 centre 94.53 49.95 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g20 centre 111.29 50.62 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g21 centre 21.95 70.33 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g22 centre 34.70 61.97 free 9: aoi22 buf flop_0 inv_1 nand2_0 nand2_1 nor2_1 oai22 xor2
-   spare_g23 centre 47.41 69.53 free 4: flop_0 flop_1 oai22 xor2
+   spare_g21 centre 21.95 70.33 free 8: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 oai22 xor2
+   spare_g22 centre 34.70 61.97 free 5: aoi22 buf flop_0 oai22 xor2
+   spare_g23 centre 47.41 69.53 free 6: aoi22 flop_0 flop_1 nor2_0 oai22 xor2
    spare_g24 centre 58.27 69.66 free 5: aoi22 flop_0 flop_1 oai22 xor2
    spare_g25 centre 77.57 69.12 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g26 centre 102.76 65.20 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g27 centre 115.24 67.64 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g28 centre 21.57 84.78 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g28 centre 21.57 84.78 free 11: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 oai22 xor2
    spare_g29 centre 35.64 90.31 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g30 centre 48.22 93.83 free 11: aoi22 buf flop_0 flop_1 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
+   spare_g30 centre 48.22 93.83 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g31 centre 60.40 90.05 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g32 centre 90.72 88.69 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g33 centre 91.48 85.72 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
@@ -994,16 +1024,16 @@ metal-9's database:
 
 A later metal-only ECO reads the free cells of the groups nearest the logic
 it changes. The groups round ``u_ctrl``, ``u_apb`` and ``u_seq`` (g00 to
-g02, g07 to g09, g14 to g17, g22 to g24) are the most used. A used spare
+g02, g07 to g09, g14 to g16, g22 to g24) are the most used. A used spare
 flop takes its clock from a leaf of the clock gate (or ungated branch) of
 its register and moves in its chain to follow a flop of that leaf.
 
 Timing after the ECO
 ~~~~~~~~~~~~~~~~~~~~
 
-On metal-9, from the database's own extraction: setup +10.47 ps at SS and
-hold +10.91 ps at FF over all paths; the new registers' paths have +561.76
-ps of setup slack, and +27.05 ps (into them) and +37.79 ps (out of them) of
-hold. The release's port budgets and the tables above are release 1.2's
+On metal-14, from the database's own extraction: setup +10.58 ps at SS
+and hold +10.75 ps at FF over all paths; the new registers' paths have
++456.50 ps of setup slack, and +27.33 ps (into them) and +27.94 ps (out of
+them) of hold. The release's port budgets and the tables above are release 1.2's
 and are not measured again on these databases until release 1.3's release
 run.

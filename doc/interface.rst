@@ -331,8 +331,7 @@ returns what was last written.
      - a start has taken the last armed set; cleared by ARM
    * - [2]
      - TABLES_OPEN
-     - the ``clk`` side is out of reset and no PPDU is active, as last seen
-       through the synchronizer
+     - ``ppdu_busy`` is low, as last seen through the synchronizer
    * - [3]
      - LOAD_PENDING
      - a table load has not been acknowledged
@@ -399,6 +398,12 @@ When the ``pclk`` side sees the taken level, ARMED falls and COMMITTED
 rises. LOCKED stays high until the hold level has been seen low, so a set is
 never unlocked while a start may still copy it.
 
+The synchronizer depths bound how long the MAC polls. Unless a ``clk`` reset
+intervenes, ARMED falls and COMMITTED rises at most 5 ``pclk`` cycles after
+a taken start, and LOCKED falls at most 8 ``pclk`` cycles after it. After a
+DISARM write, LOCKED falls at most 4 ``pclk`` cycles after the write's
+``apb_pready`` cycle.
+
 DISARM and a start can meet. If the start is taken before the ``clk`` side
 sees ARMED fall, the set is committed, the PPDU runs, and COMMITTED is high
 no later than the ``pclk`` cycle in which LOCKED falls. Otherwise the set is
@@ -414,17 +419,21 @@ c - 1. ``ppdu_busy`` is then high from cycle c + 2. Any other start is
 refused, counted in REFUSED and has no other effect. A high ``ppdu_start``
 lasting several cycles counts as a pulse in each cycle.
 
-``ppdu_busy`` is high while ``rst_n`` is low, after a ``clk`` reset until the
-IFFT flush is done, and from a taken start until the cycle after the PPDU's
-last front-end sample. The ``clk`` side takes the next start only in a cycle
-whose busy output was low.
+``ppdu_busy`` is high while ``rst_n`` is low and after a ``clk`` reset until
+the IFFT flush is done (Flush). It is also high from a taken start up to the
+PPDU's last front-end sample, and low from the next cycle. The ``clk`` side
+takes the next start only in a cycle whose busy output was low.
 
 Tables
 ~~~~~~
 
 A table row is loaded by writing TBL_ADDR, TBL_DATA0 and TBL_DATA1 and then
 TBL_GO. The staged row crosses to ``clk`` through a request and acknowledge
-handshake, and LOAD_PENDING is high until the acknowledge returns.
+handshake, and LOAD_PENDING is high until the acknowledge returns. With
+``clk`` running, LOAD_PENDING falls at most 6 ``pclk`` cycles after the
+``apb_pready`` cycle of the TBL_GO write, or at most 7 ``pclk`` cycles after
+``ppdu_busy`` falls for a load that is held over a PPDU or a ``clk`` reset
+as described below.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +475,9 @@ Refused starts are counted on the ``clk`` side and passed to ``pclk`` in
 batches through a four-phase request and acknowledge handshake, so REFUSED
 includes every refusal made at least 12 ``pclk`` cycles before the read. A
 ``clk`` reset lets a batch in flight finish and loses only the count not yet
-sent. A ``presetn`` reset drops a batch in flight; refusals counted on the
-``clk`` side and not yet sent still arrive after it.
+sent. A ``presetn`` reset drops only the batch that the ``pclk`` side had
+already seen at its first ``pclk`` edge, and the later batches are added
+after the release (``pclk`` reset alone).
 
 Lost slots
 ~~~~~~~~~~
@@ -549,10 +559,10 @@ Sample link
 For every block the IFFT returns exactly L samples per stream, in the order
 of the blocks' tones. ``ifft_smp_ready[s]`` is low while stream s replays,
 while its skid buffer is full or holds one sample with another that may
-already be arriving, while the stream has no PPDU running (before
-the start, after its last sample, and for stream 1 in a one-stream PPDU),
-and while the ``clk`` domain is in reset or flushing. The IFFT must supply
-every sample of a stream before the stream's pacer slot needs it
+already be arriving, while the stream has no PPDU running (before the
+start, after its last front-end sample, and for stream 1 in a one-stream
+PPDU), and while the ``clk`` domain is in reset or flushing. The IFFT must
+supply every sample of a stream before the stream's pacer slot needs it
 (specification, Pacing), or the slot is lost (Lost slots). In particular
 the PPDU's first stream-1 sample must be accepted no later than the cycle
 after the first stream-0 sample.
@@ -560,13 +570,21 @@ after the first stream-0 sample.
 Flush
 ~~~~~
 
-After every release of ``rst_n``, ``ifft_flush`` rises in the second cycle
-after the internal reset falls and stays high until ``ifft_flush_ack`` is seen high. It then falls,
-and the block waits for ``ifft_flush_ack`` to be seen low before ``ppdu_busy``
-falls. While ``ifft_flush`` is high or the block is in reset,
-``ifft_tone_valid`` and ``ifft_smp_ready`` are low. The IFFT engine drops
-every tone and sample of this block's streams that it holds when it raises
-``ifft_flush_ack``.
+After every release of ``rst_n``, ``ifft_flush`` is first high at the fourth
+``clk`` edge after ``rst_n`` rises (the fifth if the release comes close to
+an edge, the second in scan mode) and stays high until ``ifft_flush_ack`` is
+seen high. ``ifft_flush`` is low from the second cycle after the first cycle
+with ``ifft_flush_ack`` high, counting from the cycle before ``ifft_flush``
+is first high. ``ppdu_busy`` is then low from the second cycle after the next
+cycle with ``ifft_flush_ack`` low. While ``ifft_flush`` is high or the block
+is in reset, ``ifft_tone_valid`` and ``ifft_smp_ready`` are low. The IFFT
+engine drops every tone and sample of this block's streams that it holds
+when it raises ``ifft_flush_ack``.
+
+A ``clk`` reset during a flush, before ``ifft_flush_ack`` is seen low, can
+leave the acknowledge high when ``ifft_flush`` rises again. The block then
+takes it as the acknowledge, since it has sent nothing since the engine
+dropped, and ``ifft_flush`` is high for a single cycle.
 
 Front-end output
 ----------------
@@ -599,48 +617,68 @@ held low. After a PPDU, and after the flush that follows a reset, the
 transmit clock still runs at the first nine ``clk`` edges after the edge at
 which ``ppdu_busy`` falls and has stopped from the tenth, unless a start or
 a table load keeps it running (specification, Power). While the reset is
-asserted, ``ifft_tone_data`` and ``fe_data`` may change with their valids
-low, because the gates of their registers are held open in reset. They hold
-again from the first cycle after the reset. ``rx_out_data`` is not affected. A
+asserted, and at the two ``clk`` edges after ``rst_n`` rises (three if the
+release comes close to an edge, none in scan mode), ``ifft_tone_data`` and
+``fe_data`` may change with their valids low, because the internal reset
+holds the gates of their registers open. ``rx_out_data`` is not affected. A
 running PPDU is dropped: tones and samples inside the block are lost, the
 phase accumulators and counters clear, and the active set is lost. The
 receive pipe keeps running and delivers every beat two cycles later.
 
 After release, the block flushes the IFFT link (Flush above), then lowers
 ``ppdu_busy``. Starts during the reset, the release cycles and the flush are
-refused; those seen after release are counted. An armed set stays armed. If a
-start had been taken before the reset but its acknowledge had not reached
-``pclk``, the set is still armed after the reset, and the MAC can start it
-again or withdraw it with DISARM. Table loads that were pending are written
-after the flush. The reset clears the ``clk`` side's lost-slot flag, so an
-event that has not been sent is lost. A batch in flight finishes, and an
-event in it still sets LOST.
+refused. A start sampled at the second ``clk`` edge after ``rst_n`` rises or
+later (the third if the release comes close to an edge, and in scan mode the
+last edge before ``rst_n`` rises) is counted in REFUSED, and an earlier one is
+not. An armed set stays armed. If a start had been taken before the reset but
+its acknowledge had not reached ``pclk``, the set is still armed after the
+reset, and the MAC can start it again or withdraw it with DISARM. Table loads
+that were pending are written after the flush. The reset clears the ``clk``
+side's lost-slot flag, so an event that has not been sent is lost. A batch in
+flight finishes, and an event in it still sets LOST.
 
 ``pclk`` reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-When ``presetn`` falls, ``apb_pready`` falls at once, and an access in
-progress ends without completing. ``apb_prdata`` is cleared at the next
-``pclk`` edge. ARMED, COMMITTED, LOAD_PENDING,
-ALL_WRITTEN, REFUSED and LOST clear. A batch of the start count in flight
-is dropped with the lost-slot event that it may carry, and refusals and
-lost slots not yet sent still arrive after the reset. The shadow and
-staging registers keep their values, since their gates open only for an
-accepted write. The ``clk`` side sees ARMED fall after its synchronizer: a
-start taken in the two or three cycles before that still copies the
-unchanged shadow set and runs normally.
+When ``presetn`` falls, ``apb_pready`` falls at once and ``apb_pslverr`` at
+the next ``pclk`` edge. An access in progress ends without completing, and a
+write that it cuts off may or may not take effect. At the next ``pclk`` edge
+``apb_prdata`` is cleared, and ARMED, COMMITTED, LOAD_PENDING, ALL_WRITTEN,
+REFUSED and LOST clear. The shadow and staging registers keep their values,
+since their gates open only for an accepted write. The ``clk`` side sees
+ARMED fall after its synchronizer, and a start taken in the two or three
+cycles before that still copies the unchanged shadow set and runs normally.
 Arming again needs every shadow register to be written again. A table load
-that was pending is either written once or not at all; which one depends on
-whether the ``clk`` side had seen the request.
+that was pending is either written once or not at all, depending on whether
+the ``clk`` side had seen the request.
+
+The batch of the start count that the ``pclk`` side had already seen at the
+first ``pclk`` edge of the reset is dropped with the lost-slot event that it
+may carry. Batches that the ``pclk`` side sees later in the reset are held and
+added after the release. They carry the refusals and lost slots made after
+``presetn`` falls, those that the ``clk`` side had not yet sent, and a batch
+launched just before the fall that the ``pclk`` side had not yet seen at that
+edge. REFUSED and LOST hold them from 12 ``pclk`` cycles after ``presetn``
+rises.
+
+The ``pclk`` side sees the ``clk`` reset through a two-flop synchronizer.
+While ``presetn`` is low and the ``pclk`` side also sees the ``clk`` reset
+asserted, every batch is dropped. At power-up this clears the request that
+the ``clk`` side may hold, because its request register has no reset. Both
+resets must therefore be low together over at least two rising edges of
+``pclk``, with both clocks running, and can then be released in either
+order.
 
 The ``clk`` side keeps running a PPDU through a ``pclk`` reset.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An APB access whose setup phase is in the first ``pclk`` cycle after
-``presetn`` rises completes normally. A ``ppdu_start`` in the first cycle after
-``ppdu_busy`` falls is taken if the set is armed.
+An APB access whose setup phase is sampled at the first ``pclk`` edge after
+``presetn`` rises, or later, completes normally. If the release comes close
+to an edge, an access whose setup phase is sampled at that first edge has
+one more wait state. A ``ppdu_start`` in the first cycle after ``ppdu_busy``
+falls is taken if the set is armed.
 
 Scan mode
 ~~~~~~~~~

@@ -392,8 +392,32 @@ Pilot tones of data symbols
 Pilot p of the RU (p = 0 first, in increasing k) in data symbol n (n = 0
 first) has the value ``(8192 * v, 0)`` with::
 
-   v = pol[(n + 4) mod 127] * psi[(n + p) mod 8]
-   psi = 1, 1, 1, -1, -1, 1, 1, 1
+   v = pol[(n + 4) mod 127] * psi[(n + p) mod P]
+
+The pattern psi and its length P follow the RU's number of pilots, as in the
+HE pilot mapping (IEEE Std 802.11ax-2021, Pilot subcarriers), which IEEE Std
+802.11be-2024 (Pilot subcarriers) keeps for RUs up to 996 tones. RUs of 2x996
+and 4x996 tones take the pattern of eight as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RU
+     - pilots
+     - P
+     - psi
+   * - 26 tones
+     - 2
+     - 2
+     - 1, -1
+   * - 52 and 106 tones
+     - 4
+     - 4
+     - 1, 1, 1, -1
+   * - 242 tones and larger
+     - 8 or more
+     - 8
+     - 1, 1, 1, -1, -1, 1, 1, 1
 
 pol is the polarity sequence from the seven-bit scrambler x^7 + x^4 + 1
 started with all ones. Each step forms ``t = x7 xor x4``, shifts
@@ -792,7 +816,7 @@ acknowledge, and the next batch waits until it has seen ``cnt_ack`` fall.
 
 ::
 
-   launch    = ~cnt_req & ~cnt_ack_seen & ((refused_pending != 0) | lost_flag) & ~rst
+   launch    = ~cnt_req & ~cnt_ack_seen & ((refused_pending != 0) | lost_flag) & ~rst_q
    lost_flag <= ~rst & (slot_lost | (lost_flag & ~(cnt_req & cnt_ack_seen & cnt_lost)))
    lost      <= ~prst & ((cnt_take & cnt_lost) | (lost & ~arm_apply))
 
@@ -838,13 +862,59 @@ that acknowledges a batch keeps the flag set for the next one.
 ``cnt_req``, ``cnt_data`` and ``cnt_lost`` have no reset, and the
 synchronizer of ``cnt_ack`` keeps tracking through a ``clk`` reset, so a
 batch in flight finishes and a ``clk`` reset loses only the refusals and the
-lost-slot flag not yet sent. ``tbtx_apb`` holds ``cnt_ack`` high in its own
-reset, which ends a batch in flight without adding it.
+lost-slot flag not yet sent.
 
-The change adds no clock gate, because the spare cells hold none, and
-changes no existing gate's enable other than through ``launch``.
-``lost_flag`` and ``lost`` take the ungated clock of their domain, and the
-other three registers share gates that are already open when they change.
+In its own reset ``tbtx_apb`` acknowledges only the batch that it saw at
+the reset's first edge (``prst_last``, the reset one ``pclk`` edge earlier,
+is still low then) and holds every later request until the release, when
+it takes it as usual. While it also sees the ``clk`` reset, through the
+two-flop synchronizer ``u_sync_rst`` of the ``clk`` internal reset, it
+acknowledges every request, which clears the request that ``cnt_req`` may
+hold at power-up::
+
+   cnt_ack  <= cnt_req_sync & (~prst | ~prst_last | clk_rst_sync | cnt_ack)
+   cnt_take  = cnt_req_sync & ~cnt_ack & ~prst
+
+Clocked reset of the enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The internal reset is asserted at any phase of ``clk``, and a register
+takes it at its next edge. An enable that contains it and feeds both the
+latch of a clock gate over registers without reset and another capture
+point could be seen by one of them and not by the other. ``tbtx_ctrl``
+therefore gives these enables ``rst_q``, the internal reset registered on
+``clk``, which changes only at an edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable
+     - loads
+     - with
+   * - ``take & ~rst_q``
+     - the active set (``u_cg_active``)
+     - ``go``, ``busy`` and ``arm_ack``, which the reset overrides
+   * - ``tbl_write & ~rst_q``
+     - the row and data of a table write (``u_cg_table``)
+     - ``tbl_we_train`` and ``tbl_we_sine``, which the reset overrides
+   * - ``launch``
+     - ``cnt_data`` and ``cnt_lost`` (``u_cg_batch``)
+     - ``cnt_req``, which has no reset
+
+Registers with a reset keep the plain term, since their reset overrides it,
+and the count moves into a batch on the ready term without ``rst_q``,
+because it is empty whenever ``rst_q`` and the reset differ outside reset.
+Every other gate over registers without reset has an enable that the reset
+can only open, or only gates the APB shadow and staging registers, where a
+write cut off by ``presetn`` may or may not take effect (interface
+description, ``pclk`` reset alone). The reset enable check
+(``scripts/reset_enables.py``) proves this on the RTL.
+
+The lost-slot status, the start count's reset handling and the clocked
+reset add no clock gate, because the spare cells hold none. ``lost_flag``,
+``lost``, ``rst_q``, ``prst_last`` and ``u_sync_rst`` take the ungated clock
+of their domain, and the other registers share gates that are already open
+when they change.
 
 Power
 -----

@@ -128,7 +128,9 @@ the specification. It loads only the training rows that hold a tone of some
 RU of the run, and checks that every training tone of the model's vectors
 lies in a loaded row. The ``tone_plan`` run also uses the copy to check the
 null tones at the tone link. Pilot positions are seen only through the
-model's vectors there, and in the tone plan unit bench below.
+model's vectors there, and in the tone plan unit bench below; release
+1.3's testbench also forms the data pilots itself (Pilot values and reset
+events of release 1.3).
 
 Tone plan of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,10 +256,64 @@ write or ``presetn`` is not compared, because either value is allowed there.
 ``test=partial`` (one stream) reads LOST 0 after every PPDU, so stream 1's
 slots set nothing.
 
-The run on the doubly patched copy (``signoff run
-signoff/auklet_tbtx_metal.toml --only lock,design,bench``) passed all
-twelve runs, with 24.6 s of RTL simulation and 571.4 front-end samples per
-1000 cycles.
+The sign-off run of the metal configuration on metal-14 passed all twelve
+runs on the doubly patched copy, with 571.4 front-end samples per 1000
+cycles, 99.73% of lines and 99.36% of branches covered, and 30 of 30 and
+19 of 20 mutants caught. The twelve runs took 29.4 s of RTL simulation in
+a build of their own.
+
+Pilot values and reset events of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same patch carries the pilot values of 26-, 52- and 106-tone RUs
+(specification, Pilot tones of data symbols), the start count's handling
+of a ``presetn`` reset (interface description, ``pclk`` reset alone) and
+the clocked reset of the enables (specification, Clocked reset of the
+enables). The testbench checks the first two at the ports without the
+model's pilot values:
+
+* In ``test=tone_plan`` and ``test=constellations`` the testbench forms
+  every data pilot itself, from the pilot positions of the specification's
+  table, its own polarity sequence and the pattern of the RU's pilot count,
+  takes it through its own copy of the pre-correction, and compares it
+  bit-exactly with ``ifft_tone_data``. It also counts the pilots of each
+  data symbol. ``test=tone_plan`` ends with three more PPDUs with timing
+  offset 0: a 52-tone RU (size code 1, index 2, one stream, six data
+  symbols, W = 9949), whose data symbol 1 carries (-8192, 0) at pilot 3
+  (k = -1856) before pre-correction, a two-stream 26-tone RU with three
+  data symbols and a two-stream 106-tone RU with four.
+* ``test=reset_apb`` adds three steps with a ``presetn`` pulse that falls
+  1 ns after a ``pclk`` edge and lasts four ``pclk`` cycles, each position
+  in a repetition of its own with no set armed and STATUS read sixteen
+  ``pclk`` cycles after the release. In 31 repetitions a start is refused
+  at a ``clk`` edge 26.6 ns to 0.3 ns before the fall: REFUSED must read 0
+  where the batch was taken before the reset or seen at its first edge, and
+  1 where the ``pclk`` side first sees it later; positions within 2 ns of
+  that boundary are not compared. In thirteen more a start is refused 1.1
+  to 11.8 ns after the fall, and REFUSED must read 1. Then a one-stream PPDU
+  whose one lost slot falls 8.6 to 9.0 ns after the fall must leave LOST at
+  1, read 14 ``pclk`` cycles after ``ppdu_busy`` falls.
+
+On release 1.3's RTL before these changes, the new checks fail with their
+own messages (``pilot 3 of data symbol 1, stream 0, PPDU 0 (RU 1/2, k =
+-1856) leaves as 20000000; (-8192, 0) should leave as e0000000``, REFUSED
+0 for starts 1.1 to 8.9 ns after the fall, and LOST 0), and on the mended
+RTL every run passes. The steps before the fall catch a mutant that keeps
+``prst_last`` at 1, which adds the batch seen at the first reset edge
+instead of dropping it (REFUSED 1 for starts 22.2 to 15.0 ns before the
+fall).
+
+The clocked reset cannot be shown in RTL simulation. ``make reset-enables``
+elaborates the RTL in the functional mode with Yosys, finds every clock gate
+over registers without reset, and proves with a SAT query on each gate's
+enable whether the internal reset can close it. A gate that the reset can
+close fails the check unless it is listed with its reason: the nine shadow
+and three staging gates of the APB slave, whose only other capture point
+is cleared by the reset at its next edge, or which have none. The check
+fails on release 1.3's RTL before the change (``u_ctrl.u_cg_active``,
+``u_ctrl.u_cg_table`` and ``u_ctrl.u_cg_batch``) and, in ``make
+reset-enables-fail``, on a copy whose batch launch takes the plain reset
+again.
 
 These limits of the lost-slot tests are known:
 

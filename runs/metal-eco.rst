@@ -1,5 +1,5 @@
-Metal-only ECO of release 1.3: the lost-slot status
-===================================================
+Metal-only ECO of release 1.3
+=============================
 
 eco/lost_slot.patch adds the LOST bit of STATUS (interface description,
 Lost slots). ``make -f eco/lost.mk metal-stage`` makes the change on the
@@ -82,6 +82,51 @@ global router, and reads setup and hold from the final report's extraction
        nearer: the reset synchronizer's tap now starts with an inverter
      - +10.47 ps; hold +10.91 ps at FF; figures below
 
+metal-1 to metal-9 made the lost-slot status alone. From metal-10 on the
+plan also carries the mends of three faults found at the ports: the pilot
+values of 26-, 52- and 106-tone RUs, the start count's batches at a
+``presetn`` reset, and the clocked reset of the enables that load registers
+without reset (specification, Pilot tones of data symbols, Start count and
+lost slots, Clocked reset of the enables). The stage again starts from
+spare-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - setup at SS
+   * - metal-10
+     - the plan with the three mends: 104 gates, 10 flops, seven load pins
+       moved; the pilot sign corrected after the stream select (D of
+       ``s1_pilot_neg``)
+     - -591.28 ps: the 52-gate pilot correction ran through nine gates in
+       eight groups, and the lost flag's path read -295.37 ps; 184 spare
+       cells used
+   * - metal-11
+     - the pilot sign of the picked stream rebuilt from the stream's
+       polarity and psi index (83 gates); gates placed at the mean of what
+       drives them and what they drive, found by repeated averaging, the
+       longest chains first
+     - -323.39 ps: 39 taps took the NAND2 and NOR2 cells near the drivers,
+       and gates landed up to 56 um from their targets
+   * - metal-12
+     - only nets with less than 200 ps of setup slack are read through a
+       tap (13 to 15 taps)
+     - -215.97 ps on the stream select ``pick1``, which the new logic read
+       late (28 ps of slack at ``s1_stream``)
+   * - metal-13
+     - each stream's new sign goes onto the stream's own input of the
+       existing select cells (stream 0 on the OA21's A2, stream 1 on both
+       inputs of the AO21 that AND-ed its sign), so the select stays the
+       last gate; register inputs are tapped like gate inputs; 78 gates
+     - -4.48 ps on the clk reset synchronizer's flop, which now also fed
+       a tap for the new synchronizer on ``pclk``
+   * - metal-14
+     - the ``pclk`` synchronizer reads the internal reset (the scan-mode
+       mux's output, already tapped) instead of the synchronizer's flop
+     - +10.58 ps; hold +10.75 ps at FF; figures below
+
 The timing check (eco/metal_timing.tcl) fails on a copy of metal-7 whose
 worst setup path has its 14 cells at the regular threshold: setup -120.76
 ps (``make metal-checks-fail``).
@@ -128,3 +173,53 @@ metal-9's inverter first stage relieves.
        +561.76 ps and +27.05 ps, out of them +561.76 ps and +37.79 ps
    * - time of the stage
      - 9 min 25 s at 8 threads, 10.0 GB peak, beside other runs
+
+metal-14
+--------
+
+metal-14 is the metal ECO of release 1.3 with the lost-slot status and the
+three mends. The plan (``make -f eco/lost.mk metal-plan``) maps 78 gates
+(22 INV, 20 NAND2, 26 NOR2, 5 XOR2, 2 AOI22, 3 OAI22), 10 flops and nine
+load pins, and its mapped logic equals the equations on 1,024 patterns;
+the pilot sign at ``s1_pilot_neg`` is also checked there to follow the
+stream select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - spare cells used, by master
+     - 107: 30 INVx1, 22 NAND2x1, 28 NOR2x1, 5 XOR2x1, 2 AOI22x1, 3
+       OAI22x1, 7 BUFx2, 10 SDFHx1 (78 for the logic, 10 flops, 19 in 13
+       taps)
+   * - spare cells used, by group
+     - g00 8, g01 9, g02 4, g03 1, g07 10, g08 12, g09 8, g10 2, g14 8,
+       g15 7, g16 10, g17 3, g21 4, g22 7, g23 6, g24 7, g28 1
+   * - new registers on spare flops
+     - the six of metal-9 on the same flops (``u_ctrl.cnt_lost`` on
+       spare_g09_flop_0), ``u_ctrl.rst_q`` on spare_g00_flop_0 (ungated
+       ``clk``), ``u_apb.prst_last`` on spare_g08_flop_1 and
+       ``u_apb.u_sync_rst`` on spare_g01_flop_0 and spare_g01_flop_1
+       (ungated ``pclk``)
+   * - load pins moved
+     - D of ``u_ctrl.cnt_req``, ``u_apb.apb_prdata[8]`` and
+       ``u_apb.cnt_ack``; the enables of the clock gates of the batch, the
+       active set and the table row; the stream 0 input of the pilot
+       select's OA21 and both AND inputs of its AO21
+   * - nets changed
+     - 208 nets rerouted, 97 of them new
+   * - wire added by layer (um, all signal wires of metal-14 less those of
+       spare-4, by ``eco/wire_by_layer.tcl``)
+     - M2 +268.6, M3 +1,230.4, M4 +828.2, M5 +767.5, M6 +256.8, M7 +16.0
+       (3,367.5 in all); none on M8 and M9
+   * - global routing overflow
+     - 0 on every layer
+   * - router violations after detailed routing
+     - 0 (608 after the first pass)
+   * - setup at SS, hold at FF (the database's own extraction)
+     - +10.58 ps and +10.75 ps over all paths; into the new registers
+       +456.50 ps and +27.33 ps, out of them +456.50 ps and +27.94 ps
+   * - time of the stage
+     - 6 min 5 s at 8 threads, 10.2 GB peak, beside other runs
+

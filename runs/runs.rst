@@ -579,3 +579,48 @@ prints no congestion figures, so its overflow is not given.
      -
      -
      - metal-eco.rst
+   * - metal-9
+     - 6267a58
+     - metal-only ECO
+     - all of the metal configuration
+     - +10.47
+     -
+     - +10.91
+     - 0
+     - 0
+     - 0
+     - 42,208 and 784 spare
+     -
+     -
+     -
+     - metal-eco.rst
+   * - metal-10 to metal-13
+     - c62f828 (its patch)
+     - metal-only ECO
+     - the ECO's timing check
+     - -591.28, -323.39, -215.97, -4.48
+     -
+     -
+     - 0
+     -
+     -
+     - 42,208 and 784 spare
+     -
+     -
+     -
+     - metal-eco.rst
+   * - metal-14
+     - c62f828
+     - metal-only ECO
+     - all of the metal configuration
+     - +10.58
+     -
+     - +10.75
+     - 0
+     - 0
+     - 0
+     - 42,208 and 784 spare
+     - 6,636
+     -
+     -
+     - metal-eco.rst

@@ -83,130 +83,153 @@ failed.
 
 ## Release 1.3 (in progress, not released)
 
-Release 1.3 places spare cells into release 1.2's routed database and adds
-the LOST bit of STATUS (interface description, Lost slots) as a metal-only
-ECO on them. It has not been released: release 1.2 (f144864, route-16) is
-the released design, and every figure above this section is release 1.2's.
-The figures below come from the runs named with them, on this machine's
+Release 1.3 places spare cells into release 1.2's routed database and makes
+one metal-only ECO on them. The ECO adds the LOST bit of STATUS (interface
+description, Lost slots) and mends three faults found at the ports: the
+data pilots of 26-, 52- and 106-tone RUs took the pattern of eight
+(specification, Pilot tones of data symbols), a `presetn` reset dropped the
+refusals and lost slots made in its first cycles (interface description,
+`pclk` reset alone), and a `clk` reset asserted near an edge could split a
+batch launch or a table write between a clock gate and its other capture
+point (specification, Clocked reset of the enables). The RTL, model and
+testbench of release 1.3 are eco/lost_slot.patch, applied after
+eco/tone_plan.patch to a second copy of the sources (build/lost/src).
+
+Release 1.3 has not been released: release 1.2 (f144864, route-16) is the
+released design, and every figure above this section is release 1.2's. The
+figures below come from the runs named with them, on this machine's
 rebuild of release 1.2's database (setup +11.00 ps, hold +10.79 ps, as in
-route-16); runs/spare-cells.rst and runs/metal-eco.rst are their records.
+route-16), with the sources of commit c62f828; runs/spare-cells.rst and
+runs/metal-eco.rst are their records. The metal ECO of the lost-slot status
+alone (metal-9) is made by the scripts and patch at commit 3b80257.
 
-![spare cells of metal-9](runs/spare-map.png)
+![spare cells of metal-14](runs/spare-map.png)
 
-The picture shows metal-9's cells and macros without their wires, the 56
-spare groups highlighted and the 77 spare cells that the metal-only ECO
+The picture shows metal-14's cells and macros without their wires, the 56
+spare groups highlighted and the 107 spare cells that the metal-only ECO
 used in a second colour (`make -f eco/lost.mk metal-image
 METAL_IMAGE=runs/spare-map.png`).
 
 Closed for release 1.3:
 
-- Documents: interface description and specification (LOST), floorplan
-  document (spare cell plan with the grid trial's figures: 6 x 8 groups
-  left a site 15.73 um from a group, 7 x 8 left 13.92 um, so 56 groups),
-  design review cases 31 to 40, verification document (lost-slot runs).
-- eco/lost_slot.patch on a second copy of the sources (build/lost/src): the
-  metal configuration's lock, design, bench, coverage and mutants pass there
-  (twelve runs, 24.6 s of RTL simulation, 571.4 samples per 1000 cycles,
-  lines 99.73%, branches 99.36%, mutants 30 of 30 and 19 of 20).
-- The spare stage (spare-4): 56 groups, 784 RVT cells, every site within
-  13.98 um of a group, 112 spare flops below idle-closed clock gates and in
-  the chains (clk chains within 3 flops), global routing overflow 0, no
-  router violation, setup +10.58 ps at SS and hold +10.87 ps at FF from the
-  database's own extraction, gated share 99.3999%, power 11.8701, 0.9191
-  and 4.8746 mW (within 0.5% of release 1.2's). The spare cell check passes
-  and fails on a copy with one group removed. `signoff run
-  signoff/auklet_tbtx_spare.toml`: SIGNOFF OPEN, 27 passed, `frozen`
-  passing with its generated except list, open only on the two 'tool:' rows
-  below; its figures are recorded in runs/signoff.csv.
-- CI runs the spare configuration's lock and design on the ECO copy (a
-  lock-only run in a clean clone judged nothing and failed).
-- The metal-only ECO (metal-9): 77 spare cells used (6 flops, 40 logic
-  gates, 31 cells in 19 taps near the drivers of the signals it reads), 141
-  nets rerouted, 1,886 um of wire added on M2 to M7 and none on M8 and M9,
-  setup +10.47 ps at SS and hold +10.91 ps at FF from its own extraction,
-  global routing overflow 0, no router violation. Its `frozen` passes
-  with base_layers and the M8 and M9 layers kept and an empty except list
-  (the used cells keep place and master, so the check counts no change for
-  them), and `crossings` passes with the lost count's spare flop qualified
-  like the REFUSED count (both read on metal-8 and again on metal-9). On
-  metal-9 the spare cell check passes with the cells left free
-  (integration notes, Release 1.3), and the four-state run, scan shift, the
-  floorplan check (clk chains within 2 flops), the clock report, the tone
-  plan check and bench, the transmit gate monitor and the formal checks
-  pass. The timing check fails on a copy of metal-7 with a real setup
-  violation (-120.76 ps).
-- The except-list checks of both configurations and their bad copies.
-- The transmit gate monitor runs the doubly patched copy's RTL and its
-  twelve bench runs in the metal checks (DESIGN, TB_DIR and RTL_DIR of
-  scripts/tx_gate.sh): TXGATE PASS and TXSCAN PASS.
-- `make release-compare` on spare-4 and metal-9 against release 1.2's
-  figures passes for both: power 11.8701, 0.9191, 4.8746 mW (spare) and
-  11.8821, 0.9213, 4.8800 mW (metal) against 11.8180, 0.9170, 4.8550 (all
-  within 0.6%); SLVT share 1.6887% against 1.7156%; gated share 99.3999%
-  and 99.3749% against 99.3914%; IR drop VDD 1.8606% and 1.8608% against
-  1.8554%, VSS 1.8098% as before; idle 7.74% and 7.75%, partial 41.07% of
-  full load; sign-off's slack +10.6 and +10.5 ps setup at SS, +10.9 ps hold
-  at FF in both modes.
-- `signoff run signoff/auklet_tbtx_metal.toml` on metal-9: SIGNOFF OPEN,
-  27 passed (`frozen`, `slack`, `crossings`, `bench`, `gatesim`,
-  `coverage`, `mutants`, `drc` and `power` among them), open only on the
-  two 'tool:' rows below; its figures are recorded in runs/signoff.csv.
+- Documents: the specification (LOST, the pilot patterns by pilot count,
+  the start count's reset handling, the clocked reset of the enables), the
+  interface description (LOST; and the times and outcomes at the ports of
+  start and busy, the flush, arming, table loads, the sample link,
+  TABLES_OPEN and both resets, each checked against the RTL), the floorplan
+  document (spare cell plan with the grid trial: 6 x 8 groups left a site
+  15.73 um from a group, 7 x 8 left 13.92 um, so 56 groups), design review
+  cases 31 to 44, the verification document and the integration notes
+  (Release 1.3, with the spare map of metal-14's free cells).
+- eco/lost_slot.patch with the three mends, on the doubly patched copy:
+  `signoff run signoff/auklet_tbtx_metal.toml --only
+  lock,design,bench,coverage,mutants` passes (twelve runs, 571.4 samples
+  per 1000 cycles, lines 99.73%, branches 99.36%, mutants 30 of 30 and 19 of 20). The
+  testbench forms every data pilot itself in `tone_plan` and
+  `constellations` and compares it bit-exactly at the tone port, and
+  `reset_apb` sweeps refusals from 26.6 ns before to 11.8 ns after a
+  `presetn` fall and a lost slot 8.6 to 9.0 ns after it. On the RTL before
+  the mends these checks fail with their own messages (verification
+  document, Pilot values and reset events of release 1.3).
+- The reset enable check (`make reset-enables`, scripts/reset_enables.py):
+  a SAT query on each clock gate over registers without reset proves that
+  the internal reset cannot close its enable, except on the twelve APB
+  shadow and staging gates listed with their reasons. It passes on release
+  1.3's RTL, fails on the RTL before the mend (`u_ctrl.u_cg_active`,
+  `u_ctrl.u_cg_table`, `u_ctrl.u_cg_batch`), and fails on a copy whose batch
+  launch takes the plain reset again (`make reset-enables-fail`). CI runs
+  both.
+- The spare stage (spare-4, reproduced on this machine): 56 groups, 784 RVT
+  cells, every site within 13.98 um of a group, 112 spare flops below
+  idle-closed clock gates and in the chains, global routing overflow 0, no
+  router violation, setup +10.58 ps at SS and hold +10.87 ps at FF. The
+  spare cell check passes and fails on a copy with one group removed.
+  `signoff run signoff/auklet_tbtx_spare.toml`: SIGNOFF OPEN, 28 passed,
+  `frozen` passing with its generated except list, open only on the two
+  'tool:' rows below.
+- The metal-only ECO (metal-14, five stage runs after metal-9): 107 spare
+  cells used (10 flops, 78 logic gates, 19 cells in 13 taps near the
+  drivers of signals with less than 200 ps of slack), 208 nets rerouted,
+  3,368 um of wire added on M2 to M7 and none on M8 and M9, global routing
+  overflow 0, no router violation, setup +10.58 ps at SS and hold +10.75
+  ps at FF from its own extraction. On metal-14 the spare cell check passes
+  with the cells left free, and the four-state run (RTL and netlist), the
+  reset enable check, scan shift, the floorplan check, the clock report,
+  the gated-flop and Vt checks, the tone plan check and bench, the transmit
+  gate monitor and the formal checks pass (`make signoff-metal-checks`).
+- `signoff run signoff/auklet_tbtx_metal.toml` on metal-14: SIGNOFF OPEN,
+  27 passed (`frozen` with base_layers and M8 and M9 and an empty except
+  list, `crossings` with the new `pclk` synchronizer of the `clk` reset,
+  `slack`, `bench`, `gatesim` from random starts, `coverage`, `mutants`,
+  `drc` and `power` among them), open only on the two 'tool:' rows below;
+  its figures are recorded in runs/signoff.csv. The except-list checks of
+  both configurations pass and fail on their bad copies, the views check
+  passes on metal-14's views and fails on both broken copies, and the
+  metal timing check fails on a copy with a real setup violation (-120.44
+  ps).
+- Release 1.2's configuration on the rebuilt database: SIGNOFF PASS, 30
+  passed.
+- `make release-compare` against release 1.2's figures: spare-4 passes
+  every figure. metal-14 gives power 11.8863, 0.9245 and 4.8850 mW against
+  11.8180, 0.9170 and 4.8550 (within 0.9%), idle 7.78% and partial 41.10%
+  of full load, SLVT share 1.6887% against 1.7156%, IR drop VDD 1.8610%
+  and VSS 1.8098% against 1.8554% and 1.8098%, setup +10.6 ps at SS and
+  hold +10.8 ps at FF in both modes; only its gated-flop share misses
+  (below).
 
 Open for release 1.3, each with its reason:
 
-- `equiv` and `rtl` of the spare configuration stand in signoff/pending as
-  'tool:' rows. With the 112 unused spare flops present, `equiv` leaves 3
-  of 8,003 registers undecided (all of them unused spare flops) and `rtl`
-  reads 66 registers of the tone mapper, which the spare stage does not
-  change, as differing; on release 1.2's database both pass (22 s and
-  179 s). The spare cell check (each spare flop's data input on its
-  group's tie-low cell, its scan enable on scan_en, its output only on the
-  next scan input) and `frozen`'s logic item stand in.
+- `equiv` and `rtl` of the spare and metal configurations stand in
+  signoff/pending as 'tool:' rows. With the unused spare flops present,
+  `equiv` leaves unused spare flops undecided (3 of 8,003 registers on
+  spare-4, 1 of 8,005 on metal-14, spare_g15_flop_0) and `rtl` reads 66
+  registers of the tone mapper, which neither stage changes, as differing;
+  on release 1.2's database both pass. Tried again on this machine with the
+  same outcome. The spare cell check, `frozen`'s logic item and the
+  gate-level bench stand in. Both configurations are therefore SIGNOFF
+  OPEN, not PASS.
+- No release run of release 1.3 has been made from a clean clone of one
+  commit. The figures above come from stage and sign-off runs in this
+  working tree, and runs/signoff.csv's rows of the metal configuration come
+  from its run on metal-14. The next step is `make signoff` in a clean
+  clone (about 2 h 20 min) and `signoff run
+  signoff/auklet_tbtx_metal.toml --release`.
 - The spare configuration's except list names the 112 spare flops and the
   112 flops or scan outputs after them in their chains, whose scan input
-  changed, not only the spare cells: stitching a flop into a chain changes
-  its successor's input, and the frozen check counts no change for the
-  spare gates, tie cells and removed fill, so it fails a list that names
-  them.
-- The metal-only ECO meets its setup target by 0.47 ps only. Nine stage
-  runs read -36.1, -34.1, -13.2, -3.0, +9.20, (stopped), +10.29 (with a
-  scan link behind a tap, which the floorplan check failed), +9.71 and
-  +10.47 ps (runs/metal-eco.rst). What limits it is the clk reset
-  synchronizer's x1 flop, which the new logic must read: its only other
-  load lies on a path into a clock gate's enable, with 33 ps of slack
-  before the ECO, and the tap of spare cells nearest it (5.3 um away)
-  costs 16 to 24 ps.
-- `equiv` and `rtl` of the metal configuration stand in signoff/pending as
-  'tool:' rows, as on the spare database: 2 of 8,003 registers undecided
-  (both unused spare flops), and the same 66 tone mapper registers read as
-  differing from the RTL. Both configurations are therefore SIGNOFF OPEN,
-  not PASS.
-- No release run of release 1.3 has been made: runs/signoff.csv's rows for
-  the spare and metal configurations come from the runs above, not from a
-  run of a clean clone. A dry run of `make signoff` in a clean clone of
-  c1f16cb (before metal-9 and before the metal rows of runs/signoff.csv),
-  with an empty environment and home folder, took 2 h 19 min and exited 2.
-  It rebuilt release 1.2's database, reproduced spare-4 (855 fill cells
-  taken out, the same spare flops by chain, 1,641 nets) and metal-8 (setup
-  +9.71 ps, so its timing check failed), and gave SIGNOFF PASS for release
-  1.2's configuration (30 passed), SIGNOFF OPEN for the spare configuration
-  (28 passed with `record` and `frozen`, open on its two 'tool:' rows) and
-  SIGNOFF FAIL for the metal one (`record` without rows and `rtl` without
-  its row at that commit). The except-list checks passed on the stages' own
-  reports and failed on their bad copies, and the spare cell, views and
-  metal timing checks failed on their bad inputs as they must. Its
-  `--release` run was stopped unfinished.
+  changed, not only the spare cells, because the frozen check counts no
+  change for the spare gates, tie cells and removed fill and fails a list
+  that names them.
+- metal-14's gated-flop share is 99.3249% (7,945 of 7,999 own flops),
+  0.0665 points below release 1.2's 99.3914% against the 0.05 points
+  allowed, so `make release-compare`, and with it `make signoff`, fails
+  (signoff/pending, project row). The four registers that the mends add
+  (`u_ctrl.rst_q`, `u_apb.prst_last` and the two stages of
+  `u_apb.u_sync_rst`) must see every edge of their clock and run on the
+  ungated branches.
+- Setup at SS is 0.58 ps above the +10 ps target on metal-14, on the same
+  rotator path as on spare-4; the ECO's own paths have 456.50 ps of slack.
+  metal-10 to metal-13 missed it (runs/metal-eco.rst).
+- At power-up both resets must be low together over at least two `pclk`
+  edges (interface description, `pclk` reset alone), since the `pclk` side
+  clears the request left at power-up only while it sees the `clk` reset.
+  While both resets are asserted every start-count batch is dropped.
+- The reset enable check allows the twelve APB shadow and staging gates,
+  whose enables `presetn` can close: the only other capture point is
+  cleared by the reset at its next edge, or there is none, and a write cut
+  off by `presetn` may or may not take effect (interface description,
+  `pclk` reset alone).
+- Mutant 103 of the metal configuration's draw (the same change as release
+  1.2's mutant 102, in the pre-corrector's tone FIFO) survives in the
+  sign-off command; the port proof (`make formal`) shows that it changes no
+  output of its unit.
 - Known limits of the lost-slot tests (verification document, Lost slots of
-  release 1.3): the ARM and event collision cannot be placed from the ports,
-  the PPDU's last slot cannot be lost, so the 12-cycle bound is not read at
-  its tightest point, and the reset runs compare LOST only on their existing
-  reads.
-- The metal plan finds the existing signals by random simulation, which is
-  no proof: on the spare database it lists as equal to the clk reset nets
-  that are not (an enable of a FIFO entry, and an inverter's output whose
-  input is an AOI21 of the reset with two other signals). The plan takes
-  the candidate that sorts first (a net not driven by a buffer first), which
-  for the reset is the synchronizer's own output; `equiv`, `rtl` and the
+  release 1.3): the ARM and event collision cannot be placed from the
+  ports, the PPDU's last slot cannot be lost, and the reset runs compare
+  LOST only on their existing reads.
+- The metal plan finds the existing signals by random simulation over
+  1,024 patterns, which is no proof. It takes the reset nets only where a
+  second simulation with `scan_mode` free agrees, and simulates the mapped
+  logic and the pilot select against the equations; `equiv`, `rtl` and the
   gate-level bench judge the result.
 
 ## Status
@@ -267,7 +290,7 @@ Open, or weak:
   flow sets no pin constraints.
 * Power and IR drop are estimates (above).
 
-signoff/pending lists 'tool:' rows of the spare and metal configurations (Release 1.3, above).
+signoff/pending lists 'tool:' rows of the spare and metal configurations and the project's row for metal-14's gated-flop share (Release 1.3, above).
 
 ## Layout of the repository
 
@@ -297,7 +320,7 @@ the pictures, Python 3 with NumPy, rsync, patch, and the `signoff` command, whic
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants for both configurations (the ECO's on its patched copy, with the tone plan check and unit bench), the spare configuration's lock, the metal configuration's lock, design, bench, coverage and mutants on the doubly patched copy, beside the flow through placement (global, then detailed, since keep-outs hold only on a legal placement) with the early sign-off and the floorplan check; it closes with a line `N passed, N failed` |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants for both configurations (the ECO's on its patched copy, with the tone plan check and unit bench), the spare configuration's lock, the metal configuration's lock, design, bench, coverage and mutants on the doubly patched copy with the reset enable check and its bad copy, beside the flow through placement (global, then detailed, since keep-outs hold only on a legal placement) with the early sign-off and the floorplan check; it closes with a line `N passed, N failed` |
 | `make cases` | model checks and testbench vectors |
 | `make bench` | the testbench through the sign-off command |
 | `make -f flow/flow.mk all` | the flow from synthesis to GDS; single stages are `synth floorplan place cts route finish`, then `eco`, `leakage` and `views`; `pin-positions` writes the pin list from release 1.0's commit |
@@ -308,6 +331,7 @@ the pictures, Python 3 with NumPy, rsync, patch, and the `signoff` command, whic
 | `make -f eco/tone.mk eco-source`, `eco-synth`, `eco-cones`, `eco-stage` | the patched copy, its synthesis, the cones of the changed registers, and the ECO on the rebuilt database (`tone-timing` reads its setup and hold after the final report) |
 | `make tone-plan-check MODEL=...`, `make tone-plan-bench RTL=... MODEL=...` | a model's tone classes against the typed-in EHT tables; the tone plan modules against a model's table, every tone of every RU |
 | `make eco-compare`, `make eco-except-check`, `make eco-checks-fail` | the ECO's figures against release 1.1's, its except list against its change list, and those checks and the timing check on bad inputs |
+| `make reset-enables`, `make reset-enables-fail` | the proof that no clk or pclk reset term can close the enable of a clock gate over registers without reset, on the doubly patched RTL (run `make -f eco/lost.mk lost-source` first), and the same check on a copy that it must fail |
 | `make formal`, `make formal-fail` | the port proof of mutant 102, and the same proof on a change that it must fail |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (each with a `_min` file for min analysis), SDCs |
 | `make check-views`, `make check-views-fail` | the views read back against each other, the floorplan and the flat timing (also run by `make views`), and the same check on two broken copies, which it must fail |
