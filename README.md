@@ -168,7 +168,11 @@ Closed for release 1.3:
   metal timing check fails on a copy with a real setup violation (-120.44
   ps).
 - Release 1.2's configuration on the rebuilt database: SIGNOFF PASS, 30
+  passed; release 1.1's configuration on the rebuilt base (`signoff run
+  signoff/auklet_tbtx.toml -D layout=base_eco_leak`): SIGNOFF PASS, 30
   passed.
+- CI (`.ci/run`) in a clean clone of 1bcf19b with an empty environment and
+  home folder: 7 passed, 0 failed.
 - `make release-compare` against release 1.2's figures: spare-4 passes
   every figure. metal-14 gives power 11.8863, 0.9245 and 4.8850 mW against
   11.8180, 0.9170 and 4.8550 (within 0.9%), idle 7.78% and partial 41.10%
