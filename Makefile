@@ -89,7 +89,7 @@ ci-eco:
 ci-metal:
 	$(MAKE) -f eco/lost.mk lost-source \
 		&& signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_metal \
-		&& $(MAKE) reset-enables reset-enables-fail CHECKS_OUT=$(BUILD)/ci/checks \
+		&& $(MAKE) reset-enables reset-enables-fail reset-copies reset-copies-fail CHECKS_OUT=$(BUILD)/ci/checks \
 		&& echo pass > $(BUILD)/ci/metal.result || echo fail > $(BUILD)/ci/metal.result
 
 ci-flow:
@@ -217,8 +217,9 @@ signoff-metal-checks:
 		SPARE_CHANGES=$(abspath $(BUILD))/flow/reports/asap7/$(TOP)/$(METAL_LAYOUT)/eco_metal_changes.txt
 	$(MAKE) tone-plan-check MODEL=$(BUILD)/lost/src/model/tbtx_model.py
 	$(MAKE) tone-plan-bench RTL=$(BUILD)/lost/src/rtl MODEL=$(BUILD)/lost/src/model/tbtx_model.py
-	DESIGN=eco/lost_design.json TB_DIR=$(BUILD)/lost/src/tb RTL_DIR=$(abspath $(BUILD)/lost/src/rtl) \
+	RESET_COPIES=1 DESIGN=eco/lost_design.json TB_DIR=$(BUILD)/lost/src/tb RTL_DIR=$(abspath $(BUILD)/lost/src/rtl) \
 		OUT=$(abspath $(BUILD))/txgate/lost $(MAKE) tx-gate CHECKS_OUT=$(METAL_CHECKS_OUT)
+	$(MAKE) reset-copies-fail CHECKS_OUT=$(METAL_CHECKS_OUT)
 	$(MAKE) formal formal-fail FORMAL_RTL=$(BUILD)/lost/src/rtl
 
 # the spare and metal databases' figures against release 1.2's

@@ -510,9 +510,12 @@ the floorplan check's limit of 4.
 
 With 56 groups the 112 spare flops raise the gated share from 99.3914%
 (7,839 of 7,887) to 99.3999% (7,951 of 7,999), within the 0.05 points that
-release 1.3 allows. The metal-only ECO of release 1.3 puts two of them on
-ungated clocks (the lost flag on ``clk`` and LOST on ``pclk``), which brings
-it to 99.3749% (7,949 of 7,999).
+release 1.3 allows. The metal-only ECO of release 1.3 (metal-18) puts four of them on
+ungated clocks, the lost flag on ``clk`` and LOST and the two stages of the
+``clk`` reset's synchronizer on ``pclk``, which must see every edge, and
+the two reset copies below gates that pass every change of their reset
+(specification, Clocked reset of the enables). That brings the share to
+99.3499% (7,947 of 7,999), 0.0415 points below release 1.2's.
 
 Count and area
 ~~~~~~~~~~~~~~

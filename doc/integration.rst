@@ -913,7 +913,7 @@ Release 1.3: spare cells and a metal-only ECO
 ---------------------------------------------
 
 This section describes release 1.3 as built so far; it is not released.
-Its figures come from runs spare-4 and metal-14 (runs/spare-cells.rst,
+Its figures come from runs spare-4 and metal-18 (runs/spare-cells.rst,
 runs/metal-eco.rst) on this project's rebuild of route-16's database.
 
 What changes at the ports
@@ -950,39 +950,40 @@ site lies farther than 13.98 um from a group. Every spare flop is clocked
 from a leaf below a clock gate that is closed in idle and sits in a scan
 chain of that clock (Auklet-TBTX floorplan, Spare cells).
 
-The metal-only ECO used 107 of the 672 spare gates and flops: 10 flops for
-the new registers, 78 gates for their logic and 19 cells as taps (a buffer,
+The metal-only ECO used 110 of the 672 spare gates and flops: 10 flops for
+the new registers, 80 gates for their logic, 19 cells as taps (a buffer,
 or two inverting cells in series) that carry existing signals with less
-than 200 ps of setup slack to the new logic from near their drivers. A
-NAND2 or NOR2 with one input left on its tie serves as an inverter. Left
-free: 102 SDFHx1, 90 NAND2x1, 84 NOR2x1, 82 INVx1, 51 XOR2x1, 54 AOI22x1,
-53 OAI22x1 and 49 BUFx2.
+than 200 ps of setup slack to the new logic from near their drivers, and
+one buffer that its relieve step put in front of six loads with slack to
+spare on the tone mapper's slowest net. A NAND2 or NOR2 with one input
+left on its tie serves as an inverter. Left free: 102 SDFHx1, 89 NAND2x1,
+84 NOR2x1, 81 INVx1, 51 XOR2x1, 54 AOI22x1, 53 OAI22x1 and 48 BUFx2.
 
 The spare map gives each group's centre (um from the die's lower left
 corner) and its free cells after the ECO, as the spare cell check
 (``scripts/spare_cells.tcl`` with the ECO's change list) printed it on
-metal-14's database:
+metal-18's database:
 
 ::
 
-   spare_g00 centre 9.56 10.66 free 4: aoi22 buf flop_1 oai22
+   spare_g00 centre 9.56 10.66 free 5: aoi22 buf flop_0 flop_1 oai22
    spare_g01 centre 26.68 10.66 free 3: aoi22 oai22 xor2
-   spare_g02 centre 39.66 10.66 free 8: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 oai22 xor2
+   spare_g02 centre 39.66 10.66 free 7: aoi22 buf flop_0 flop_1 nand2_1 oai22 xor2
    spare_g03 centre 63.34 11.34 free 11: aoi22 buf flop_0 flop_1 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g04 centre 77.92 9.72 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g05 centre 94.74 10.66 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g06 centre 112.56 10.94 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
-   spare_g07 centre 8.91 32.13 free 2: buf flop_1
-   spare_g08 centre 28.21 29.43 free 0:
+   spare_g07 centre 8.91 32.13 free 1: flop_1
+   spare_g08 centre 28.21 29.43 free 0: 
    spare_g09 centre 37.48 33.75 free 4: aoi22 buf flop_1 oai22
-   spare_g10 centre 65.15 32.67 free 10: aoi22 buf flop_0 flop_1 inv_1 nand2_0 nand2_1 nor2_0 oai22 xor2
+   spare_g10 centre 65.15 32.67 free 10: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g11 centre 77.95 30.78 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g12 centre 94.82 30.64 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g13 centre 109.59 31.32 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g14 centre 10.96 48.73 free 4: aoi22 flop_0 flop_1 oai22
-   spare_g15 centre 27.08 49.14 free 5: aoi22 flop_0 flop_1 oai22 xor2
+   spare_g15 centre 27.08 49.14 free 4: aoi22 flop_1 oai22 xor2
    spare_g16 centre 43.85 49.68 free 2: aoi22 xor2
-   spare_g17 centre 63.05 51.30 free 9: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 nor2_1 oai22 xor2
+   spare_g17 centre 63.05 51.30 free 8: aoi22 buf flop_0 flop_1 nand2_0 nand2_1 oai22 xor2
    spare_g18 centre 79.49 47.92 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g19 centre 94.53 49.95 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
    spare_g20 centre 111.29 50.62 free 12: aoi22 buf flop_0 flop_1 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 oai22 xor2
@@ -1031,9 +1032,9 @@ its register and moves in its chain to follow a flop of that leaf.
 Timing after the ECO
 ~~~~~~~~~~~~~~~~~~~~
 
-On metal-14, from the database's own extraction: setup +10.58 ps at SS
-and hold +10.75 ps at FF over all paths; the new registers' paths have
-+456.50 ps of setup slack, and +27.33 ps (into them) and +27.94 ps (out of
+On metal-18, from the database's own extraction: setup +10.72 ps at SS
+and hold +11.36 ps at FF over all paths; the new registers' paths have
++464.38 ps of setup slack, and +27.06 ps (into them) and +28.11 ps (out of
 them) of hold. The release's port budgets and the tables above are release 1.2's
 and are not measured again on these databases until release 1.3's release
 run.

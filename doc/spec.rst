@@ -912,9 +912,31 @@ description, ``pclk`` reset alone). The reset enable check
 
 The lost-slot status, the start count's reset handling and the clocked
 reset add no clock gate, because the spare cells hold none. ``lost_flag``,
-``lost``, ``rst_q``, ``prst_last`` and ``u_sync_rst`` take the ungated clock
-of their domain, and the other registers share gates that are already open
-when they change.
+``lost`` and the two stages of ``u_sync_rst`` take the ungated clock of their
+domain, since each must see every edge. The two reset copies share gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - gate and its enable
+     - why the gate passes every change
+   * - ``rst_q``
+     - the transmit drain gate ``u_cg_drain``, ``tx_work | tx_clock_on``
+     - ``rst`` is in ``tx_work``; an edge that loads ``rst_q`` with 1 also
+       sets ``tx_clock_on`` and loads ``tx_drain``, so ``tx_clock_on`` is
+       still high at the edge after ``rst`` falls
+   * - ``prst_last``
+     - the written flags' gate ``u_cg_written``,
+       ``(|shadow_load) | prst | prst_last``
+     - both are in the enable; the flags hold their value at an edge
+       without a shadow write
+
+At an edge where its gate is closed, each copy and its reset are both low,
+so the copy equals a copy on the free-running clock: ``prst_last`` at every
+edge, ``rst_q`` from the first edge at which the drain gate opens, which is
+at the latest the first edge of the reset. The other registers share gates
+that are already open when they change.
 
 Power
 -----

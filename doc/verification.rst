@@ -256,10 +256,10 @@ write or ``presetn`` is not compared, because either value is allowed there.
 ``test=partial`` (one stream) reads LOST 0 after every PPDU, so stream 1's
 slots set nothing.
 
-The sign-off run of the metal configuration on metal-14 passed all twelve
+The sign-off run of the metal configuration on metal-18 passed all twelve
 runs on the doubly patched copy, with 571.4 front-end samples per 1000
 cycles, 99.73% of lines and 99.36% of branches covered, and 30 of 30 and
-19 of 20 mutants caught. The twelve runs took 29.4 s of RTL simulation in
+19 of 20 mutants caught. The twelve runs took 30.5 s of RTL simulation in
 a build of their own.
 
 Pilot values and reset events of release 1.3
@@ -314,6 +314,26 @@ fails on release 1.3's RTL before the change (``u_ctrl.u_cg_active``,
 ``u_ctrl.u_cg_table`` and ``u_ctrl.u_cg_batch``) and, in ``make
 reset-enables-fail``, on a copy whose batch launch takes the plain reset
 again.
+
+The two reset copies run below clock gates (specification, Clocked reset
+of the enables), and each must equal a copy on the free-running clock.
+``make tx-gate`` with ``RESET_COPIES=1``, which the metal checks run on the
+release 1.3 copy, binds ``tests/gating/reset_copy_monitor.sv`` into
+``tbtx_ctrl`` and ``tbtx_apb``. In every testbench run it keeps such a copy
+of ``rst`` and of ``prst``, compares ``rst_q`` and ``prst_last`` with them
+half a cycle after every edge from the first edge of the reset, and the
+check fails unless both were compared and never differed. In the twelve
+runs it compared ``rst_q`` on 87,268 to 940,225 edges and ``prst_last`` on
+11,956 to 89,211, with no mismatch. Two faults of
+``tests/faults/`` show it failing: ``reset_copy_batch_gate.patch`` clocks
+``rst_q`` below the batch gate, whose enable lacks the reset, and
+``reset_copy_written_gate.patch`` leaves ``prst_last`` out of the written
+flags' gate. With the first all twelve runs fail on the monitor alone
+(``u_ctrl.rst_q reads 0, its free-running copy 1``), while the testbench
+itself passes in every run: the bench does not see ``rst_q`` stay low,
+which is a known weakness of its reset tests. With the second all twelve runs
+show mismatches (``u_apb.prst_last reads 1, its free-running copy 0``), and
+``test=reset_apb`` fails in the testbench as well.
 
 These limits of the lost-slot tests are known:
 

@@ -47,13 +47,17 @@ metal-plan:
 		'$(LOST_LIBERTY)/fakeram*.lib' --work $(LOST_BUILD)/map --out $(LOST_PLAN)
 
 # the metal ECO on the spare database; the stock final report and GDS merge
-# then write 6_final.odb, .gds, .v and .spef
+# then write 6_final.odb, .gds, .v and .spef. The relieve step then takes
+# the last setup miss under +10 ps off on that routed database (it keeps the
+# database before it as 6_metal_routed.odb), and the final report runs again.
 metal-stage: metal-plan
 	@mkdir -p $(METAL_RESULTS)
 	$(MAKE) -C $(LOST_ROOT) -f flow/flow.mk FLOW_VARIANT=$(METAL_BASE) sources
 	/usr/bin/time -f '%E elapsed, %M kB peak' -o $(METAL_FLOW_WORK)/metal_$(METAL_BASE).time \
 	$(METAL_FLOW) run RUN_SCRIPT=$(LOST_ROOT)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=9_metal \
 		METAL_SOURCE=$(METAL_SOURCE_RESULTS) METAL_PLAN=$(LOST_PLAN)
+	$(METAL_FLOW) do-6_report do-gds
+	$(METAL_FLOW) run RUN_SCRIPT=$(LOST_ROOT)/eco/metal_relieve.tcl RUN_LOG_NAME_STEM=9_metal_relieve
 	$(METAL_FLOW) do-6_report do-gds elapsed
 
 # setup and hold from the ECO's own extraction, one corner a session

@@ -49,8 +49,8 @@ REGISTERS = [
     ("u_ctrl.lost_flag", "", "clk", "lost_flag_d", "u_ctrl.cnt_req"),
     ("u_ctrl.cnt_lost", "u_ctrl.u_cg_batch.u_icg", "clk", "cnt_lost_d", "u_ctrl.cnt_data[0]"),
     ("u_apb.lost", "", "pclk", "apb_lost_d", "u_apb.cnt_ack"),
-    ("u_ctrl.rst_q", "", "clk", "rst_q_d", "u_ctrl.cnt_req"),
-    ("u_apb.prst_last", "", "pclk", "prst_last_d", "u_apb.cnt_ack"),
+    ("u_ctrl.rst_q", "u_ctrl.u_cg_drain.u_icg", "clk", "rst_q_d", "u_ctrl.tx_clock_on"),
+    ("u_apb.prst_last", "u_apb.u_cg_written.u_icg", "pclk", "prst_last_d", "u_apb.written[0]"),
     ("u_apb.u_sync_rst.meta[0]", "", "pclk", "sync_meta_d", "u_rst_clk.release_n"),
     ("u_apb.u_sync_rst.q[0]", "", "pclk", "sync_q_d", "u_apb.cnt_ack"),
 ]
@@ -63,7 +63,7 @@ REWIRES = [
     ("u_apb.cnt_ack", "D", "ack_d"),
     ("u_ctrl.u_cg_active.u_icg", "ENA", "active_en"),
     ("u_ctrl.u_cg_table.u_icg", "ENA", "table_en"),
-
+    ("u_apb.u_cg_written.u_icg", "ENA", "written_en"),
 ]
 
 EQUATIONS = """
@@ -83,6 +83,7 @@ EQUATIONS = """
   assign active_en = take & ~rst_q;
   assign table_en = tbl_req_seen & ~tbl_ack & ~busy & ~take & ~rst_q;
   assign prst_last_d = prst;
+  assign written_en = written_en_old | prst_last;
   assign sync_meta_d = rst;
   assign sync_q_d = sync_meta;
   assign ack_d = cnt_req_sync & (~prst | ~prst_last | sync_q | cnt_ack);
@@ -98,7 +99,7 @@ EQUATIONS = """
 
 OUTPUTS = ["started0_d", "started1_d", "slot_lost_d", "lost_flag_d", "cnt_lost_d", "apb_lost_d",
            "req_d", "batch_en", "prdata8_d", "rst_q_d", "active_en", "table_en", "prst_last_d", "sync_meta_d",
-           "sync_q_d", "ack_d", "pilot0_d", "pilot1_d"]
+           "sync_q_d", "ack_d", "written_en", "pilot0_d", "pilot1_d"]
 
 # inputs that are new registers: their value is the complement of the spare
 # flop's QN
@@ -118,6 +119,7 @@ NEW_REGISTER_INPUTS = {
 # inputs that are the nets now on a load pin
 PIN_INPUTS = {
     "prdata8_d_old": ("u_apb.apb_prdata[8]", "D"),
+    "written_en_old": ("u_apb.u_cg_written.u_icg", "ENA"),
 }
 
 TONE = "u_tone_map.u_stream{}."
@@ -461,6 +463,7 @@ def evaluate(s, mask):
     out["active_en"] = s["take"] & ~s["rst_q"]
     out["table_en"] = s["tbl_req_seen"] & ~s["tbl_ack"] & ~s["busy"] & ~s["take"] & ~s["rst_q"]
     out["prst_last_d"] = s["prst"]
+    out["written_en"] = s["written_en_old"] | s["prst_last"]
     out["sync_meta_d"] = rst
     out["sync_q_d"] = s["sync_meta"]
     out["ack_d"] = s["cnt_req_sync"] & (~s["prst"] | ~s["prst_last"] | s["sync_q"] | s["cnt_ack"])

@@ -125,7 +125,38 @@ spare-4.
    * - metal-14
      - the ``pclk`` synchronizer reads the internal reset (the scan-mode
        mux's output, already tapped) instead of the synchronizer's flop
-     - +10.58 ps; hold +10.75 ps at FF; figures below
+     - +10.58 ps; hold +10.75 ps at FF; figures below. Its gated-flop
+       share, 99.3249%, lay 0.0665 points below release 1.2's
+   * - metal-15
+     - the two reset copies clocked below gates (specification, Clocked
+       reset of the enables): ``u_ctrl.rst_q`` on a leaf of the transmit
+       drain gate, ``u_apb.prst_last`` on a leaf of the written flags'
+       gate, whose enable gains ``prst_last`` (one INV and one NAND2 more,
+       80 gates); each flop chosen near a register of its gate
+     - -0.04 ps against the +10 ps target (+9.96 ps), on the tone mapper's
+       path from ``u_stream1.need_group`` to ``credit[4]``, which had
+       +14.48 ps on spare-4; gated share 99.3499%. The path crosses the
+       block's west edge three times on 67 um wires, beside which the
+       pilot logic's new nets now run (``eco_lost_n42`` adds 0.42 fF of
+       coupling to ``net2915``, ``eco_lost_pilot0_d`` 0.19 fF to
+       ``_10197_``), and the clock net ``clknet_3_0_0_gclk_tx`` above its
+       launch flop was routed again (+0.8 fF, 1.7 ps later at the flop)
+   * - metal-16
+     - metal-15 with the two flops chosen near metal-14's anchors
+       (``rst_q`` again on spare_g00_flop_0)
+     - +9.96 ps on the same path; hold +10.53 ps
+   * - metal-17
+     - metal-15 with the 99 new nets at double spacing (a non-default
+       rule), to couple less to the nets beside them
+     - stopped in detailed routing: the violations rose from 223 to 4,084
+       in the third pass
+   * - metal-18
+     - metal-15 and a relieve step on its routed database
+       (eco/metal_relieve.tcl): on the worst path under +10 ps, the six
+       loads of ``net2915`` with at least 200 ps of slack move behind the
+       free spare buffer nearest them (spare_g07_buf), so that the path's
+       BUFx3 no longer drives their pins; three nets routed again
+     - +10.72 ps; hold +11.36 ps at FF; figures below
 
 The timing check (eco/metal_timing.tcl) fails on a copy of metal-7 whose
 worst setup path has its 14 cells at the regular threshold: setup -120.76
@@ -223,3 +254,56 @@ stream select.
    * - time of the stage
      - 6 min 5 s at 8 threads, 10.2 GB peak, beside other runs
 
+
+metal-18
+--------
+
+metal-18 is the metal ECO of release 1.3 as it stands: metal-15's plan
+with the two reset copies below gates, and the relieve step on its routed
+database. The plan maps 80 gates (23 INV, 21 NAND2, 26 NOR2, 5 XOR2, 2
+AOI22, 3 OAI22), 10 flops and ten load pins (the written flags' gate's
+enable is the tenth), and its mapped logic equals the equations on 1,024
+patterns. ``make -f eco/lost.mk metal-stage`` made it in this working tree
+(sources as committed with this record), and its figures equal those of
+the first run of the same scripts, made by hand from metal-15's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - spare cells used, by master
+     - 110: 31 INVx1, 23 NAND2x1, 28 NOR2x1, 5 XOR2x1, 2 AOI22x1, 3
+       OAI22x1, 8 BUFx2, 10 SDFHx1 (80 for the logic, 10 flops, 19 in 13
+       taps, 1 in the relieve step)
+   * - spare cells used, by group
+     - g00 7, g01 9, g02 5, g03 1, g07 11, g08 12, g09 8, g10 2, g14 8,
+       g15 8, g16 10, g17 4, g21 4, g22 7, g23 6, g24 7, g28 1
+   * - new registers on spare flops
+     - the six of metal-9 on the same flops (``u_ctrl.cnt_lost`` on
+       spare_g09_flop_0), ``u_ctrl.rst_q`` on spare_g15_flop_0 (a leaf of
+       the transmit drain gate), ``u_apb.prst_last`` on spare_g08_flop_1 (a
+       leaf of the written flags' gate), ``u_apb.u_sync_rst`` on
+       spare_g01_flop_0 and spare_g01_flop_1 (ungated ``pclk``)
+   * - nets changed
+     - the ECO: 216 nets rerouted, 99 of them new; the relieve step: 3
+       (``net2915``, the new ``eco_relieve_0`` and the spare buffer's tie)
+   * - wire added by layer (um, all signal wires of metal-18 less those of
+       spare-4, by ``eco/wire_by_layer.tcl``)
+     - M2 +275.9, M3 +1,266.8, M4 +941.0, M5 +664.8, M6 +181.3, M7 +63.8
+       (3,393.6 in all); none on M8 and M9
+   * - global routing overflow
+     - 0 on every layer, in both steps
+   * - router violations after detailed routing
+     - 0 (597 after the ECO's first pass, 22 after the relieve step's)
+   * - setup at SS, hold at FF (the database's own extraction)
+     - +10.72 ps and +11.36 ps over all paths; into the new registers
+       +464.38 ps and +27.06 ps, out of them +464.38 ps and +28.11 ps. The
+       tone mapper path of metal-15 reads +22.96 ps (its BUFx3 drives
+       10.02 fF instead of 14.15 fF); the worst path is the rotator path of
+       spare-4
+   * - gated-flop share
+     - 99.3499% (7,947 of 7,999 own flops)
+   * - time of the stage
+     - 7 min 56 s for the ECO and 3 min 40 s for the relieve step's
+       detailed routing, at 8 threads, 10.2 GB peak, beside other runs

@@ -624,3 +624,48 @@ prints no congestion figures, so its overflow is not given.
      -
      -
      - metal-eco.rst
+   * - metal-15
+     - this record's commit (its patch)
+     - metal-only ECO
+     - all of the metal configuration
+     - +9.96
+     -
+     - +10.96
+     - 0
+     - 0
+     - 0
+     - 42,208 and 784 spare
+     -
+     -
+     -
+     - metal-eco.rst
+   * - metal-16, metal-17
+     - this record's commit (its patch)
+     - metal-only ECO (metal-17 stopped in detailed routing)
+     - the ECO's timing check (metal-16)
+     - +9.96 (metal-16)
+     -
+     - +10.53 (metal-16)
+     - 0
+     -
+     -
+     - 42,208 and 784 spare
+     -
+     -
+     -
+     - metal-eco.rst
+   * - metal-18
+     - this record's commit (its patch)
+     - metal-only ECO and relieve step
+     - all of the metal configuration
+     - +10.72
+     -
+     - +11.36
+     - 0
+     - 0
+     - 0
+     - 42,208 and 784 spare
+     -
+     -
+     -
+     - metal-eco.rst

@@ -42,14 +42,14 @@ auklet_tbtx_metal,core_area_um2,18510.8
 auklet_tbtx_metal,die_area_um2,19108.3
 auklet_tbtx_metal,excepted_endpoints,2250
 auklet_tbtx_metal,exceptions,16
-auklet_tbtx_metal,hold_slack_ns,0.010753
+auklet_tbtx_metal,hold_slack_ns,0.011363
 auklet_tbtx_metal,max_delays_ns,10.8928
 auklet_tbtx_metal,period_ns,0.8928
-auklet_tbtx_metal,power_mw,37.9503
-auklet_tbtx_metal,setup_slack_ns,0.010583
-auklet_tbtx_metal,synth_cells,37135
+auklet_tbtx_metal,power_mw,37.9491
+auklet_tbtx_metal,setup_slack_ns,0.01072
+auklet_tbtx_metal,synth_cells,36795
 auklet_tbtx_metal,timed_endpoints,33602
-auklet_tbtx_metal,wire_length_um,248941
+auklet_tbtx_metal,wire_length_um,248967
 auklet_tbtx_spare,bench_fe_latency_cycles,11
 auklet_tbtx_spare,bench_fe_samples_per_kcycle,571.4
 auklet_tbtx_spare,bench_power_from_ns,80260.2

@@ -14,7 +14,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 4
 SHELL := /bin/bash
 
 .PHONY: fourstate tx-gate gated-flops vt-mix power power-groups scan-shift scan-shift-broken check-views check-views-fail \
-	reset-enables reset-enables-fail
+	reset-enables reset-enables-fail reset-copies reset-copies-fail
 
 # the RTL always, and the netlist unless NETLIST is given empty
 fourstate:
@@ -44,6 +44,24 @@ reset-enables-fail:
 	patch -s -d $(RESET_BAD) -p1 --no-backup-if-mismatch < tests/checks/reset_enable_split.patch
 	$(EXPECT_FAIL) $(RESET_BAD).log '^FAIL u_ctrl\.u_cg_batch: the clk reset closes the enable ' \
 		'^RESET ENABLES FAIL: 1$$' -- python3 scripts/reset_enables.py $(RESET_BAD)/rtl --out $(RESET_BAD)
+
+# the transmit gate check with the reset copy monitor on the release 1.3
+# copy, and on a copy whose clk reset copy sits below the batch gate
+LOST_SRC ?= $(abspath build/lost/src)
+RESET_COPY_BAD = $(BAD)/reset_copy_batch_gate
+reset-copies:
+	RESET_COPIES=1 DESIGN=eco/lost_design.json TB_DIR=$(LOST_SRC)/tb RTL_DIR=$(LOST_SRC)/rtl \
+		OUT=$(abspath $(CHECKS_OUT))/reset_copies $(MAKE) tx-gate CHECKS_OUT=$(CHECKS_OUT)/reset_copies
+
+reset-copies-fail:
+	rm -rf $(RESET_COPY_BAD)
+	mkdir -p $(RESET_COPY_BAD)
+	cp -r $(LOST_SRC)/rtl $(RESET_COPY_BAD)/rtl
+	patch -s -d $(RESET_COPY_BAD) -p1 --no-backup-if-mismatch < tests/faults/reset_copy_batch_gate.patch
+	$(EXPECT_FAIL) $(RESET_COPY_BAD).log '^RESET COPY MISMATCH at .*: u_ctrl\.rst_q reads 0, its free-running copy 1' \
+		'a clocked reset copy differs from its free-running copy' -- \
+		env RESET_COPIES=1 DESIGN=eco/lost_design.json TB_DIR=$(LOST_SRC)/tb RTL_DIR=$(abspath $(RESET_COPY_BAD))/rtl \
+		OUT=$(abspath $(RESET_COPY_BAD))/out scripts/tx_gate.sh
 
 gated-flops:
 	@mkdir -p $(CHECKS_OUT)

@@ -3,6 +3,8 @@
 # RTL_DIR=DIR takes the RTL from another folder and OUT=DIR writes elsewhere, which is how a broken copy is shown to fail
 # DESIGN=FILE and TB_DIR=DIR take the runs and the testbench of a patched copy (release 1.3: eco/lost_design.json,
 # build/lost/src/tb, with RTL_DIR=build/lost/src/rtl)
+# RESET_COPIES=1 binds in tests/gating/reset_copy_monitor.sv as well (release 1.3's clocked reset copies below
+# clock gates), and every run must then compare both copies on some edges and find no mismatch
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +12,9 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 design=${DESIGN:-design.json}
 tb_dir=${TB_DIR:-tb}
 out=${OUT:-$root/build/txgate/check}
+reset_copies=${RESET_COPIES:-0}
+monitors=(tests/gating/txgate_monitor.sv)
+[ "$reset_copies" = 1 ] && monitors+=(tests/gating/reset_copy_monitor.sv)
 threads=4
 cd "$root"
 
@@ -66,7 +71,7 @@ timeout 600 verilator --cc --exe --main --timing --timescale 1ns/1ps -j $threads
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
   --top-module tb_auklet_tbtx --prefix Vbench -Mdir "$out/obj" -o bench -I"$tb_dir" \
-  "$out"/models/*.v tests/gating/clock_gate_cell.v "${sources[@]}" tests/gating/txgate_monitor.sv "$tb_dir"/tb_auklet_tbtx.sv \
+  "$out"/models/*.v tests/gating/clock_gate_cell.v "${sources[@]}" "${monitors[@]}" "$tb_dir"/tb_auklet_tbtx.sv \
   > "$out/build.log" 2>&1 || { grep -E '%Error' "$out/build.log" | head -20; fail "verilator could not read the design (see $out/build.log)"; }
 largest=$(cd "$out/obj" && ls -S Vbench___024root__[0-9]*.cpp 2> /dev/null | grep -v Slow | head -1)
 [ -n "$largest" ] || fail "no model sources in $out/obj"
@@ -114,6 +119,10 @@ for name in "${names[@]}"; do
     problem="the gate's enable differs from the specification's"
   elif grep -q '^TXGATE WATCHED .* gates 0 ' "$log"; then
     problem="a transmit unit has no clock gate under the monitor"
+  elif [ "$reset_copies" = 1 ] && { grep -q '^RESET COPY MISMATCH' "$log" ||
+      [ "$(grep -cE '^RESET COPY u_(ctrl\.rst_q|apb\.prst_last) edges [1-9][0-9]* mismatches 0$' "$log")" != 2 ]; }; then
+    grep -E '^RESET COPY' "$log" | head -5
+    problem="a clocked reset copy differs from its free-running copy, or was not compared"
   fi
   if [ -n "$summary" ]; then
     read -r _ _ _ edges _ closed _ closings _ margin _ reset _ blocked _ last <<< "$summary"
@@ -149,3 +158,6 @@ fi
 
 [ "$failed" -eq 0 ] || fail "$failed of $((${#runs[@]} + 1)) runs failed"
 echo "TXGATE PASS: ${#runs[@]} testbench runs with the enable as specified and no clk edge blocked while a unit gate or SRAM below u_cg_tx was enabled, and the scan enable run"
+if [ "$reset_copies" = 1 ]; then
+  echo "RESET COPIES PASS: in all ${#runs[@]} runs u_ctrl.rst_q and u_apb.prst_last equal their free-running copies after every edge from the first edge of their reset"
+fi
