@@ -99,14 +99,15 @@ Release 1.3 has not been released: release 1.2 (f144864, route-16) is the
 released design, and every figure above this section is release 1.2's. The
 figures below come from the runs named with them, on this machine's
 rebuild of release 1.2's database (setup +11.00 ps, hold +10.79 ps, as in
-route-16), with the sources of commit c62f828; runs/spare-cells.rst and
-runs/metal-eco.rst are their records. The metal ECO of the lost-slot status
-alone (metal-9) is made by the scripts and patch at commit 3b80257.
+route-16), with the sources of commit 6ec0d4e; runs/spare-cells.rst
+and runs/metal-eco.rst are their records. The metal ECO of the lost-slot status alone (metal-9) is
+made by the scripts and patch at commit 3b80257, and metal-14, the ECO
+with the reset copies on ungated clocks, by those at commit 101b815.
 
-![spare cells of metal-14](runs/spare-map.png)
+![spare cells of metal-18](runs/spare-map.png)
 
-The picture shows metal-14's cells and macros without their wires, the 56
-spare groups highlighted and the 107 spare cells that the metal-only ECO
+The picture shows metal-18's cells and macros without their wires, the 56
+spare groups highlighted and the 110 spare cells that the metal-only ECO
 used in a second colour (`make -f eco/lost.mk metal-image
 METAL_IMAGE=runs/spare-map.png`).
 
@@ -120,7 +121,7 @@ Closed for release 1.3:
   document (spare cell plan with the grid trial: 6 x 8 groups left a site
   15.73 um from a group, 7 x 8 left 13.92 um, so 56 groups), design review
   cases 31 to 44, the verification document and the integration notes
-  (Release 1.3, with the spare map of metal-14's free cells).
+  (Release 1.3, with the spare map of metal-18's free cells).
 - eco/lost_slot.patch with the three mends, on the doubly patched copy:
   `signoff run signoff/auklet_tbtx_metal.toml --only
   lock,design,bench,coverage,mutants` passes (twelve runs, 571.4 samples
@@ -139,6 +140,15 @@ Closed for release 1.3:
   `u_ctrl.u_cg_table`, `u_ctrl.u_cg_batch`), and fails on a copy whose batch
   launch takes the plain reset again (`make reset-enables-fail`). CI runs
   both.
+- The reset copies below gates: `u_ctrl.rst_q` is clocked below the
+  transmit drain gate and `u_apb.prst_last` below the written flags' gate,
+  whose enable gains `prst_last`; each gate passes every change of its
+  reset (specification, Clocked reset of the enables). A monitor bound into
+  every testbench run (`make reset-copies`, run by the metal checks and CI)
+  compares both copies with copies on the free-running clocks after every
+  edge: no mismatch in the twelve runs, and it fails on a copy whose
+  `rst_q` sits below the batch gate (`make reset-copies-fail`), where the
+  testbench alone passes, and on one whose written gate lacks `prst_last`.
 - The spare stage (spare-4, reproduced on this machine): 56 groups, 784 RVT
   cells, every site within 13.98 um of a group, 112 spare flops below
   idle-closed clock gates and in the chains, global routing overflow 0, no
@@ -147,72 +157,68 @@ Closed for release 1.3:
   `signoff run signoff/auklet_tbtx_spare.toml`: SIGNOFF OPEN, 28 passed,
   `frozen` passing with its generated except list, open only on the two
   'tool:' rows below.
-- The metal-only ECO (metal-14, five stage runs after metal-9): 107 spare
-  cells used (10 flops, 78 logic gates, 19 cells in 13 taps near the
-  drivers of signals with less than 200 ps of slack), 208 nets rerouted,
-  3,368 um of wire added on M2 to M7 and none on M8 and M9, global routing
-  overflow 0, no router violation, setup +10.58 ps at SS and hold +10.75
-  ps at FF from its own extraction. On metal-14 the spare cell check passes
-  with the cells left free, and the four-state run (RTL and netlist), the
-  reset enable check, scan shift, the floorplan check, the clock report,
-  the gated-flop and Vt checks, the tone plan check and bench, the transmit
-  gate monitor and the formal checks pass (`make signoff-metal-checks`).
-- `signoff run signoff/auklet_tbtx_metal.toml` on metal-14: SIGNOFF OPEN,
-  27 passed (`frozen` with base_layers and M8 and M9 and an empty except
-  list, `crossings` with the new `pclk` synchronizer of the `clk` reset,
-  `slack`, `bench`, `gatesim` from random starts, `coverage`, `mutants`,
-  `drc` and `power` among them), open only on the two 'tool:' rows below;
-  its figures are recorded in runs/signoff.csv. The except-list checks of
-  both configurations pass and fail on their bad copies, the views check
-  passes on metal-14's views and fails on both broken copies, and the
-  metal timing check fails on a copy with a real setup violation (-120.44
-  ps).
+- The metal-only ECO (metal-18, four stage runs after metal-14): 110 spare
+  cells used (10 flops, 80 logic gates, 19 cells in 13 taps near the
+  drivers of signals with less than 200 ps of slack, and one buffer of the
+  relieve step), 219 nets rerouted, 3,394 um of wire added on M2 to M7 and
+  none on M8 and M9, global routing overflow 0, no router violation, setup
+  +10.72 ps at SS and hold +11.36 ps at FF from its own extraction.
+  metal-15, the same ECO without the relieve step, read +9.96 ps on a tone
+  mapper path beside the new pilot wiring; the relieve step (a scripted
+  stage on the routed database, eco/metal_relieve.tcl) moved six loads with
+  at least 200 ps of slack off that path's net onto a spare buffer, and the
+  path now reads +22.96 ps. On metal-18 the spare cell check passes with
+  the cells left free, and the four-state run (RTL and netlist), the reset
+  enable check, the reset copy monitor, scan shift, the floorplan check,
+  the clock report, the gated-flop and Vt checks, the tone plan check and
+  bench, the transmit gate monitor and the formal checks pass (`make
+  signoff-metal-checks`). `make -f eco/lost.mk metal-stage` at 6ec0d4e,
+  run again into a scratch variant, wrote the same netlist, DEF and
+  extraction as metal-18.
+- `signoff run signoff/auklet_tbtx_metal.toml` on metal-18: SIGNOFF PASS,
+  29 passed (`equiv` and `rtl` among them, `frozen` with base_layers and M8
+  and M9 and an empty except list, `crossings` with the `pclk` synchronizer
+  of the `clk` reset, `slack`, `bench`, `gatesim` from random starts,
+  `coverage` 99.73% of lines and 99.36% of branches, `mutants` 30 of 30 and
+  19 of 20, `drc` and `power`), with `--record`, which wrote its figures to
+  runs/signoff.csv. The except-list checks of both configurations pass and
+  fail on their bad copies, the views check passes on metal-18's views and
+  fails on both broken copies, and the metal timing check fails on a copy
+  with a real setup violation (-118.31 ps).
 - Release 1.2's configuration on the rebuilt database: SIGNOFF PASS, 30
   passed; release 1.1's configuration on the rebuilt base (`signoff run
   signoff/auklet_tbtx.toml -D layout=base_eco_leak`): SIGNOFF PASS, 30
-  passed.
-- CI (`.ci/run`) in a clean clone of 1bcf19b with an empty environment and
-  home folder: 7 passed, 0 failed.
-- `make release-compare` against release 1.2's figures: spare-4 passes
-  every figure. metal-14 gives power 11.8863, 0.9245 and 4.8850 mW against
-  11.8180, 0.9170 and 4.8550 (within 0.9%), idle 7.78% and partial 41.10%
-  of full load, SLVT share 1.6887% against 1.7156%, IR drop VDD 1.8610%
-  and VSS 1.8098% against 1.8554% and 1.8098%, setup +10.6 ps at SS and
-  hold +10.8 ps at FF in both modes; only its gated-flop share misses
-  (below).
+  passed (both on the previous machine's rebuild, with the same database
+  figures as this one's).
+- CI (`.ci/run`) in a clean clone of 6ec0d4e with an empty environment and
+  home folder: 7 passed, 0 failed (10 min), the reset copy monitor and its
+  bad copy among them.
+- `make release-compare` against release 1.2's figures passes for spare-4
+  and metal-18. metal-18 gives power 11.8851, 0.9224 and 4.8844 mW against
+  11.8180, 0.9170 and 4.8550 (within 0.6%), idle 7.76% and partial 41.10%
+  of full load, SLVT share 1.6887% against 1.7156%, gated flops 99.3499%
+  against 99.3914%, IR drop VDD 1.8608% and VSS 1.8098% against 1.8554% and
+  1.8098%, setup +10.7 ps at SS and hold +11.4 ps at FF in both modes.
 
 Open for release 1.3, each with its reason:
 
-- `equiv` and `rtl` of the spare and metal configurations stand in
-  signoff/pending as 'tool:' rows. With the unused spare flops present,
-  `equiv` leaves unused spare flops undecided (3 of 8,003 registers on
-  spare-4, 1 of 8,005 on metal-14, spare_g15_flop_0) and `rtl` reads 66
-  registers of the tone mapper, which neither stage changes, as differing;
-  on release 1.2's database both pass. Tried again on this machine with the
-  same outcome. The spare cell check, `frozen`'s logic item and the
-  gate-level bench stand in. Both configurations are therefore SIGNOFF
-  OPEN, not PASS.
+- `equiv` and `rtl` of the spare configuration stand in signoff/pending as
+  'tool:' rows. With its 112 unused spare flops present, `equiv` leaves 3
+  of 8,003 registers undecided (spare_g08_flop_0, spare_g08_flop_1,
+  spare_g15_flop_0) and `rtl` reads 66 registers of the tone mapper, which
+  the stage does not change, as differing; on release 1.2's database and on
+  metal-18 (102 spare flops free) both pass. Tried again on this machine
+  with the same outcome. The spare cell check and `frozen`'s logic item
+  stand in, so the spare configuration is SIGNOFF OPEN, not PASS.
 - No release run of release 1.3 has been made from a clean clone of one
   commit. The figures above come from stage and sign-off runs in this
-  working tree, and runs/signoff.csv's rows of the metal configuration come
-  from its run on metal-14. The next step is `make signoff` in a clean
-  clone (about 2 h 20 min) and `signoff run
-  signoff/auklet_tbtx_metal.toml --release`.
+  working tree. The next step is `make signoff` in a clean clone (about 2 h
+  20 min) and `signoff run signoff/auklet_tbtx_metal.toml --release`.
 - The spare configuration's except list names the 112 spare flops and the
   112 flops or scan outputs after them in their chains, whose scan input
   changed, not only the spare cells, because the frozen check counts no
   change for the spare gates, tie cells and removed fill and fails a list
   that names them.
-- metal-14's gated-flop share is 99.3249% (7,945 of 7,999 own flops),
-  0.0665 points below release 1.2's 99.3914% against the 0.05 points
-  allowed, so `make release-compare`, and with it `make signoff`, fails
-  (signoff/pending, project row). The four registers that the mends add
-  (`u_ctrl.rst_q`, `u_apb.prst_last` and the two stages of
-  `u_apb.u_sync_rst`) must see every edge of their clock and run on the
-  ungated branches.
-- Setup at SS is 0.58 ps above the +10 ps target on metal-14, on the same
-  rotator path as on spare-4; the ECO's own paths have 456.50 ps of slack.
-  metal-10 to metal-13 missed it (runs/metal-eco.rst).
 - At power-up both resets must be low together over at least two `pclk`
   edges (interface description, `pclk` reset alone), since the `pclk` side
   clears the request left at power-up only while it sees the `clk` reset.
@@ -230,6 +236,14 @@ Open for release 1.3, each with its reason:
   release 1.3): the ARM and event collision cannot be placed from the
   ports, the PPDU's last slot cannot be lost, and the reset runs compare
   LOST only on their existing reads.
+- The testbench alone does not see `u_ctrl.rst_q` held low: with it
+  below the batch gate every run passes, and only the reset copy monitor
+  and the reset enable check catch it (verification document, Pilot values
+  and reset events of release 1.3).
+- Setup at SS is 0.72 ps above the +10 ps target on metal-18, on the
+  rotator path of spare-4. The relieve step takes load off one net of the
+  worst path only; metal-15 missed the target by 0.04 ps before it, and
+  metal-17's double spacing of the new nets did not route.
 - The metal plan finds the existing signals by random simulation over
   1,024 patterns, which is no proof. It takes the reset nets only where a
   second simulation with `scan_mode` free agrees, and simulates the mapped
@@ -294,7 +308,7 @@ Open, or weak:
   flow sets no pin constraints.
 * Power and IR drop are estimates (above).
 
-signoff/pending lists 'tool:' rows of the spare and metal configurations and the project's row for metal-14's gated-flop share (Release 1.3, above).
+signoff/pending lists the two 'tool:' rows of the spare configuration (Release 1.3, above).
 
 ## Layout of the repository
 
