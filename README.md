@@ -191,7 +191,7 @@ Closed for release 1.3:
   passed (both on the previous machine's rebuild, with the same database
   figures as this one's).
 - CI (`.ci/run`) in a clean clone of 6ec0d4e with an empty environment and
-  home folder: 7 passed, 0 failed (10 min), the reset copy monitor and its
+  home folder: 7 passed, 0 failed (9 min), the reset copy monitor and its
   bad copy among them.
 - `make release-compare` against release 1.2's figures passes for spare-4
   and metal-18. metal-18 gives power 11.8851, 0.9224 and 4.8844 mW against
