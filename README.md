@@ -185,11 +185,12 @@ Closed for release 1.3:
   fail on their bad copies, the views check passes on metal-18's views and
   fails on both broken copies, and the metal timing check fails on a copy
   with a real setup violation (-118.31 ps).
-- Release 1.2's configuration on the rebuilt database: SIGNOFF PASS, 30
-  passed; release 1.1's configuration on the rebuilt base (`signoff run
-  signoff/auklet_tbtx.toml -D layout=base_eco_leak`): SIGNOFF PASS, 30
-  passed (both on the previous machine's rebuild, with the same database
-  figures as this one's).
+- Release 1.2's configuration on this machine's rebuilt database (`make
+  signoff-run` at 3c6097f): SIGNOFF PASS, 30 passed. Release 1.1's
+  configuration on the rebuilt base (`signoff run signoff/auklet_tbtx.toml
+  -D layout=base_eco_leak`): SIGNOFF PASS, 30 passed, on the previous
+  machine's rebuild, whose tone ECO figures this one's equal; not run again
+  here.
 - CI (`.ci/run`) in a clean clone of 6ec0d4e with an empty environment and
   home folder: 7 passed, 0 failed (9 min), the reset copy monitor and its
   bad copy among them.
